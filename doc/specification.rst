@@ -1,0 +1,698 @@
+=====================================
+hallway-tse specification
+=====================================
+
+hallway-tse computes time-surface features from the address events of a
+128x128-pixel event sensor. Events arrive two per beat on a 64-bit
+valid/ready stream. The top level (``tse_top``) buffers them, splits each
+beat into events and routes every event to the partition (``tse_stripe``)
+that owns its 32-column stripe. A partition keeps the latest timestamp and
+polarity of every pixel of its stripe, reads the 5x5 neighbourhood of each
+event, turns each neighbour's age into a decayed 8-bit surface value,
+weights the 25 values with ``KERNELS`` programmable 5x5 kernels and adds the
+sums, with leak, into the state of the event's 4x4-pixel cell. When a cell
+has seen a programmed number of events it sends its feature vector and
+clears. The top merges the four feature streams onto one 64-bit output
+stream. A serial register ring loads the configuration and starts a memory
+built-in self-test (BIST) of all 30 SRAM macros.
+
+This document is the reference for the RTL, the reference model and the
+testbench. The interface view of the same behaviour, port by port and
+register by register, is in the *hallway-tse interface* document.
+
+Levels and units
+================
+
+The design is hardened in two levels. ``tse_stripe`` is one partition and
+is placed four times. ``tse_top`` holds the spine logic, the two FIFO SRAMs
+and the four partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Level
+     - Instance
+     - Function
+   * - tse_top
+     - u_ev_in
+     - input register and two-entry skid buffer at the event pins
+   * - tse_top
+     - u_ev_fifo
+     - 256-beat FIFO over two RM_IHPSG13_2P_256x32 macros, one per event
+       lane, with the read capture register at the macro pins
+   * - tse_top
+     - u_dispatch
+     - splits beats into events in lane order, computes the owner stripe
+       and local column, creates halo and time entries
+   * - tse_top
+     - u_queue0 to u_queue3
+     - one ordered entry queue per partition, registered toward the
+       partition port
+   * - tse_top
+     - u_feat_merge
+     - round-robin merge of the four feature streams, adds the stripe
+       index, output stage at the pins
+   * - tse_top
+     - u_ring
+     - ring_clk domain: frame shift register and the request/acknowledge
+       handshake to the core domain
+   * - tse_top
+     - u_cfg
+     - core-domain register bus master, top registers, broadcast and
+       addressed access to the partitions
+   * - tse_top
+     - u_bist
+     - BIST sequencing for the whole design, march of the two FIFO
+       macros, signature register
+   * - tse_top
+     - u_reset
+     - reset synchronizers of both clock domains
+   * - tse_top
+     - u_stripe0 to u_stripe3
+     - the four partitions, stripe 0 at x 0 to 31
+   * - tse_stripe
+     - u_in
+     - pin registers, entry buffer, slot scheduler, feature credits,
+       current time and time base
+   * - tse_stripe
+     - u_surface
+     - five RM_IHPSG13_1P_256x64 timestamp banks, addresses, read capture,
+       expiry scrub
+   * - tse_stripe
+     - u_taps
+     - 25 tap lanes (pixel select, age, decay to the surface value), row
+       alignment and the KERNELS signed products
+   * - tse_stripe
+     - u_sum
+     - KERNELS adder trees over the 25 lanes and the sum shift
+   * - tse_stripe
+     - u_state
+     - two RM_IHPSG13_1P_256x64 state banks, five-cycle read-modify-write
+       with leak, count, threshold and clear
+   * - tse_stripe
+     - u_feat_out
+     - feature buffer of four features, credit return
+   * - tse_stripe
+     - u_cfg
+     - register bus slave: weights, decay, sum shift, leak, threshold,
+       control and status
+   * - tse_stripe
+     - u_bist
+     - march sequencer and signature register for the seven macros
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``tse_ram_1p_256x64``, ``tse_ram_2p_256x32``, ``tse_clock_gate``
+(sg13g2_slgcp_1) and ``tse_sync`` (two flip-flops). Each SRAM wrapper gates
+its macro's clock with its own ``tse_clock_gate``, ties A_DLY (and B_DLY) to
+1, and drives A_CLK and A_BIST_CLK from the same gated clock.
+
+Sizing parameter
+----------------
+
+``tse_pkg::KERNELS`` is the kernel count, from 4 to 10. It is a package
+constant and never a parameter override, because a hardened level is
+instantiated without overrides. It is chosen by trial synthesis as the value
+that brings ``tse_stripe`` nearest 27,000 cells; the choice and the counts
+are recorded in the run records.
+
+Data formats
+============
+
+Event beat
+----------
+
+A beat carries two 32-bit events, lane 0 in ``ev_data[31:0]`` and lane 1 in
+``ev_data[63:32]``. Lane 0 is older than lane 1.
+
+.. list-table:: Event (one lane)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - x, column 0 to 127
+   * - 13:7
+     - y, row 0 to 127
+   * - 14
+     - polarity
+   * - 29:15
+     - timestamp in microseconds, modulo 2\ :sup:`15`
+   * - 30
+     - reserved, ignored
+   * - 31
+     - valid
+
+Timestamps are non-decreasing in stream order (lane 0 before lane 1, beat
+after beat), and two timestamps that follow each other in the stream differ
+by less than 8,192 us in true time. A beat with neither valid bit set is a
+time beat: its lane 0 timestamp is the current time and it carries no event.
+The sensor interface sends a beat, an event beat or a time beat, at least
+every 8 ms.
+
+Partition entry
+---------------
+
+The top sends each partition one ordered stream of 32-bit entries.
+
+.. list-table:: Entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - y
+   * - 12:7
+     - local column, 0 to 35
+   * - 13
+     - polarity
+   * - 28:14
+     - timestamp
+   * - 30:29
+     - kind: 0 time, 1 own event, 2 halo write, 3 reserved (ignored)
+   * - 31
+     - reserved, 0
+
+A stripe s owns x = 32s to 32s+31 and stores local columns 0 to 35, where
+local column c holds x = 32s + c - 2. The dispatcher forms, for each valid
+event in lane order:
+
+* an own event to queue s = x div 32 with local column (x mod 32) + 2;
+* when x mod 32 is 0 or 1 and s > 0, a halo write to queue s-1 with local
+  column (x mod 32) + 34;
+* when x mod 32 is 30 or 31 and s < 3, a halo write to queue s+1 with local
+  column (x mod 32) - 30.
+
+The dispatcher also sends a time entry to all four queues, ahead of the
+beat's events:
+
+* for every time beat, with its lane 0 timestamp, and
+* for every event beat whose first valid event's timestamp differs in bits
+  14:10 from the timestamp of the last time entry that was sent, or when no
+  time entry has been sent since reset or BIST, with that event's
+  timestamp.
+
+The second rule gives every partition the current time at least once every
+1,024 us whether or not its stripe has events, so that no partition's time
+falls behind the stream.
+
+Time base and ages
+------------------
+
+Each partition works with relative times. Its time base is set by the first
+entry of any kind after a reset or a BIST, as base = first timestamp - 2\
+:sup:`14` (modulo 2\ :sup:`15`). The relative time of a timestamp t is
+rel(t) = (t - base) mod 2\ :sup:`15`. Stored pixels hold relative times, so
+the value 0 that clearing leaves in every pixel is exactly 2\ :sup:`14` us
+older than the first entry, which makes every cleared pixel expired whatever
+the first timestamp is.
+
+The partition's current time is the relative time of the last entry taken.
+The age of a stored pixel is (now - stored) mod 2\ :sup:`15`, and an age of
+16,384 us or more is expired.
+
+Expiry scrub
+------------
+
+Without help, a pixel that is not written for 32,768 us would alias to a
+young age. A background scrub in every partition therefore reads each word
+of each timestamp bank in turn and rewrites every pixel whose age is 16,384
+us or more to the expiry boundary, now - 2\ :sup:`14`, with the byte mask so
+that only those pixels change. An expired pixel stays expired and keeps its
+surface value of zero.
+
+* The scrub uses only bank cycles that no event read, own write or halo
+  write needs.
+* A write that hits a pixel between the scrub's read of its word and the
+  scrub's write clears that pixel from the scrub's mask, so the scrub never
+  overwrites a newer timestamp.
+* A pass covers the 243 words of all five banks. The time at which the last
+  completed pass started is the scrub base. An entry whose relative time is
+  12,288 us or more after the scrub base is held at the head of the entry
+  stream until a later pass has completed. The scrub therefore always
+  visits every word within 16,384 us of partition time, even when queued
+  entries are taken faster than real time after an output stall.
+* Until the first pass completes, the scrub base is the time of the first
+  entry, since cleared pixels are expired at that time.
+
+Surface value
+-------------
+
+For a neighbour pixel with stored value (polarity p', relative time t') and
+an event with polarity p at relative time now:
+
+#. age = (now - t') mod 2\ :sup:`15`;
+#. if age >= 16,384, the surface value is 0;
+#. otherwise a = age >> DECAY (DECAY is 0 to 15);
+#. if a >= 256 the value is 0, else
+   value = M[a mod 32] >> (a div 32), with
+   M[k] = round(255 x 2\ :sup:`-k/32`) for k = 0 to 31;
+#. the signed surface value is +value when p' = p and -value otherwise.
+
+.. list-table:: Decay table M
+   :header-rows: 1
+
+   * - k
+     - 0 to 7
+     - 8 to 15
+     - 16 to 23
+     - 24 to 31
+   * - M[k]
+     - 255 250 244 239 234 229 224 219
+     - 214 210 205 201 197 192 188 184
+     - 180 176 173 169 165 162 158 155
+     - 152 148 145 142 139 136 133 130
+
+The value halves every 32 << DECAY microseconds. The event's own pixel is
+read before the event overwrites it, so its tap uses the previous timestamp
+of that pixel.
+
+Taps and kernels
+----------------
+
+Tap t = 5(dy+2) + (dx+2), for dx and dy from -2 to 2, is the neighbour at
+(x+dx, y+dy). A neighbour outside the sensor is a pixel that is never
+written (local columns 0 and 1 of stripe 0, local columns 34 and 35 of
+stripe 3, and stored rows -2, -1, 128 and 129), so it stays expired and its
+value is 0 without a mask.
+
+Kernel k has 25 signed 4-bit weights w[k][t] (-8 to 7). Its tree sum is
+S[k] = sum over t of w[k][t] x v[t], with v[t] the signed surface value, a
+17-bit signed number (|S| <= 25 x 255 x 8). The shifted sum is
+S[k] >>> SUM_SHIFT, an arithmetic right shift by 0 to 15.
+
+Cell state
+----------
+
+A cell is 4x4 pixels. Its address in the partition is
+(y div 4) x 8 + (local column - 2) div 4, and its global index is
+(y div 4) x 32 + x div 4. Each cell holds KERNELS 12-bit signed sums
+C[k] and an 8-bit event count N. For each own event:
+
+#. leaked C[k] = C[k] - (C[k] >>> LEAK) when LEAK is 1 to 15, and C[k]
+   when LEAK is 0 (12-bit arithmetic shift);
+#. T[k] = leaked C[k] + (S[k] >>> SUM_SHIFT), saturated to -2,048 to 2,047;
+#. N' = N + 1;
+#. if N' >= max(THRESHOLD, 1), the cell emits a feature with sums T[k] and
+   the event's timestamp, and its state is cleared to zero (sums and count);
+#. otherwise the cell stores T[k] and N'.
+
+Reset, clearing and BIST leave every cell at zero.
+
+Feature record
+--------------
+
+A feature record R has 25 + 12 x KERNELS bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of R
+     - Field
+   * - 9:0
+     - global cell index
+   * - 24:10
+     - timestamp of the event that completed the feature (as received)
+   * - 25+12k+11 : 25+12k
+     - sum T[k], for k = 0 to KERNELS-1
+
+It is sent as consecutive 64-bit beats, beat i carrying R[64i+63:64i] with
+the bits above R's width set to 0, and feat_last on the last beat: two beats
+for KERNELS up to 8 and three for 9 or 10. A partition sends bits 4:3 of the
+index as 0, and the top's merge fills in the stripe number there.
+
+Memory maps
+-----------
+
+A pixel word is 16 bits: polarity in bit 15 and the relative time in bits
+14:0. A timestamp bank word holds four adjacent pixels of one row, local
+column c in bits 16(c mod 4)+15 : 16(c mod 4) of word c div 4, so a row of
+36 local columns takes nine words.
+
+Rows are stored two places down, at stored row r = y + 2, so that rows -2,
+-1, 128 and 129 exist and are never written. Stored row r lives in bank
+r mod 5 at row slot r div 5 (0 to 26), and its word w is at address
+9 x (r div 5) + w, 0 to 242. Rows y-2 to y+2 fall in five different banks,
+and local columns c-2 to c+2 span exactly two words, so one event's
+neighbourhood is two reads of all five banks.
+
+A state word is 128 bits over the two state banks at the cell address,
+bank 0 holding bits 63:0 and bank 1 bits 127:64. Sum C[k] is in bits
+12k+11 : 12k and the count N in bits 127:120; the other bits are 0.
+
+Clearing writes zero to every address (0 to 255) of every bank.
+
+Partition pipeline
+==================
+
+Slot schedule
+-------------
+
+A partition takes its entries in order, one per cycle at most.
+
+* A time entry only sets the current time.
+* An own event starts a slot. A slot starts only when no slot started in the
+  previous four cycles, when a feature credit is free, and when the scrub
+  rule above does not hold the entry.
+* A halo write is taken when no slot is active or in the fourth or fifth
+  cycle of a slot.
+
+Within a slot the five timestamp banks are read at two consecutive words,
+the event's own pixel is written in the third cycle, and the fourth and
+fifth cycles are free for halo writes. A halo write is therefore stored
+before any later entry reads its pixel, and an own event's pixel is read
+before it is overwritten.
+
+Feature credits
+---------------
+
+A partition has four feature credits. A slot takes one when it starts, and
+gets it back when its feature's last beat leaves the partition or, if the
+cell does not reach its threshold, when the threshold decision is made.
+Output back-pressure therefore stops admission and never stalls the state
+loop. Four credits cover the three slots that can be in flight between slot
+start and threshold decision, plus the merge's wait at the top.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle from the event pins
+     - Step
+   * - 1
+     - top input register
+   * - 2 to 4
+     - FIFO write, read and capture at the macro pins
+   * - 5 to 7
+     - dispatch, queue, spine register to the partition port
+   * - 8
+     - partition input register, slot start
+   * - 9 to 12
+     - two timestamp reads, capture, pixel select and age
+   * - 13 to 15
+     - decay, row alignment, kernel products
+   * - 16 to 17
+     - adder trees and sum shift; the shifted sums are valid in cycle 18
+   * - 16 to 20
+     - state read-modify-write, write issue at cycle 20
+
+An event reaches its cell's state at most 26 cycles after it is taken at the
+pins when nothing else is queued. A feature leaves the top at most 8 cycles
+after its state write issue when the output is ready.
+
+Throughput
+----------
+
+A partition starts at most one slot every five cycles, 31.25 Mevent/s, and
+four partitions take 125 Mevent/s when events are spread evenly over the
+stripes. The input stream peaks at 312.5 Mevent/s and the FIFO holds 256
+beats (512 events). The dispatcher handles one event per cycle.
+
+The output carries one beat per cycle. The full event rate needs
+0.8 x beats / THRESHOLD <= 1, so with two beats per feature (KERNELS up to
+8) the smallest full-rate threshold is 2, and with three beats it is 3.
+Below that the output limits the rate to 156.25 / (beats / THRESHOLD)
+Mevent/s: 78.1 Mevent/s at threshold 1 with two beats.
+
+Port protocols
+==============
+
+At the top's pins both streams use valid/ready: a beat moves in every
+cycle in which valid and ready are both high at the rising edge of clk.
+feat_ready is the load enable of the output stage, so feat_valid, feat_data
+and feat_last hold while feat_ready is low. ev_ready comes from a flip-flop.
+
+A partition's ports are all registered at its pins, so no combinational
+path crosses its boundary.
+
+* Entries (ev_valid, ev_ready, ev_data): valid/ready as above. ev_ready comes
+  from a flip-flop of the partition and is low while the partition is in
+  reset, clearing or running its march.
+* Features (feat_valid, feat_ready, feat_data, feat_last): ready with a
+  latency of one cycle. The partition may drive feat_valid high in a cycle
+  only if feat_ready was high in the previous cycle, and every such beat is
+  taken. The receiver drives feat_ready high only when it can take a beat
+  in the next cycle.
+* Register bus (cfg_valid, cfg_write, cfg_addr, cfg_wdata, cfg_rvalid,
+  cfg_rdata): no back-pressure. A write takes effect in the partition three
+  cycles after cfg_valid is seen at its pins. A read returns cfg_rvalid with
+  cfg_rdata exactly four cycles after cfg_valid, and cfg_rvalid is low in
+  every other cycle. The top has at most one access outstanding per
+  partition.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - clk
+     - 6.4 ns
+     - 40 ns
+     - spine, queues, register bus, BIST, every partition
+   * - ring_clk
+     - 50 ns
+     - 40 ns
+     - frame logic in u_ring only
+
+Modes are ``func`` and ``shift``; in shift, scan_en and test_mode are 1 and
+both clocks run at 25 MHz. clk and ring_clk are asynchronous. The only
+crossings are the ring handshake, whose request and acknowledge pass
+through ``tse_sync`` and qualify the held frame and read data, and the two
+reset inputs.
+
+Resets
+------
+
+rst_n resets the core domain and ring_rst_n the ring domain. Each is
+asserted asynchronously and released through ``tse_sync``; every partition
+synchronizes rst_n again. In test_mode the synchronizers are bypassed so
+that scan controls every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect alone
+   * - rst_n
+     - 150 ns (three ring_clk periods, 24 clk cycles)
+     - clears the pipelines, queues, FIFO, feature buffers and all core
+       registers, then clears all seven memories of every partition (256
+       cycles); ev_ready stays low until every partition has finished
+       clearing; the time base is unset
+   * - ring_rst_n
+     - 150 ns (three ring_clk periods)
+     - aborts the frame being shifted; the core registers are unchanged
+
+The four-phase handshake returns to idle after a reset of either side. The
+registers that hold a frame or its read data while it crosses have no
+reset, and a frame whose request has been raised is either performed whole
+or not at all. The minimum rst_n length makes sure that a ring side that has
+already seen the acknowledge of a read samples the held read data and drops
+its request before the core leaves reset, so the core never repeats the
+access under a sampling ring side.
+
+No port accepts a transfer while the logic behind it is in reset: ev_ready
+is low from rst_n low until the partitions have cleared, and the ring takes
+no frame while either reset is asserted.
+
+Register ring
+=============
+
+Frames
+------
+
+The ring is sampled on the rising edge of ring_clk. A frame is the bits of
+ring_din sampled while ring_sel is high, most significant bit first. A frame
+of exactly 28 bits is accepted; any other length is ignored and counted as
+dropped. ring_sel must stay low for at least 10 ring_clk cycles between
+frames.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 27
+     - 1 write, 0 read
+   * - 26:24
+     - target: 0 to 3 partition, 4 all partitions (broadcast), 5 top, 6
+       and 7 none
+   * - 23:16
+     - register address
+   * - 15:0
+     - write data (ignored for a read)
+
+When ring_sel falls after an accepted frame, the ring raises its request to
+the core if the handshake is idle; otherwise the frame is dropped. The core
+performs the access and acknowledges. During the next frame, ring_dout
+shifts out an 18-bit response word, most significant bit first, one bit per
+ring_clk cycle from the first cycle in which ring_sel is high; it is 0
+otherwise.
+
+.. list-table:: Response word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17
+     - the previous frame was performed
+   * - 16
+     - the previous frame was dropped
+   * - 15:0
+     - read data of the previous frame if it was a read, else 0
+
+A read from target 4 returns partition 0's register, and a read from
+targets 6 or 7 returns 0. A write to target 4 reaches all four partitions
+in the same cycle.
+
+Registers
+---------
+
+.. list-table:: Partition registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+   * - 8k+j (k < KERNELS, j 0 to 6)
+     - WEIGHT
+     - nibble n is w[k][4j+n] for 4j+n < 25
+     - 0
+     - read/write
+   * - 0x80
+     - DECAY
+     - 3:0
+     - 5
+     - read/write
+   * - 0x81
+     - SUM_SHIFT
+     - 3:0
+     - 6
+     - read/write
+   * - 0x82
+     - LEAK
+     - 3:0
+     - 0
+     - read/write
+   * - 0x83
+     - THRESHOLD
+     - 7:0
+     - 2
+     - read/write
+   * - 0x84
+     - CONTROL
+     - bit 0 starts the partition's march (used by the top's BIST
+       sequencer); reads 0
+     - 0
+     - write
+   * - 0x85
+     - STATUS
+     - bit 0 clearing, bit 1 idle, bit 2 BIST running, bit 3 BIST done
+     - 0x1
+     - read
+   * - 0x86, 0x87
+     - SIGNATURE
+     - low and high halves of the partition signature
+     - 0
+     - read
+   * - 0x88
+     - PARAMS
+     - 3:0 KERNELS
+     - KERNELS
+     - read
+
+Unused bits read 0; other addresses read 0 and ignore writes. A partition
+is idle when it holds no entry, no slot is in flight and its feature buffer
+is empty.
+
+.. list-table:: Top registers (target 5)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+   * - 0x00
+     - CONTROL
+     - bit 0 writes start the BIST; reads 0
+     - 0
+     - write
+   * - 0x01
+     - STATUS
+     - bit 0 BIST running, bit 1 BIST done, bit 2 ev_ready
+     - 0
+     - read
+   * - 0x02, 0x03
+     - SIGNATURE
+     - low and high halves of the combined signature
+     - 0
+     - read
+   * - 0x04
+     - ID
+     - 15:4 0x7E5, 3:0 KERNELS
+     - 
+     - read
+
+A register write takes effect for slots that start after the write reaches
+the partition; for a slot in flight during the write the order is free.
+
+Memory BIST
+===========
+
+Writing 1 to bit 0 of the top's CONTROL register starts the BIST. The top
+drops ev_ready, lets the FIFO and queues drain into the partitions, waits
+until every partition is idle, and then starts the march in all five
+controllers (four partitions and the top) in the same cycle, through a
+broadcast write to the partitions' CONTROL register whose fixed latency the
+top's controller matches. Each controller holds MEN low for one cycle before
+and one after A_BIST_EN changes, with the SRAM clock running.
+
+Every macro runs the March C- sequence over addresses 0 to 255:
+up(w D0); up(r D0, w D1); up(r D1, w D0); down(r D0, w D1);
+down(r D1, w D0); up(r D0). D1(a) is the 64-bit word
+{a, ~a, a, ~a, a, ~a, a, ~a} made of 8-bit copies of the address, D0(a) is
+its complement, and a 32-bit macro takes bits 31:0. A FIFO macro runs the
+march on port A and holds port B idle.
+
+Each level has a 32-bit signature register, set to 0xFFFFFFFF when the
+march starts. For every read, in issue order, it takes
+
+  sig = (sig << 1) xor (sig[31] ? 0x04C11DB7 : 0) xor compact
+
+where compact is the exclusive OR over the level's macros m of
+fold(m) = word[31:0] xor rotl32(word[63:32], 2m+1) for a 64-bit macro and
+rotl32(word[31:0], 2m+1) for a 32-bit macro. In a partition, m is 0 to 4 for
+timestamp banks 0 to 4 and 5, 6 for state banks 0 and 1; at the top, m is
+the FIFO lane. After its own march, the top folds in the four partition
+signatures in stripe order with the same step, and that is the combined
+signature. The reference model gives its value for good memories.
+
+After the march, every partition clears its seven memories, the FIFO
+pointers and queues are reset, the time base is unset and ev_ready rises
+once every partition has finished clearing. Events taken before the BIST
+start are all processed and their features are sent before the march
+starts.
+
+Test
+====
+
+Full scan with 16 chains: three in each partition (scan_in[2:0],
+scan_out[2:0], declared in its RTL) and, at the top, three core chains and
+one ring_clk chain, so that no chain crosses a clock domain. Top scan_in
+bits 3p to 3p+2 feed partition p, bits 12 to 14 the top's core chains and
+bit 15 the ring chain. Flip-flops are replaced by sg13g2_sdfrbpq after the
+floorplan and the chains are stitched by location after global placement.
+Clock gates use the test enable of sg13g2_slgcp_1, driven by test_mode or
+scan_en. Stage registers of the tap lanes, adder trees and state update are
+clock-gated by their valid bits.
