@@ -316,7 +316,7 @@ A feature record R has 25 + 12 x KERNELS bits:
    * - 25+12k+11 : 25+12k
      - sum T[k], for k = 0 to KERNELS-1
 
-It is sent as consecutive 64-bit beats, beat i carrying R[64i+63:64i] with
+It is sent as 64-bit beats, with no beat of another feature between them, beat i carrying R[64i+63:64i] with
 the bits above R's width set to 0, and feat_last on the last beat: two beats
 for KERNELS up to 8 and three for 9 or 10. A partition sends bits 4:3 of the
 index as 0, and the top's merge fills in the stripe number there.
@@ -424,6 +424,9 @@ cycle in which valid and ready are both high at the rising edge of clk.
 feat_ready is the load enable of the output stage, so feat_valid, feat_data
 and feat_last hold while feat_ready is low. ev_ready comes from a flip-flop.
 
+After a core reset feat_valid, feat_last, feat_data, cfg_rvalid and
+cfg_rdata are 0 and ev_ready is low.
+
 A partition's ports are all registered at its pins, so no combinational
 path crosses its boundary.
 
@@ -460,6 +463,13 @@ Clocks, resets and modes
      - 50 ns
      - 40 ns
      - frame logic in u_ring only
+
+At the top's pins the event interface (ev_valid, ev_data in, ev_ready
+out) has 2.9 ns outside the chip in each direction, since its neighbour is
+adjacent, and the feature interface (feat_valid, feat_data, feat_last out,
+feat_ready in) has 3.2 ns, since its consumer is across the die. The ring
+ports have 40% of the ring_clk period outside. A partition's ports have
+half the clk period on each side of its boundary.
 
 Modes are ``func`` and ``shift``; in shift, scan_en and test_mode are 1 and
 both clocks run at 25 MHz. clk and ring_clk are asynchronous. The only
@@ -501,7 +511,7 @@ access under a sampling ring side.
 
 No port accepts a transfer while the logic behind it is in reset: ev_ready
 is low from rst_n low until the partitions have cleared, and the ring takes
-no frame while either reset is asserted.
+no frame while ring_rst_n is asserted.
 
 Register ring
 =============
@@ -532,10 +542,15 @@ frames.
 
 When ring_sel falls after an accepted frame, the ring raises its request to
 the core if the handshake is idle; otherwise the frame is dropped. The core
-performs the access and acknowledges. During the next frame, ring_dout
-shifts out an 18-bit response word, most significant bit first, one bit per
-ring_clk cycle from the first cycle in which ring_sel is high; it is 0
-otherwise.
+performs the access and acknowledges. A write to target 6 or 7 is performed
+and changes nothing.
+
+During the next frame, ring_dout shifts out an 18-bit response word, most
+significant bit first. The rising edge that first samples ring_sel high
+loads the word, and bit 17 is on ring_dout after that edge; every later
+edge with ring_sel high moves the next bit out. The host therefore reads
+bit 17-i at the (i+2)-th rising edge of the frame. ring_dout is 0 outside a
+frame and after the last bit.
 
 .. list-table:: Response word
    :header-rows: 1
@@ -551,7 +566,15 @@ otherwise.
 
 A read from target 4 returns partition 0's register, and a read from
 targets 6 or 7 returns 0. A write to target 4 reaches all four partitions
-in the same cycle.
+in the same cycle. Ring writes to a partition's CONTROL register are
+performed and change nothing, since only the top's BIST sequencer starts a
+partition's march. The core serves one access at a time.
+
+After ring_rst_n is released, the first frame may start at the third rising
+edge of ring_clk, and its response word is 0. A frame cut off by ring_rst_n
+is lost. The ring takes frames while rst_n is asserted; a request raised
+then waits, and the access is performed once the core has left reset. A
+write performed before a core reset is undone by it.
 
 Registers
 ---------
@@ -611,8 +634,8 @@ Registers
      - KERNELS
      - read
 
-Unused bits read 0; other addresses read 0 and ignore writes. A partition
-is idle when it holds no entry, no slot is in flight and its feature buffer
+Unused bits read 0; other addresses read 0 and ignore writes, at both
+levels. The BIST keeps every configuration register. A partition is idle when it holds no entry, no slot is in flight and its feature buffer
 is empty.
 
 .. list-table:: Top registers (target 5)
@@ -643,6 +666,11 @@ is empty.
      - 15:4 0x7E5, 3:0 KERNELS
      - 
      - read
+
+STATUS bit 0 of the top (BIST running) is set by the CONTROL write and
+cleared when ev_ready rises after the BIST; bit 1 (BIST done) is set at the
+same time and cleared by the next start or a core reset. A CONTROL write
+during a BIST is ignored.
 
 A register write takes effect for slots that start after the write reaches
 the partition; for a slot in flight during the write the order is free.

@@ -16,7 +16,8 @@ Case files
 Each run NAME has the folder ``tests/cases/NAME/`` with two files.
 
 ``stim.hex`` holds one 128-bit stimulus record per line, 32 hex digits,
-read in order. The file ends with an END record.
+read in order. The file ends with an END record. Both files begin with a
+comment line that names their generator, which ``$readmemh`` skips.
 
 .. list-table:: Stimulus record
    :header-rows: 1
@@ -49,14 +50,15 @@ read in order. The file ends with an END record.
    * - 0x03
      - READ
      - ring read frame as for WRITE; the response's read data must equal
-       data[15:0] when data[16] is 1
+       data[15:0] when data[16] is 1 (the generator always sets it)
    * - 0x04
      - WAIT
      - wait count clk cycles
    * - 0x05
      - DRAIN
      - wait until every expected feature so far has been received, then
-       until the design is idle (at most count cycles, else the run fails)
+       until the design is idle (at most count cycles, else the run fails;
+       the generator derives count from the traffic since the last DRAIN)
    * - 0x06
      - READY
      - feat_ready mode from now on: argument 0 always high, 1 random, 2
@@ -70,8 +72,8 @@ read in order. The file ends with an END record.
    * - 0x08
      - RESET
      - assert the resets in argument[1:0] (bit 0 rst_n, bit 1 ring_rst_n)
-       for count ring_clk cycles; the model restarts its core state for
-       rst_n
+       for count ring_clk cycles (3, the minimum length, in every case
+       file); the model restarts its core state for rst_n
    * - 0x09
      - MARK
      - start (argument 1) or stop (argument 0) the rate measurement window
@@ -83,7 +85,32 @@ read in order. The file ends with an END record.
 hex digits): bits 73:72 the stripe that produced it, bit 64 feat_last and
 bits 63:0 feat_data. The beats of one stripe must come out in file order;
 the order between stripes is free, since the merge serves the stripes in
-turn and their timing depends on traffic. The last line is all ones.
+turn and their timing depends on traffic. The last line is all ones. The
+beats of one record are consecutive lines, and the stripe field equals
+bits 4:3 of the record's first beat.
+
+The generator keeps the expected output independent of timing:
+
+* A WRITE that follows BEAT records comes after a DRAIN, and a BEAT that
+  follows a WRITE comes after a WAIT of 100 clk cycles, which covers the
+  ring handshake and the register bus once the frame has been shifted.
+  Every register write therefore applies to whole parts of the stream.
+* A STATUS register is read only while the design is idle: after a DRAIN
+  or a BIST record, or with no BEAT record since the last one.
+* A RESET that asserts rst_n follows BEAT records without a DRAIN only
+  while every partition's THRESHOLD is 255, so that the events it discards
+  owe no feature.
+* Timestamps follow the stream rules of the specification throughout a
+  case file, across RESET and BIST records too.
+* In an event beat, a lane whose valid bit is 0 may hold any other bits,
+  and bit 30 of a valid lane may be 1. In a time beat, lane 1 may hold any
+  bits with bit 31 low, and bit 30 of lane 0 may be 1.
+* In the handshake run, every register under the per-cycle reset sweep
+  is given by a READ, a WRITE and a READ record, so the READ records carry
+  its old and new values. Its reset value is in the specification.
+* A READ's response word is shifted out during the following frame. The
+  case files hold one frame per WRITE or READ record and no frame of their
+  own for a response.
 
 Runs
 ====
@@ -126,3 +153,253 @@ Runs
      - every register written and read, addressed and broadcast
    * - random
      - random traffic and settings
+
+Reference model
+===============
+
+The reference model (``model/tse_model.py``) is a Python 3.11 program
+that uses the standard library only. It reads KERNELS from the
+``tse_pkg`` source, so it follows the package. It is bit-exact at the
+ports of ``tse_top``: for a stream of beats it gives the feature beats of
+every stripe in order, the read data of every register access and the
+combined BIST signature.
+
+.. code-block:: sh
+
+   python3 model/make_cases.py              # writes tests/cases/NAME/ for every run
+   python3 model/tse_model.py tests/cases/* # replays each stim.hex against its expect.hex
+   python3 model/test_model.py              # unit tests, also under python3 -m pytest
+
+Time and ages
+-------------
+
+The model keeps time as an unbounded count of microseconds. A timestamp t
+advances the time by (t - previous) mod 2\ :sup:`15`, which is exact
+because neighbouring timestamps in the stream differ by less than
+8,192 us. A larger step stops the model with an error. The timestamps that
+count are those of valid events and lane 0 of a time beat. Every pixel
+keeps its true write time and polarity, or nothing when it has not been
+written since the last clear. A surface value uses the true age, and a
+pixel without a write, or with an age of 16,384 us or more, gives 0.
+
+The hardware gives the same values without holding true time. The time
+base makes every cleared pixel exactly 16,384 us older than the first
+entry, so it is expired then. The scrub, with its hold on entries that run
+ahead of the last pass, rewrites every expired pixel to the expiry
+boundary before its age modulo 2\ :sup:`15` can wrap. The age modulo
+2\ :sup:`15` therefore equals the true age while that is below 16,384 us
+and is 16,384 us or more after it. This holds for a first timestamp just
+before the wrap, for a stripe that receives only time entries, and for
+entries taken late after an output stall, so the model keeps neither
+relative times nor a scrub.
+
+Pixels and arithmetic
+---------------------
+
+Each partition has its own store of 36 local columns by 132 stored rows,
+filled by its own events and by the halo writes of the dispatch rule. An
+event reads its 25 taps from its own partition's store before it writes
+its own pixel. Events are processed in stream order, lane 0 before lane 1,
+which is the order in which every partition receives them, so each event
+sees the writes of every earlier event in every stripe. Taps outside the
+sensor fall on pixels that are never written. The sums, sum shift, leak,
+saturation, count and threshold follow the Cell state section of the
+specification, with arithmetic shifts that round toward minus infinity.
+
+Readings of the specification
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Reading in the model and the case files
+   * - Timestamps that set the time
+     - valid events, and lane 0 of a time beat; invalid lanes and bit 30
+       are ignored
+   * - Partition STATUS
+     - read only while idle: 0x2, and 0xA after a BIST until the next
+       core reset
+   * - Top STATUS
+     - read only while idle: 0x4 (ev_ready), and 0x6 after a BIST until the
+       next core reset
+   * - SIGNATURE registers
+     - 0 until the first BIST, then its signatures until a core reset
+   * - BIST
+     - keeps every configuration register, clears pixels and cells, and
+       starts a new time line
+   * - Core reset
+     - every register to its reset value, pixels and cells cleared, a new
+       time line; the events that it discards are processed by the model
+       and then cleared, which gives the same state
+   * - Ring reset
+     - no change in the model
+   * - Writes without effect
+     - read-only registers, unused addresses, a partition's CONTROL
+       register and targets 6 and 7
+   * - Top CONTROL
+     - a WRITE record never starts the BIST; the BIST record does
+   * - THRESHOLD 0
+     - acts as 1, and the 8-bit count never exceeds 255
+   * - March C- reads
+     - the five read elements in order, descending elements from 255 to 0,
+       1,280 reads per macro, each folded with the data read back
+   * - Combined signature
+     - the top's 1,280 steps over both FIFO lanes, then four steps with the
+       partition signatures, stripe 0 first
+
+The BIST signatures of good memories do not depend on KERNELS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signature
+   * - tse_stripe (each of four)
+     - 0x30665F65
+   * - tse_top, combined
+     - 0x6116D551
+
+Unit tests
+----------
+
+``model/test_model.py`` checks the model against cases worked by hand from
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Test
+     - Cases
+   * - test_decay_table
+     - the computed M[k] against the table in the specification
+   * - test_table_check_rejects_wrong_table
+     - the table check fails on a table with M[5] lowered by one
+   * - test_age_and_expiry
+     - values at ages 0 to 16,384 us across DECAY 0 to 15, both ends of
+       the a >= 256 and age >= 16,384 limits
+   * - test_wrap_and_sign_by_polarity
+     - 32,760 then 5 is 13 us; the other polarity gives -255; a step of
+       8,192 us is refused
+   * - test_never_written_and_first_timestamp
+     - a first event at 32,767 sees nothing, the next one at 0 sees 255
+   * - test_sum_shift
+     - 255 >>> 4 = 15 and -510 >>> 4 = -32
+   * - test_leak_and_saturation
+     - leak of positive and negative states, 3,570 saturated to 2,047 and
+       -2,048
+   * - test_threshold_and_clear
+     - no feature below the threshold, the record's index, timestamp and
+       last flags, the clear, THRESHOLD 0
+   * - test_halo_entry_mapping
+     - own and halo entries at every stripe edge, cell index and address,
+       a pixel of stripe 0 read by stripe 1
+   * - test_bist_signature
+     - data backgrounds, fold, one MISR step, read order, and the full
+       signature against a second implementation
+   * - test_bist_clears_and_keeps_registers
+     - signature and STATUS reads after a BIST, a kept DECAY, cleared pixels
+   * - test_registers
+     - reset values, unused nibbles and addresses, ID, core reset
+   * - test_case_check_rejects_wrong_file
+     - the replay check finds a changed line in expect.hex
+
+``python3 model/test_model.py --wrong`` runs the tests with M[5] lowered
+by one in the model, and test_decay_table then fails.
+
+Generated runs
+--------------
+
+The cycle counts are estimates of the generator, not simulation results:
+38 ring_clk periods (297 clk cycles) per frame, five cycles per event in
+each partition, one output beat per cycle (every second cycle with
+feat_ready random or toggling), and 2,816 cycles for the march and the
+clearing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Beats
+     - Events
+     - Frames
+     - Expected beats
+     - Cycles (estimate)
+   * - workload
+     - 8,000
+     - 16,000
+     - 60
+     - 15,468
+     - 37,900
+   * - halo
+     - 164
+     - 322
+     - 16
+     - 644
+     - 5,500
+   * - backpressure
+     - 770
+     - 1,540
+     - 21
+     - 2,200
+     - 12,800
+   * - toggle
+     - 400
+     - 800
+     - 17
+     - 1,232
+     - 7,800
+   * - time
+     - 87
+     - 96
+     - 17
+     - 192
+     - 9,600
+   * - bist
+     - 521
+     - 1,041
+     - 34
+     - 844
+     - 14,800
+   * - handshake
+     - 60
+     - 120
+     - 49
+     - 240
+     - 15,900
+   * - arithmetic
+     - 300
+     - 524
+     - 43
+     - 168
+     - 16,300
+   * - resets
+     - 882
+     - 1,764
+     - 25
+     - 556
+     - 12,000
+   * - ring
+     - 4
+     - 8
+     - 158
+     - 16
+     - 47,100
+   * - random
+     - 1,200
+     - 1,824
+     - 33
+     - 658
+     - 13,800
+
+Ring frames take about three quarters of the 193,500 estimated cycles.
+The workload and ring runs are the longest because every weight register
+is written by its own frame.
+
+In the workload run, each stripe receives its pixels in a random order,
+and one event in four returns to a pixel already written, so that the
+event's own tap is not always zero. Every pixel is written about once in
+the run, so about 38% of the tap values in the measurement window are
+nonzero, and every tap lane takes at least 249 different values there.

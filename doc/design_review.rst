@@ -1,0 +1,173 @@
+=============
+Design review
+=============
+
+Before design work started, the plan was reviewed against the requirements
+by reviewers who had no part in writing it and were given only the
+requirements and the plan. They worked concrete cases through it step by
+step, recomputed its budgets, and reported only faults that they could show
+with a failing case. The plan was then fixed, and the *hallway-tse
+specification* carries the fixes. Each finding is covered by a testbench
+run of the *hallway-tse test plan* or, for the layout, by a run record or a
+check script.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The threshold is decided after three slots have started. With a
+       feature buffer of one feature and the output stalled, the second and
+       third features have nowhere to go, because the state loop does not
+       stall.
+     - high
+     - Four feature credits per partition, taken at slot start and returned
+       when the feature leaves or the slot ends without one (specification,
+       Feature credits).
+     - runs ``backpressure`` and ``workload``
+   * - R2
+     - Stored timestamps are 15 bits wide. After a clear the first event
+       sees cleared neighbours as young, and a pixel idle for 32.778 ms
+       reads as 10 us old.
+     - high
+     - Ages of 2\ :sup:`14` us or more give zero, an expiry scrub keeps
+       stored timestamps from wrapping, cleared pixels are expired at the
+       first entry, and a beat comes at least every 8 ms (specification,
+       Time base and ages, Expiry scrub).
+     - runs ``time`` and ``bist``
+   * - R3
+     - The macros block Metal1 to Metal4 and Metal5 runs east-west, so
+       read words sent south over the timestamp banks have no track. Beside
+       the stack about 600 vertical tracks remain for 600 to 900 nets.
+     - high
+     - The tap lanes up to the decayed surface value sit in the banks' pin
+       channels, so 45 bits per bank leave them, east-west to a routing
+       strip beside the stack. Banks rotated into columns are the fallback.
+     - tse_stripe global-route run record
+   * - R4
+     - The outline left out macro halos and the spine. A 3.9 x 1.95 mm die
+       leaves a 200 um spine at 82% utilization before halos, while a FIFO
+       macro with its halo is 217 um tall.
+     - high
+     - Halos of at least 20 um and the routing strip are in the outline,
+       the spine is about 0.3 mm, and the die is about 4.1 x 2.05 mm,
+       fixed from measured area at RTL freeze.
+     - floorplan check script
+   * - R5
+     - A BIST start with 100 beats in the FIFO either hangs, because the
+       partitions stop taking entries and the FIFO cannot drain, or lets
+       the march patterns come out as events.
+     - high
+     - The top drops ev_ready, drains the FIFO and queues, waits until the
+       partitions are idle, starts all five march controllers in one cycle,
+       and afterwards empties the FIFO and clears the memories
+       (specification, Memory BIST).
+     - run ``bist``
+   * - R6
+     - A registered feat_ready loses a beat when ready goes 1 then 0 and
+       repeats one on 0, 1, 1. The only safe registered form sends a beat
+       every second cycle, 78 Mbeat/s against the 125 Mbeat/s that the full
+       rate needs.
+     - medium
+     - feat_ready is the load enable of the output stage, with a two-entry
+       skid buffer behind it (specification, Port protocols).
+     - runs ``toggle`` and ``backpressure``
+   * - R7
+     - With nine or ten kernels a record takes three beats, so at threshold
+       2 the output needs 1.5 beats per event and limits the rate to
+       104 Mevent/s.
+     - medium
+     - The output-limited rate is specified, and the power virus uses the
+       smallest threshold that keeps the full rate (specification,
+       Throughput).
+     - run ``workload``
+   * - R8
+     - A ring reset after the request reaches the core clears the held
+       frame, which the core then performs, possibly as a BIST start. A
+       core reset during a read clears the data that the ring returns.
+     - medium
+     - The registers that hold a frame and its read data across the
+       crossing have no reset, and a frame whose request is raised is
+       performed whole or not at all (specification, Resets).
+     - runs ``handshake`` and ``resets``
+   * - R9
+     - A tree sum reaches 51,000 (25 x 255 x 8) against the 12-bit state's
+       2,047, so every kernel saturates after one event.
+     - medium
+     - A programmable arithmetic right shift of each sum before the add
+       (specification, Taps and kernels).
+     - run ``arithmetic``
+   * - R10
+     - SRAM input hold is 0.85 ns (address) and 1.0 ns (data, mask) at the
+       slow corner. With the SRAM clock 0.4 ns early, about 950 inputs per
+       partition need a delay cell, 2.6% of cell area against the 2% limit.
+     - medium
+     - Each SRAM clock pin is scheduled about 1.0 ns before the flip-flops
+       that launch its inputs and capture its outputs.
+     - timing after the clock tree, hold-buffer area script
+   * - R11
+     - The top carries about 0.2 A across 4 mm of TopMetal2 and needs
+       nearly all of a 1.0% share of the IR-drop limit, while a
+       partition's drop from its pins is a few tenths of a percent.
+     - medium
+     - The 1.6% at virus current is split into 1.3% for the top and 0.3%
+       for a partition.
+     - IR-drop runs of both levels
+
+A second review of the plan found five further cases.
+
+.. list-table:: Further cases
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A stripe without events never learns the current time, so its old
+       pixels look fresh after a timestamp wrap.
+     - high
+     - Time entries go to all four queues on every time beat and whenever
+       timestamp bits 14:10 change (specification, Partition entry).
+     - run ``time``
+   * - C2
+     - The scrub could overwrite a timestamp written between its read and
+       its write.
+     - medium
+     - A write that hits a pixel clears it from the scrub's pending mask
+       (specification, Expiry scrub).
+     - run ``workload``, surface unit check
+   * - C3
+     - After a long output stall, queued entries are taken faster than
+       real time, and the partition's time outruns the scrub.
+     - medium
+     - An entry 12,288 us or more after the scrub base is held until a
+       scrub pass completes (specification, Expiry scrub).
+     - run ``time``, long stall with queued time beats
+   * - C4
+     - When the first timestamp after a clear is just before the wrap,
+       cleared pixels look fresh once the timestamps wrap.
+     - medium
+     - Stored times are relative to a base set to the first entry minus
+       2\ :sup:`14` (specification, Time base and ages).
+     - run ``time``, first timestamp 32767 then 0
+   * - C5
+     - No minimum reset length was given. After a short core reset the
+       core could see a read's request still raised and perform the read
+       again while the ring side was sampling its data.
+     - medium
+     - Both resets have a minimum length of 150 ns (specification,
+       Resets).
+     - runs ``handshake`` and ``resets``
+
+Known weaknesses of the coverage:
+
+* C2: the collision is rare, and no directed test at the top's pins forces
+  it.

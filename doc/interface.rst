@@ -1,0 +1,901 @@
+=======================
+hallway-tse interface
+=======================
+
+hallway-tse takes address events from a 128x128-pixel sensor on a 64-bit
+input stream and sends time-surface feature vectors on a 64-bit output
+stream. A serial register ring on a separate clock loads the configuration
+and starts the memory BIST. This document gives what is seen at the ports and
+registers of the two hardened levels, ``tse_top`` and ``tse_stripe``. The
+behaviour behind the ports (surface values, cell state, scrub, BIST
+algorithm) is defined in the *hallway-tse specification*, which is
+normative where the two differ.
+
+A signal is said to be high in cycle n when it is sampled high at rising
+edge n of its clock. Transfers, register effects and latencies are counted
+in those edges.
+
+Clocks and pin timing
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Ports timed on it
+   * - clk
+     - 6.4 ns
+     - 40 ns
+     - event and feature streams, partition ports, scan chains 0 to 14
+   * - ring_clk
+     - 50 ns
+     - 40 ns
+     - ring_sel, ring_din, ring_dout, scan chain 15
+
+clk and ring_clk are asynchronous. Each interface of ``tse_top`` has one
+budget outside the chip, which applies to its inputs and its outputs alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Interface
+     - Ports
+     - Outside tse_top
+   * - event input
+     - ev_valid and ev_data in, ev_ready out
+     - 2.9 ns
+   * - feature output
+     - feat_valid, feat_data and feat_last out, feat_ready in
+     - 3.2 ns
+   * - register ring
+     - ring_sel and ring_din in, ring_dout out
+     - 40% of the ring_clk period
+
+The event interface's neighbour is adjacent, and the feature consumer is
+across the die. Each port of ``tse_stripe`` has half the clk period on
+each side of the boundary.
+
+tse_top ports
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 7 7 9 24 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - In and after reset
+     - Meaning
+   * - clk
+     - in
+     - 1
+     -
+     -
+     - core clock
+   * - rst_n
+     - in
+     - 1
+     -
+     - asserted asynchronously, released through a synchronizer
+     - core reset, active low, at least 150 ns
+   * - ev_valid
+     - in
+     - 1
+     - clk
+     - no beat is taken
+     - ev_data holds a beat
+   * - ev_ready
+     - out
+     - 1
+     - clk
+     - 0 from rst_n low until every partition has cleared its memories
+     - the top takes a beat in this cycle if ev_valid is high, from a
+       flip-flop
+   * - ev_data
+     - in
+     - 64
+     - clk
+     -
+     - two events, lane 0 in bits 31:0, lane 1 in bits 63:32
+   * - feat_valid
+     - out
+     - 1
+     - clk
+     - 0
+     - feat_data holds a feature beat, from a flip-flop
+   * - feat_ready
+     - in
+     - 1
+     - clk
+     - ignored
+     - load enable of the output stage
+   * - feat_data
+     - out
+     - 64
+     - clk
+     - 0
+     - one beat of a feature record, from a flip-flop
+   * - feat_last
+     - out
+     - 1
+     - clk
+     - 0
+     - last beat of a feature record, from a flip-flop
+   * - ring_clk
+     - in
+     - 1
+     -
+     -
+     - ring clock
+   * - ring_rst_n
+     - in
+     - 1
+     -
+     - asserted asynchronously, released through a synchronizer
+     - ring reset, active low, at least 150 ns
+   * - ring_sel
+     - in
+     - 1
+     - ring_clk
+     - no frame is taken during ring_rst_n, but frames are taken during
+       rst_n
+     - high for the bits of a frame
+   * - ring_din
+     - in
+     - 1
+     - ring_clk
+     -
+     - frame bits, most significant bit first
+   * - ring_dout
+     - out
+     - 1
+     - ring_clk
+     - 0, and the response word of the first frame after ring_rst_n is 0
+     - response word to the previous frame, 0 outside it
+   * - test_mode
+     - in
+     - 1
+     -
+     -
+     - 0 in func and 1 in shift, bypasses the reset synchronizers and holds
+       the clock gates open
+   * - scan_en
+     - in
+     - 1
+     -
+     -
+     - 0 in func, 1 in shift
+   * - scan_in
+     - in
+     - 16
+     - clk, bit 15 ring_clk
+     -
+     - chain inputs: bits 3p to 3p+2 partition p, bits 12 to 14 the top's
+       core chains, bit 15 the ring chain
+   * - scan_out
+     - out
+     - 16
+     - clk, bit 15 ring_clk
+     -
+     - chain outputs, numbered as scan_in
+
+Event input
+===========
+
+ev_valid, ev_ready and ev_data form a valid/ready stream. A beat is taken
+in each cycle in which ev_valid and ev_ready are both high, and only then.
+ev_ready comes from a flip-flop. It is low during a core reset and until
+every partition has cleared its memories, from the start of a BIST until
+its end, and while the 256-beat FIFO and the two-entry input skid buffer
+are full.
+
+.. list-table:: Event, one lane of a beat
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 6:0
+     - x, column 0 to 127
+   * - 13:7
+     - y, row 0 to 127
+   * - 14
+     - polarity
+   * - 29:15
+     - timestamp in microseconds, modulo 2\ :sup:`15`
+   * - 30
+     - reserved, ignored
+   * - 31
+     - valid
+
+The events of a beat are processed in lane order, lane 0 first, and an
+invalid lane is ignored. A beat with neither valid bit set is a time beat,
+whose lane 0 timestamp is the current time. The results are defined only
+when the sender keeps these rules:
+
+* timestamps are non-decreasing in stream order,
+* two timestamps that follow each other in the stream differ by less than
+  8,192 us in true time,
+* the sender presents a beat, an event beat or a time beat, at least
+  every 8 ms.
+
+Feature output
+==============
+
+feat_valid, feat_ready, feat_data and feat_last form a valid/ready stream.
+A beat is taken in each cycle in which feat_valid and feat_ready are both
+high. feat_ready is the load enable of the output stage itself and reaches
+it through about 2.6 ns of logic, the only combinational input path of the
+top. In a cycle with feat_ready high the stage loads, so the next beat, or
+feat_valid low, appears in the following cycle. While feat_ready is low,
+feat_valid, feat_data and feat_last hold. feat_valid can therefore rise only
+in a cycle that follows one with feat_ready high.
+
+A feature record R has 25 + 12 x KERNELS bits and is sent as 64-bit
+beats, beat i carrying R[64i+63:64i] with the bits above R's width at 0.
+No beat of another record comes between the beats of one record, while
+cycles with feat_valid low can. feat_last is high on the last beat. A record
+takes two beats for KERNELS up to 8 and three beats for 9 and 10.
+
+.. list-table:: Feature record
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits of R
+     - Field
+   * - 9:0
+     - global cell index (y div 4) x 32 + x div 4, with the stripe in bits
+       4:3
+   * - 24:10
+     - timestamp of the event that completed the feature, as received
+   * - 25+12k+11 : 25+12k
+     - sum T[k] for kernel k, 12-bit signed, k = 0 to KERNELS-1
+
+The sums, the rates and the latencies are given in the *hallway-tse
+specification*, sections Cell state, Throughput and Latency.
+
+Register ring
+=============
+
+Frames
+------
+
+ring_sel and ring_din are sampled on the rising edge of ring_clk. A frame
+is the sequence of ring_din bits sampled while ring_sel is high, most
+significant bit first. A frame of exactly 28 bits is accepted, and a frame
+of any other length is ignored and counted as dropped, which this document
+reads as bit 16 of the next response word. ring_sel must stay low for at
+least 10 ring_clk cycles between frames.
+
+.. list-table:: Frame
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 27
+     - 1 write, 0 read
+   * - 26:24
+     - target: 0 to 3 partition, 4 all partitions (broadcast), 5 top, 6 and
+       7 none
+   * - 23:16
+     - register address
+   * - 15:0
+     - write data, ignored for a read
+
+When ring_sel falls after an accepted frame, the ring passes the frame to
+the core through a four-phase request/acknowledge handshake if the
+handshake is idle, and otherwise drops it. Outside a core reset the
+minimum gap lets the access finish before the next frame starts, so that
+the next response word reports it. The core serves one access at a time.
+
+.. list-table:: Accesses by target
+   :header-rows: 1
+   :widths: 15 42 43
+
+   * - Target
+     - Read
+     - Write
+   * - 0 to 3
+     - the partition's register
+     - the partition's register
+   * - 4
+     - partition 0's register
+     - all four partitions in the same clk cycle
+   * - 5
+     - the top's register
+     - the top's register
+   * - 6, 7
+     - 0
+     - performed, changes nothing
+
+A ring write to a partition's CONTROL register, addressed or broadcast, is
+performed and changes nothing, since only the top's BIST sequencer starts
+a partition's march.
+
+Response word
+-------------
+
+During each frame, ring_dout shifts out an 18-bit response word about the
+frame before it, most significant bit first. The rising edge of ring_clk
+that first samples ring_sel high loads the word and puts bit 17 on
+ring_dout, and every later rising edge with ring_sel high moves the next
+bit out. ring_dout is 0 outside a frame and after the last bit. A read's
+data is therefore returned during the following frame. The table counts
+the rising edges of a 28-bit frame from the first one that samples
+ring_sel high.
+
+.. list-table:: Response timing
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rising edge
+     - ring_dout after the edge
+     - Response bit sampled by the host
+   * - 1
+     - bit 17
+     - none
+   * - i+2, i 0 to 16
+     - bit 16-i
+     - bit 17-i
+   * - 19
+     - 0
+     - bit 0
+   * - 20 to 28
+     - 0
+     - none
+
+After ring_rst_n is released, the first frame may start at the third
+rising edge of ring_clk, and its response word is 0.
+
+.. list-table:: Response word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 17
+     - the previous frame was performed
+   * - 16
+     - the previous frame was dropped
+   * - 15:0
+     - read data of the previous frame if it was a read, else 0
+
+Top registers
+-------------
+
+The top's registers are reached with target 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 10 56
+
+   * - Address
+     - Name
+     - Reset
+     - Access
+     - Bits and effect
+   * - 0x00
+     - CONTROL
+     - 0
+     - write
+     - writing 1 to bit 0 starts the BIST, reads 0
+   * - 0x01
+     - STATUS
+     - 0
+     - read
+     - bit 0 BIST running, bit 1 BIST done, bit 2 the current value of
+       ev_ready
+   * - 0x02
+     - SIGNATURE
+     - 0
+     - read
+     - bits 15:0 of the combined BIST signature
+   * - 0x03
+     - SIGNATURE
+     - 0
+     - read
+     - bits 31:16 of the combined BIST signature
+   * - 0x04
+     - ID
+     - constant
+     - read
+     - bits 15:4 0x7E5, bits 3:0 KERNELS
+
+Unused bits read 0. Addresses 0x05 to 0xFF read 0 and ignore writes.
+
+STATUS bit 0 (BIST running) is set by the write that starts the BIST and
+cleared when ev_ready rises after the BIST. Bit 1 (BIST done) is set in
+the same cycle as bit 0 is cleared, and cleared by the next start of a BIST
+or a core reset. A write to CONTROL while a BIST runs is ignored.
+
+tse_stripe ports
+================
+
+Each input of ``tse_stripe`` is registered at its pin and each output
+comes from a flip-flop, so no combinational path crosses the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 7 7 9 24 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - In and after reset
+     - Meaning
+   * - clk
+     - in
+     - 1
+     -
+     -
+     - core clock
+   * - rst_n
+     - in
+     - 1
+     -
+     - asserted asynchronously, released through the partition's own
+       synchronizer
+     - core reset from the top, active low
+   * - ev_valid
+     - in
+     - 1
+     - clk
+     - no entry is taken
+     - ev_data holds an entry
+   * - ev_ready
+     - out
+     - 1
+     - clk
+     - 0 in reset and while the memories are cleared
+     - the partition takes an entry in this cycle if ev_valid is high
+   * - ev_data
+     - in
+     - 32
+     - clk
+     -
+     - entry
+   * - feat_valid
+     - out
+     - 1
+     - clk
+     - 0
+     - feat_data holds a feature beat
+   * - feat_ready
+     - in
+     - 1
+     - clk
+     - ignored
+     - the receiver can take a beat in the next cycle
+   * - feat_data
+     - out
+     - 64
+     - clk
+     - 0
+     - one beat of a feature record, index bits 4:3 at 0
+   * - feat_last
+     - out
+     - 1
+     - clk
+     - 0
+     - last beat of a feature record
+   * - cfg_valid
+     - in
+     - 1
+     - clk
+     - no access is taken
+     - register access in this cycle
+   * - cfg_write
+     - in
+     - 1
+     - clk
+     -
+     - 1 write, 0 read
+   * - cfg_addr
+     - in
+     - 8
+     - clk
+     -
+     - register address
+   * - cfg_wdata
+     - in
+     - 16
+     - clk
+     -
+     - write data
+   * - cfg_rvalid
+     - out
+     - 1
+     - clk
+     - 0
+     - cfg_rdata holds read data
+   * - cfg_rdata
+     - out
+     - 16
+     - clk
+     - 0
+     - read data
+   * - test_mode
+     - in
+     - 1
+     -
+     -
+     - as at the top
+   * - scan_en
+     - in
+     - 1
+     -
+     -
+     - as at the top
+   * - scan_in
+     - in
+     - 3
+     - clk
+     -
+     - chain inputs
+   * - scan_out
+     - out
+     - 3
+     - clk
+     -
+     - chain outputs
+
+Entries
+-------
+
+ev_valid, ev_ready and ev_data form a valid/ready stream as at the top, and
+ev_ready comes from a flip-flop. The partition takes at most one entry per
+cycle and processes entries in the order taken. ev_ready is low during
+reset, while the memories are cleared, while the march runs, and whenever
+the partition cannot take an entry (slot spacing, no free feature credit,
+the scrub's hold on the entry stream).
+
+.. list-table:: Entry
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 6:0
+     - y
+   * - 12:7
+     - local column, 0 to 35, holding x = 32s + column - 2 in stripe s
+   * - 13
+     - polarity
+   * - 28:14
+     - timestamp
+   * - 30:29
+     - kind: 0 time, 1 own event, 2 halo write, 3 reserved and ignored
+   * - 31
+     - reserved, 0
+
+The top sends each partition the events of its stripe as own events
+(local columns 2 to 33), the events in the two columns beyond each stripe
+edge as halo writes (local columns 0, 1, 34 and 35), and time entries, all
+in stream order. A time entry goes to all four partitions ahead of the
+events of its beat, for every time beat, for the first beat after a reset
+or a BIST, and for every event beat whose first valid timestamp differs in
+bits 14:10 from the last time entry. The rules are given in the
+*hallway-tse specification*, section Partition entry.
+
+Features
+--------
+
+The feature port has a ready latency of one cycle. The partition drives
+feat_valid high in cycle n only if feat_ready was high in cycle n-1, and
+every beat with feat_valid high is taken, whatever feat_ready is in that
+cycle. The receiver drives feat_ready high in cycle n only if it can take a
+beat in cycle n+1. The beats of one record leave in order, with feat_last
+on the last, and a partition sends bits 4:3 of the cell index as 0.
+
+Register bus
+------------
+
+The register bus has no back-pressure. An access is taken in a cycle n
+with cfg_valid high, and cfg_write, cfg_addr and cfg_wdata are sampled in
+the same cycle.
+
+* A write takes effect in cycle n+3.
+* A read returns cfg_rvalid high with cfg_rdata in cycle n+4, and
+  cfg_rvalid is low in every other cycle.
+
+The top serves one access at a time, a ring frame or the BIST
+sequencer's start of the march, so a partition has at most one access
+outstanding. The top sends no access to a partition in reset.
+
+Partition registers
+-------------------
+
+A partition's registers are reached with targets 0 to 3, and with target
+4 for a write to all four or a read from partition 0. Unused bits read 0.
+Other addresses, and weight addresses of kernels k >= KERNELS, read 0 and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 12 9 9 57
+
+   * - Address
+     - Name
+     - Reset
+     - Access
+     - Bits and effect
+   * - 8k+j, k < KERNELS, j 0 to 6
+     - WEIGHT
+     - 0
+     - read/write
+     - nibble n (bits 4n+3:4n) is the signed weight w[k][4j+n], -8 to 7,
+       for 4j+n < 25; tap t = 5(dy+2) + (dx+2) is the neighbour at
+       (x+dx, y+dy)
+   * - 0x80
+     - DECAY
+     - 5
+     - read/write
+     - bits 3:0, the surface value halves every 32 x 2\ :sup:`DECAY` us
+   * - 0x81
+     - SUM_SHIFT
+     - 6
+     - read/write
+     - bits 3:0, arithmetic right shift of each tree sum before it is
+       added to the cell
+   * - 0x82
+     - LEAK
+     - 0
+     - read/write
+     - bits 3:0, 0 for no leak, otherwise an own event first takes C[k]
+       to C[k] - (C[k] >>> LEAK)
+   * - 0x83
+     - THRESHOLD
+     - 2
+     - read/write
+     - bits 7:0, a cell emits a feature at this event count, and 0 acts
+       as 1
+   * - 0x84
+     - CONTROL
+     - 0
+     - write
+     - writing 1 to bit 0 starts the partition's march, reads 0; only the
+       top's BIST sequencer writes it, and a ring write to it is performed
+       and changes nothing
+   * - 0x85
+     - STATUS
+     - 0x1
+     - read
+     - bit 0 clearing, bit 1 idle (no entry held, no slot in flight,
+       feature buffer empty), bit 2 BIST running, bit 3 BIST done
+   * - 0x86
+     - SIGNATURE
+     - 0
+     - read
+     - bits 15:0 of the partition signature
+   * - 0x87
+     - SIGNATURE
+     - 0
+     - read
+     - bits 31:16 of the partition signature
+   * - 0x88
+     - PARAMS
+     - KERNELS
+     - read
+     - bits 3:0 KERNELS
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a
+two-flip-flop synchronizer on its clock, and each partition synchronizes
+rst_n again. In test_mode the synchronizers are bypassed. The minimum
+lengths count periods of running clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - Reset
+     - Minimum length
+     - While asserted
+     - After release
+   * - rst_n
+     - 150 ns, 24 clk cycles and three ring_clk periods
+     - ev_ready, feat_valid, feat_data and feat_last are 0. The FIFO,
+       queues, pipelines, feature buffers and all core registers are
+       cleared, and beats and features held inside are lost. The ring
+       takes frames, and a request raised now waits.
+     - The registers hold their reset values, so a write performed before
+       the reset is undone. Every partition clears its seven memories in
+       256 cycles, and ev_ready rises when all four have finished. The
+       time base is unset. The ring domain is not reset. A waiting request
+       is performed, and the handshake returns to idle.
+   * - ring_rst_n
+     - 150 ns, three ring_clk periods
+     - The frame being shifted is cut off and lost, ring_dout is 0, and
+       the ring takes no frame.
+     - The handshake is idle. The first frame may start at the third
+       rising edge of ring_clk, and its response word is 0. The core
+       registers, the streams and the memories are unchanged.
+
+No port accepts a transfer while the logic behind it is in reset. A frame
+whose request to the core has been raised is performed whole or not at all,
+whichever side is reset, because the registers that hold the frame and its
+read data across the clock crossing have no reset. The minimum length of
+rst_n lets a ring side that has already seen the acknowledge of a read
+capture the read data and drop its request before the core leaves reset,
+so the core never performs that read twice.
+
+Memory BIST
+===========
+
+A write of 1 to bit 0 of the top's CONTROL register starts the BIST. Seen
+at the ports:
+
+#. ev_ready falls, and no beat is taken until the BIST ends.
+#. Every beat taken before ev_ready fell is processed, and its features are
+   sent on the output before the march starts. The BIST waits for
+   feat_ready as long as features are pending.
+#. The march runs on all 30 macros at once.
+#. The memories are cleared, the FIFO and queues are emptied and the time
+   base is unset. ev_ready rises when every partition has finished
+   clearing.
+
+The combined signature is then in the top's SIGNATURE registers and each
+partition's signature in its SIGNATURE registers. The top's STATUS bit 0
+(BIST running) is set by the starting write and cleared when ev_ready
+rises, and bit 1 (BIST done) is set in that cycle. A write to the top's
+CONTROL register while a BIST runs is ignored. The BIST keeps every
+configuration register. The ring stays available throughout, so STATUS
+can be polled.
+
+Concurrent requests
+===================
+
+This section gives the outcome wherever two requests can meet on one
+address or resource, or states that their order is free.
+
+Own and halo writes to one pixel
+--------------------------------
+
+A partition stores its stripe's columns from own events and its edge
+columns from halo writes, so a stored pixel is written by one kind only,
+while every event reads edge columns in its neighbourhood. Own events and
+halo writes reach a partition in one queue in stream order, and the slot
+schedule keeps that order for reads and writes. An event therefore sees
+the writes of every event before it in the stream, whichever stripe owns
+that event, and none of a later one. Two writes to one pixel are stored in
+stream order, so the later event's value remains. An event's own tap reads
+the pixel's value from before the event.
+
+Two events of one cell
+----------------------
+
+Slots of a partition start at least five cycles apart, and the state
+read-modify-write is a fixed five-cycle loop, so two events of one cell
+never overlap in it. The result is that of the events applied one after
+the other in stream order, including a feature and clear caused by
+the first.
+
+Scrub against an event or halo write
+------------------------------------
+
+The scrub uses only bank cycles that no event read, own write or halo write
+needs, and it writes only pixels that it has read as expired. A write from
+an event or halo entry that hits a pixel between the scrub's read and the
+scrub's write removes that pixel from the scrub's byte mask. The event's
+value wins, and the scrub never overwrites a newer timestamp. A scrub write
+and an event's read of an expired pixel can come in either order, since
+the pixel gives a surface value of zero before and after the scrub.
+
+Entries against the scrub
+-------------------------
+
+An entry whose relative time is 12,288 us or more after the scrub base
+waits at the head of the partition's entry stream until a scrub pass has
+completed. This is seen at the ports only as back-pressure on ev_ready and
+leaves every result unchanged.
+
+Broadcast and addressed register writes
+---------------------------------------
+
+Ring frames are serial, so their accesses are performed one after the
+other in frame order, and a later write replaces an earlier one. A
+broadcast followed by an addressed write leaves the addressed partition
+with the addressed value and the others with the broadcast value. A
+broadcast write reaches all four partitions in the same cycle.
+
+The core serves one access at a time, so the BIST sequencer's write that
+starts the march and a ring access to a partition are performed one after
+the other. Their order is free. A ring write to a partition's CONTROL
+register changes nothing, and the BIST keeps every configuration register,
+so neither access changes the outcome of the other.
+
+Register writes and slots in flight
+-----------------------------------
+
+A register write applies to every slot that starts after it reaches the
+partition. For a slot in flight during the write the order is free, and the
+slot can use the old or the new value. The ring is asynchronous to clk and
+beats wait in the FIFO and queues, so the ports do not show which events
+start their slots after the write. A setting that must apply from a given
+event on is therefore written while the partitions are idle.
+
+Ring frame during a reset
+-------------------------
+
+A frame is performed whole or not at all, also when its request was
+raised before a reset of either side, and a read returns either its whole
+data or none.
+
+While ring_rst_n is asserted the ring takes no frame, and a frame that is
+being shifted when it is asserted is cut off and lost. The first frame
+after the release may start at the third rising edge of ring_clk, and its
+response word is 0, so the outcome of a frame that was pending at the ring
+reset is not reported.
+
+The ring takes frames while rst_n is asserted. A request raised then
+waits, and the access is performed once the core has left reset. A later
+frame that ends while the request waits finds the handshake busy and is
+dropped. A write performed before a core reset is undone by it, so a write
+whose request was pending when rst_n was asserted leaves its register with
+either the written value or its reset value. A setting that must hold
+after a core reset is therefore written after it.
+
+BIST during traffic
+-------------------
+
+Every beat taken before ev_ready falls is processed and its features are
+sent before the march starts. ev_ready stays low until the BIST has ended.
+Because the BIST write crosses from ring_clk, the cycle at which ev_ready
+falls is not fixed relative to the event stream, but each offered beat is
+either taken and processed or not taken.
+
+Merge of the four feature streams
+---------------------------------
+
+The top serves the four partitions' feature streams in round-robin order,
+one feature at a time, and adds the stripe number in bits 4:3 of the cell
+index. The beats of one feature leave in order, with no beat of another
+feature between them. The features of one stripe leave in the order of the
+events that completed them. The order between stripes is free.
+
+Core reset during a feature on the output
+-----------------------------------------
+
+A feature whose first beats have been taken when rst_n is asserted is lost,
+and its remaining beats are never sent. The features in the merge and the
+partitions' feature buffers, the cell state and the events in the FIFO and
+queues are lost as well. After the reset the output is idle until new
+events complete a feature, and the next beat sent is the first beat of a
+record. The consumer discards the beats that it received since the last
+feat_last before the reset.
+
+First entry after a clear
+-------------------------
+
+After a reset or a BIST the first beat that the top takes, event beat or
+time beat, sends a time entry to all four partitions, so all four set the
+same time base from it: base = first timestamp - 2\ :sup:`14`, modulo
+2\ :sup:`15`. Every cleared pixel is then 16,384 us older than the first
+entry and expired, whatever the first timestamp is, and also when the
+timestamps wrap soon after it.
+
+Open points
+===========
+
+The specification leaves these points open. Where this document takes a
+reading, it says so.
+
+* A frame of a length other than 28 bits is "ignored and counted as
+  dropped", but no counter register exists. This document reads it as
+  bit 16 (dropped) of the next response word.
+* The response word is not given for a frame that starts while the access
+  of the frame before it still waits for the core, as it does when rst_n
+  stays asserted across the gap between frames.
+* The cycles at which a partition's STATUS bits 2 (BIST running) and 3
+  (BIST done) change, and what clears bit 3, are not given. The top's
+  STATUS bits are given.
