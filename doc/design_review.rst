@@ -26,9 +26,11 @@ check script.
        third features have nowhere to go, because the state loop does not
        stall.
      - high
-     - Four feature credits per partition, taken at slot start and returned
-       when the feature leaves or the slot ends without one (specification,
-       Feature credits).
+     - Feature credits per partition, taken at slot start and returned
+       when the feature leaves or the slot ends without one. Four were
+       planned; the workload run measured 124.84 Mevent/s with credit
+       stalls at the merge, so there are six (specification, Feature
+       credits).
      - runs ``backpressure`` and ``workload``
    * - R2
      - Stored timestamps are 15 bits wide. After a clear the first event

@@ -92,7 +92,7 @@ and the four partitions.
        with leak, count, threshold and clear
    * - tse_stripe
      - u_feat_out
-     - feature buffer of four features, credit return
+     - feature buffer of six features, credit return
    * - tse_stripe
      - u_cfg
      - register bus slave: weights, decay, sum shift, leak, threshold,
@@ -366,12 +366,18 @@ before it is overwritten.
 Feature credits
 ---------------
 
-A partition has four feature credits. A slot takes one when it starts, and
-gets it back when its feature's last beat leaves the partition or, if the
-cell does not reach its threshold, when the threshold decision is made.
-Output back-pressure therefore stops admission and never stalls the state
-loop. Four credits cover the three slots that can be in flight between slot
-start and threshold decision, plus the merge's wait at the top.
+A partition has six feature credits, one for each place in its feature
+buffer. A slot takes one when it starts, and gets it back when its
+feature's last beat leaves the partition or, if the cell does not reach its
+threshold, when the threshold decision is made. Output back-pressure
+therefore stops admission and never stalls the state loop.
+
+A credit is held for about 15 cycles from slot start to the last beat at
+the partition's pins, which three slots in flight cover at one slot every
+five cycles. The rest covers the merge's wait at the top: with four credits
+the merge's round-robin at 80% output load held the workload's partitions
+for 12 to 23 cycles each in a 16,000-cycle window, which left the rate at
+124.84 Mevent/s; with five one cycle remained, and with six none.
 
 Latency
 -------

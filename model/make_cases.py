@@ -73,6 +73,7 @@ class Case:
         self.expected = []
         self.time = start
         self.stream_time = None
+        self.drain_time = None
         self.undrained = 0
         self.features_undrained = 0
         self.settle = False
@@ -100,6 +101,8 @@ class Case:
         if self.stream_time is not None:
             if time < self.stream_time or time - self.stream_time >= MAXIMUM_STEP:
                 raise tse_model.StreamError(f"{self.name}: time {time} after {self.stream_time}")
+        if self.drain_time is None:
+            self.drain_time = time
         self.stream_time = time
 
     def beat(self, lanes, idle=0, filler=0):
@@ -176,8 +179,14 @@ class Case:
         self.settle = False
 
     def drain(self):
+        # queued entries wait for up to two scrub passes (2,500 cycles each) per
+        # 12,288 us of stream time that a partition has to catch up
+        span = 0
+        if self.stream_time is not None and self.drain_time is not None:
+            span = self.stream_time - self.drain_time
+        self.drain_time = self.stream_time
         bound = min(0xFFFFFF, 4000 + 40 * self.undrained + 20 * self.features_undrained
-                    + self.ready_count)
+                    + self.ready_count + 5000 * (span // 12288))
         self.close_segment()
         self.add(OP_DRAIN, bound)
         self.undrained = 0
