@@ -1,0 +1,41 @@
+export DESIGN_NAME = tse_top
+export DESIGN_NICKNAME = tse_top
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = constraints/tse_top.sdc
+
+# the FIFO SRAMs and the partition's views, at both corners
+SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STRIPE_VIEWS ?= build/tse_stripe/views
+export ADDITIONAL_LEFS = $(SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(STRIPE_VIEWS)/tse_stripe.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(STRIPE_VIEWS)/tse_stripe_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(STRIPE_VIEWS)/tse_stripe_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(STRIPE_VIEWS)/tse_stripe_typ.lib
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# floorplan
+include flow/floorplan.mk
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(shell awk 'BEGIN { print $(TOP_WIDTH) - $(TOP_MARGIN), $(TOP_HEIGHT) - $(TOP_MARGIN) }')
+export MAKE_TRACKS = flow/common/tracks.tcl
+export FASTROUTE_TCL = flow/common/fastroute.tcl
+export FOOTPRINT_TCL = flow/tse_top/pins.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+
+# macros: partitions along the north edge, the FIFO pair in the spine
+# behind the event pins
+export MACRO_PLACE_HALO = 20 20
+export MACRO_PLACEMENT_TCL = flow/tse_top/macros.tcl
+export SPINE_INPUT_BAND = 40
+export TAPCELL_TCL = flow/common/rows.tcl
+
+# power grid and the supply taps
+export PDN_TCL = flow/tse_top/pdn.tcl
+export POST_PDN_TCL = flow/tse_top/supply_taps.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export SCAN_CHAINS = clk:12,13,14 ring_clk:15
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

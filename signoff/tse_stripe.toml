@@ -1,0 +1,53 @@
+include = "signoff/tse_stripe.limits.toml"
+design = "designs/tse_stripe.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tse_stripe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tse_stripe_shift.sdc"]
+
+# partition port budgets: half the period on each side of the boundary
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.25, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[files]
+synth = "build/tse_stripe/synth.v"
+def = "build/tse_stripe/final.def"
+gds = "build/tse_stripe/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the partition's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchronizer is bypassed so that scan controls the reset"

@@ -1,0 +1,71 @@
+include = "signoff/tse_top.limits.toml"
+design = "designs/tse_top.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tse_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tse_top_shift.sdc"]
+
+# budgets where the specification's limits leave them open: scan at half
+# the period of its chain's clock, and in shift mode the functional ports
+# as in func
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [1.6, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "ev_*"
+modes = ["shift"]
+input_ns = [0.1, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "feat_*"
+modes = ["shift"]
+input_ns = [0.1, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["ring_sel", "ring_din", "ring_dout"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[files]
+synth = "build/tse_top/synth.v"
+def = "build/tse_top/final.def"
+gds = "build/tse_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "tse_stripe"
+lef = "build/tse_stripe/views/tse_stripe.lef"
+gds = "build/tse_stripe/final.gds"
+lib = { slow = "build/tse_stripe/views/tse_stripe_slow.lib", typical = "build/tse_stripe/views/tse_stripe_typ.lib", fast = "build/tse_stripe/views/tse_stripe_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each is asserted asynchronously and released through synchronizers of the domains that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchronizers are bypassed so that scan controls every reset"
