@@ -403,3 +403,178 @@ and one event in four returns to a pixel already written, so that the
 event's own tap is not always zero. Every pixel is written about once in
 the run, so about 38% of the tap values in the measurement window are
 nonzero, and every tap lane takes at least 249 different values there.
+
+Testbench
+=========
+
+``tse_top_tb`` drives the pins of its one instance of ``tse_top``, named
+``dut``. clk runs at the period given by ``+period_ns`` (6.4 ns by default)
+and ring_clk at 50 ns, starting at a phase set by ``+seed`` (1 by default).
+Inputs change on falling edges, and monitors count transfers on rising
+edges. Every run starts with both resets low for 200 ns. ``+test=NAME``
+selects the run and its case folder, and ``+trace`` prints every beat taken
+and every feature record started.
+
+``make bench`` builds the testbench in Verilator and runs every run, and
+``make bench-four-state`` runs them in the four-state simulator. A single
+run is ``build/bench/obj/tse_top_tb +test=NAME +period_ns=6.4``.
+
+``tb/files.f`` lists the kit's cell and SRAM models, the RTL and the
+testbench.
+
+Operations
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Operation
+     - Testbench action
+   * - BEAT
+     - ev_valid is high from the falling edge after count idle cycles until
+       the beat is taken. ev_data is random while ev_valid is low.
+   * - WRITE, READ
+     - a 28-bit frame on the falling edges of ring_clk, then ring_sel low
+       for 10 cycles. The response word is read after each of the first 18
+       rising edges with ring_sel high. Every frame must be reported as
+       performed, with read data 0 after a write. The first frame after a
+       reset is followed by a read of ID and sent again once if it was not
+       performed, because its first bits can fall in the release of a
+       synchronizer.
+   * - DRAIN
+     - reads the STATUS register of partitions 0 to 3 in rounds until one
+       round finds every partition idle and not clearing, with no feature
+       beat received during the round. The run fails when a round that
+       starts after count cycles still finds a partition busy.
+   * - BIST
+     - writes the top's CONTROL register, reads STATUS until BIST done is set
+       and BIST running is clear, then reads the combined signature. With
+       argument bit 0 set, the write frame starts when the preceding beats
+       need count cycles at one beat per cycle. A frame whose last bit would
+       come before all those beats are taken is cut to 27 bits, which the
+       ring drops, and sent again.
+   * - RESET
+     - after the response to the previous frame has been read, the selected
+       resets are low for count ring_clk periods, from 1.3 ns after a falling
+       edge of clk.
+   * - MARK
+     - opens or closes the rate window at the falling edge after the
+       preceding beat was taken.
+   * - END
+     - waits for every expected beat, then 300 cycles more.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Condition
+   * - Feature beats
+     - The stripe of a record is bits 4:3 of its first beat. The beats of
+       each stripe equal its beats in ``expect.hex`` in order, including
+       feat_last. No beat comes beyond them, and all of them arrive.
+   * - Register reads
+     - READ data, the ID register after every added read, and the BIST
+       signature.
+   * - Response word
+     - ring_dout is 0 after the 18 response bits, between frames and while
+       ring_rst_n is low.
+   * - Output stage
+     - After a cycle with feat_ready low, feat_valid is unchanged, and with
+       it feat_last and feat_data.
+   * - Core reset
+     - ev_ready and feat_valid are 0 from 0.1 ns after rst_n falls and in
+       every cycle of the reset. ev_ready stays low for at least 256 cycles
+       after the release and rises within 1,000.
+   * - ev_ready
+     - changes only at a rising edge of clk or while rst_n is low.
+   * - Unknown values
+     - none on ev_ready, feat_valid and ring_dout after the first reset, nor
+       on feat_data and feat_last with feat_valid high (seen in four-state
+       simulation only).
+   * - BIST
+     - top STATUS reports ev_ready low while the BIST runs, and the beats
+       before an early BIST frame are taken before its last bit.
+   * - Watchdog
+     - 150,000 cycles without a beat taken or a feature beat while the
+       testbench waits on the design, or 40 ms of simulated time.
+
+Procedures
+----------
+
+The handshake and resets runs begin with a procedure of the testbench,
+then reset both sides for 150 ns and play their case files with every
+check.
+
+The handshake procedure asserts one reset for 150 ns at a series of
+offsets from the first bit of a frame, one frame per trial. A ring reset
+also ends the frame at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Reset
+     - Frames
+     - Offsets
+   * - rst_n
+     - write of partition 1's first WEIGHT register, read of ID
+     - bit cycles 0, 9, 18 and 27, and each of the 56 clk cycles after
+       ring_sel falls
+   * - ring_rst_n
+     - write and read of partition 1's first WEIGHT register
+     - every second bit cycle, and each of the 10 ring_clk cycles after
+       ring_sel falls
+
+A write alternates between 0x5AC3 and 0xA53C. The next frame reads the
+register back. That read must be performed and return the old value, the
+new one, or 0 after rst_n. A disturbed read that is reported as performed
+must return its whole data. After the sweep, the same register of the
+other partitions and the next WEIGHT register of partition 1 must still
+read 0.
+
+The resets procedure runs random traffic with feat_ready random. Its
+features are not compared.
+
+#. rst_n alone for 150 ns, released 25 ns after ring_sel falls at the end
+   of a write frame, with a beat offered throughout. The register holds the
+   written value or 0, and THRESHOLD reads its reset value.
+#. ring_rst_n alone for 150 ns from bit 14 of a write frame, and a write
+   frame from the first falling edge of ring_clk after the release. The
+   aborted write is not performed, the next one is performed or dropped
+   whole, and THRESHOLD keeps its written value.
+#. Both resets together for 150 ns, and a write frame from the first
+   falling edge of ring_clk after the release.
+#. A write frame shifted entirely within rst_n and one within ring_rst_n.
+   Neither is performed.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Line
+     - Value
+   * - ``FIGURE event_rate_meps``
+     - events taken at the pins per microsecond of simulated time between
+       the two MARK records
+   * - ``FIGURE window_start_ns``, ``FIGURE window_stop_ns``
+     - the rate window, which is also the window for the power activity
+   * - ``FIGURE cycles``
+     - clk cycles of the run
+
+Not checked
+-----------
+
+* The latencies of the specification, the scan chains, test_mode and the
+  shift mode.
+* The dropped flag of the response word, beyond a frame cut short during an
+  early BIST start, and frames of other wrong lengths.
+* Partition STATUS and top STATUS bits other than those the operations
+  read.
