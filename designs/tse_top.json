@@ -78,7 +78,8 @@
   "model": "model/tse_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "tse_stripe"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
