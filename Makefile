@@ -107,3 +107,8 @@ check-cases:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/make_cases.py --out build/cases > /dev/null
 	diff -r -q tests/cases build/cases
+
+# every check of CI, with a line of counts at the end
+.PHONY: check
+check:
+	scripts/check.sh

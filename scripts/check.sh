@@ -1,0 +1,47 @@
+#!/bin/bash
+# Runs every check that CI runs, in order, and ends with one line of counts.
+# Each step runs to the end even after an earlier one failed, so that one
+# landing shows every miss.
+cd "$(dirname "$0")/.."
+mkdir -p build/check
+passed=0
+failed=0
+names=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "build/check/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (build/check/$name.log)"
+    tail -15 "build/check/$name.log"
+    failed=$((failed + 1))
+    names+=("$name")
+  fi
+}
+
+signoff_function() {
+  signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants --out "build/check/signoff-$1" -j 4
+}
+
+signoff_early() {
+  signoff run "signoff/$1.toml" --early "build/$1/placed.def" --out "build/check/early-$1" -j 4
+}
+
+step model make model-test
+step cases make check-cases
+step function-tse_stripe signoff_function tse_stripe
+step function-tse_top signoff_function tse_top
+step layout make place
+step floorplan make check-floorplan
+step early-tse_stripe signoff_early tse_stripe
+step early-tse_top signoff_early tse_top
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${names[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
