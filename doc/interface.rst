@@ -351,8 +351,9 @@ ring_sel high.
      - 0
      - none
 
-After ring_rst_n is released, the first frame may start at the third
-rising edge of ring_clk, and its response word is 0.
+After ring_rst_n is released, ring_sel may be high first at the fourth
+rising edge of ring_clk, or at the second in test_mode, and the response
+word of that first frame is 0.
 
 .. list-table:: Response word
    :header-rows: 1
@@ -669,7 +670,9 @@ ignore writes.
      - 0x1
      - read
      - bit 0 clearing, bit 1 idle (no entry held, no slot in flight,
-       feature buffer empty), bit 2 BIST running, bit 3 BIST done
+       feature buffer empty, neither clearing nor running the march, so
+       0 whenever bit 0 or bit 2 is 1), bit 2 BIST running, bit 3 BIST
+       done
    * - 0x86
      - SIGNATURE
      - 0
@@ -691,8 +694,16 @@ Resets
 
 Each reset is asserted asynchronously and released through a
 two-flip-flop synchronizer on its clock, and each partition synchronizes
-rst_n again. In test_mode the synchronizers are bypassed. The minimum
-lengths count periods of running clocks.
+rst_n again. The minimum lengths count periods of running clocks.
+
+In test_mode the synchronizers are bypassed, so a release acts at the
+first rising edge of its clock. After a release of rst_n the partitions
+clear their memories, and ev_ready rises, four clk cycles earlier than in
+func mode. After a release of ring_rst_n, ring_sel may be high first at the
+second rising edge of ring_clk instead of the fourth. test_mode also holds
+every clock gate open, so the WEIGHT registers take the register bus's data
+in every cycle, and functional operation is specified only with test_mode
+low.
 
 .. list-table::
    :header-rows: 1
@@ -717,9 +728,9 @@ lengths count periods of running clocks.
      - 150 ns, three ring_clk periods
      - The frame being shifted is cut off and lost, ring_dout is 0, and
        the ring takes no frame.
-     - The handshake is idle. The first frame may start at the third
-       rising edge of ring_clk, and its response word is 0. The core
-       registers, the streams and the memories are unchanged.
+     - The handshake is idle. ring_sel may be high first at the fourth
+       rising edge of ring_clk, and the first frame's response word is
+       0. The core registers, the streams and the memories are unchanged.
 
 No port accepts a transfer while the logic behind it is in reset. A frame
 whose request to the core has been raised is performed whole or not at all,
@@ -833,14 +844,16 @@ data or none.
 
 While ring_rst_n is asserted the ring takes no frame, and a frame that is
 being shifted when it is asserted is cut off and lost. The first frame
-after the release may start at the third rising edge of ring_clk, and its
-response word is 0, so the outcome of a frame that was pending at the ring
-reset is not reported.
+after the release may be sampled from the fourth rising edge of ring_clk,
+and its response word is 0, so the outcome of a frame that was pending at
+the ring reset is not reported.
 
-The ring takes frames while rst_n is asserted. A request raised then
-waits, and the access is performed once the core has left reset. A later
-frame that ends while the request waits finds the handshake busy and is
-dropped. A write performed before a core reset is undone by it, so a write
+A frame with any bit sampled while rst_n is asserted, as the ring domain
+sees it through its own synchronizer, is dropped. A request raised before
+rst_n falls waits, and the access is performed once the core has left
+reset, once more if the core had performed it before the reset without the
+ring seeing the acknowledge. A later frame that ends while the request
+waits finds the handshake busy and is dropped. A write performed before a core reset is undone by it, so a write
 whose request was pending when rst_n was asserted leaves its register with
 either the written value or its reset value. A setting that must hold
 after a core reset is therefore written after it.

@@ -278,7 +278,7 @@ value is 0 without a mask.
 
 Kernel k has 25 signed 4-bit weights w[k][t] (-8 to 7). Its tree sum is
 S[k] = sum over t of w[k][t] x v[t], with v[t] the signed surface value, a
-17-bit signed number (|S| <= 25 x 255 x 8). The shifted sum is
+17-bit signed number, since its magnitude is at most 25 x 255 x 8. The shifted sum is
 S[k] >>> SUM_SHIFT, an arithmetic right shift by 0 to 15.
 
 Cell state
@@ -489,7 +489,15 @@ Resets
 rst_n resets the core domain and ring_rst_n the ring domain. Each is
 asserted asynchronously and released through ``tse_sync``; every partition
 synchronizes rst_n again. In test_mode the synchronizers are bypassed so
-that scan controls every reset.
+that scan controls every reset, and a release acts at the first rising
+edge of its clock. Every step that follows a release of rst_n in a
+partition, the clearing and the rise of ev_ready included, therefore comes
+four clk cycles earlier than in func mode, since two synchronizers of two
+flip-flops are bypassed, and the first ring frame after ring_rst_n may
+start two ring_clk cycles earlier (see Register ring). test_mode also holds
+every clock gate open, so each WEIGHT register takes the register bus's
+data in every cycle. Functional operation is therefore specified with
+test_mode low, and with test_mode high only the reset timing above.
 
 .. list-table::
    :header-rows: 1
@@ -576,11 +584,17 @@ in the same cycle. Ring writes to a partition's CONTROL register are
 performed and change nothing, since only the top's BIST sequencer starts a
 partition's march. The core serves one access at a time.
 
-After ring_rst_n is released, the first frame may start at the third rising
-edge of ring_clk, and its response word is 0. A frame cut off by ring_rst_n
-is lost. The ring takes frames while rst_n is asserted; a request raised
-then waits, and the access is performed once the core has left reset. A
-write performed before a core reset is undone by it.
+After ring_rst_n is released, ring_sel may rise after the third rising edge
+of ring_clk, so that the fourth edge is the first to sample it high, and in
+test_mode after the first rising edge, so that the second samples it high.
+The response word of this first frame is 0. A frame cut off by ring_rst_n
+is lost. A frame with any bit sampled while rst_n is asserted, as the ring
+domain sees it through its own synchronizer, is dropped, since no port
+takes a transfer while the logic behind it is in reset. A request raised
+before rst_n falls waits, and its access is performed once the core has
+left reset; if the core had performed it already but the ring had not yet
+seen the acknowledge, it is performed again with the same frame. A write
+performed before a core reset is undone by it.
 
 Registers
 ---------
@@ -641,8 +655,10 @@ Registers
      - read
 
 Unused bits read 0; other addresses read 0 and ignore writes, at both
-levels. The BIST keeps every configuration register. A partition is idle when it holds no entry, no slot is in flight and its feature buffer
-is empty.
+levels. The BIST keeps every configuration register. A partition is idle
+when it holds no entry, no slot is in flight, its feature buffer is empty
+and it is neither clearing its memories nor running its march, so its
+STATUS bit 1 is 0 whenever bit 0 or bit 2 is 1.
 
 .. list-table:: Top registers (target 5)
    :header-rows: 1

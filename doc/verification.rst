@@ -139,8 +139,11 @@ Runs
        events across a wrap, a long output stall with queued time beats,
        a first timestamp just before the wrap (R2)
    * - bist
-     - BIST with the FIFO half full, the signature, and the first event
-       after the BIST (R5, R2)
+     - BIST started with about 170 beats in the FIFO, stripe 3's events
+       ahead of those of stripes 0 to 2, so that those stripes are idle
+       while the FIFO still holds their events; the signature, partition
+       STATUS during the march, and the first event after the BIST (R5,
+       R2)
    * - handshake
      - each reset asserted in each cycle of a ring write and of a ring
        read; registers change only by whole frames (R8)
@@ -148,7 +151,9 @@ Runs
      - sum shift and leak settings with saturation at both ends (R9)
    * - resets
      - each reset alone in mid-traffic with an access in the first cycle
-       after it ends, and both resets together at their minimum length
+       after it ends, both resets together at their minimum length, a
+       partition STATUS read during the clear after rst_n, and the reset
+       timing in test mode
    * - ring
      - every register written and read, addressed and broadcast
    * - random
@@ -330,9 +335,9 @@ clearing.
    * - workload
      - 8,000
      - 16,000
-     - 60
-     - 15,468
-     - 37,900
+     - 32
+     - 15,502
+     - 29,600
    * - halo
      - 164
      - 322
@@ -358,11 +363,11 @@ clearing.
      - 192
      - 9,600
    * - bist
-     - 521
-     - 1,041
+     - 531
+     - 1,061
      - 34
      - 844
-     - 14,800
+     - 15,200
    * - handshake
      - 60
      - 120
@@ -384,9 +389,9 @@ clearing.
    * - ring
      - 4
      - 8
-     - 158
+     - 102
      - 16
-     - 47,100
+     - 30,400
    * - random
      - 1,200
      - 1,824
@@ -394,7 +399,7 @@ clearing.
      - 658
      - 13,800
 
-Ring frames take about three quarters of the 193,500 estimated cycles.
+Ring frames take about two thirds of the 168,900 estimated cycles.
 The workload and ring runs are the longest because every weight register
 is written by its own frame.
 
@@ -448,8 +453,12 @@ Operations
        beat received during the round. The run fails when a round that
        starts after count cycles still finds a partition busy.
    * - BIST
-     - writes the top's CONTROL register, reads STATUS until BIST done is set
-       and BIST running is clear, then reads the combined signature. With
+     - writes the top's CONTROL register, then reads the STATUS of
+       partitions 0 to 3 and of the top in turn until the top's BIST done
+       is set and BIST running is clear, then reads the combined
+       signature. A round of five reads takes about 1,500 cycles, less than
+       a partition's march, so every partition is read while its march
+       runs. With
        argument bit 0 set, the write frame starts when the preceding beats
        need count cycles at one beat per cycle. A frame whose last bit would
        come before all those beats are taken is cut to 27 bits, which the
@@ -498,7 +507,16 @@ Checks
        simulation only).
    * - BIST
      - top STATUS reports ev_ready low while the BIST runs, and the beats
-       before an early BIST frame are taken before its last bit.
+       before an early BIST frame are taken before its last bit. At least
+       one STATUS read of each partition reports BIST running.
+   * - Partition STATUS
+     - In every read, by a BIST, a DRAIN or the resets procedure, bit 1
+       (idle) is 0 when bit 0 (clearing) or bit 2 (BIST running) is 1.
+   * - Register bus
+     - An assertion in the top's register bus master, which the testbench
+       runs with the RTL, requires each partition's cfg_rvalid exactly
+       four cycles after that partition was sent a read, and low in every
+       other cycle.
    * - Watchdog
      - 150,000 cycles without a beat taken or a feature beat while the
        testbench waits on the design, or 40 ms of simulated time.
@@ -551,6 +569,20 @@ features are not compared.
    falling edge of ring_clk after the release.
 #. A write frame shifted entirely within rst_n and one within ring_rst_n.
    Neither is performed.
+#. With traffic stopped, rst_n alone for 150 ns in func mode, and a read
+   of partition 2's STATUS whose ring_sel is first sampled at the third
+   rising edge of ring_clk after the release. The specification gives no
+   time from which the ring takes a frame after rst_n, so the read is held
+   to the Partition STATUS check only when it is performed. With the
+   current RTL it is performed and reads 0x1 (clearing).
+#. The same rst_n pulse, at the same phase of clk, in test mode
+   (test_mode 1, scan_en 0). ev_ready rises exactly four cycles earlier
+   after the release than in func mode.
+#. In test mode, ring_rst_n alone for 150 ns, released 20 ns before a
+   rising edge of ring_clk, and a write of partition 1's DECAY register
+   whose ring_sel is first sampled at the second rising edge after the
+   release. The next frame reports it performed, and DECAY reads the
+   written value. test_mode then returns to 0.
 
 Figures
 -------
@@ -572,9 +604,111 @@ Figures
 Not checked
 -----------
 
-* The latencies of the specification, the scan chains, test_mode and the
-  shift mode.
+* The latencies of the specification, the scan chains and the shift mode.
+  test_mode is checked only for the reset timing.
 * The dropped flag of the response word, beyond a frame cut short during an
   early BIST start, and frames of other wrong lengths.
 * Partition STATUS and top STATUS bits other than those the operations
   read.
+
+Mutants
+=======
+
+Sign-off draws 30 mutants over all modules of a level and 20 more in its
+control logic, and the testbench must catch 26 of the first and 14 of the
+second. A mutant is simulated in the netlist that synthesis reads from the
+RTL, which holds none of the RTL's assertions. At ``tse_top`` that netlist
+is the whole design, so a mutant is caught only at the top's ports. At
+``tse_stripe`` it is the partition, and the top's RTL around it keeps its
+assertions, the register bus check among them.
+
+.. list-table:: Latest runs
+   :header-rows: 1
+   :widths: 16 21 33 30
+
+   * - Level
+     - All modules
+     - Control logic
+     - Result
+   * - tse_top
+     - 25 of 30
+     - 20 of 20, after one mutant proved equivalent and one set aside
+     - one short of the bar
+   * - tse_stripe
+     - 28 of 30
+     - 16 of 20, after one mutant set aside
+     - passes
+
+The bist run catches a BIST that starts its march without draining the
+FIFO (top mutant 13), the test mode step of the resets procedure catches a
+ring reset that is not bypassed in test mode (21), and the partition STATUS
+reads during the BIST catch a partition that reports idle during its march
+(23).
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 12 8 40 40
+
+   * - Level
+     - Mutant
+     - Change
+     - Reason
+   * - tse_top
+     - 3
+     - clock inverted at the clock gate of entry 0 of a partition's entry
+       buffer
+     - equivalent at the ports: the entry loads half a cycle early from
+       data that is stable for the whole cycle and is read only later
+   * - tse_top
+     - 9
+     - write_step toggles in elements 0 and 5 of the top's march
+     - equivalent at the ports: neither element uses it, and element 0
+       leaves it as it found it after 256 steps
+   * - tse_top
+     - 10
+     - a write to a partition register also returns cfg_rvalid
+     - equivalent at the top's ports, which use read data only at a read's
+       return; the register bus assertion fails on it in the RTL testbench
+   * - tse_top
+     - 11
+     - bit 7 of a partition's time base stuck at 0 in the relative time
+     - equivalent at the ports: every relative time after the first entry,
+       which is a time entry, moves by the same amount, so no age changes
+   * - tse_top
+     - 24
+     - the valid bit that enables an adder tree stage stuck at 1
+     - equivalent at the ports: the stage also loads in cycles whose sums
+       nothing uses
+   * - tse_stripe
+     - 17
+     - bist_en raised one state early
+     - equivalent at the ports with the kit's SRAM model; the assertion on
+       the macros' BIST entry fails on it in the RTL testbench
+   * - tse_stripe
+     - 28
+     - a march element's address order
+     - equivalent at the ports: the data backgrounds make every compacted
+       word byte-periodic, so the signature does not see the order
+   * - tse_stripe
+     - 95
+     - a timestamp bank's read enable stuck at 1, also during writes
+     - equivalent at the ports: the write-through data is never captured
+   * - tse_stripe
+     - 98
+     - the first valid bit of the tap lanes without reset
+     - equivalent at the ports: a wrong value after reset only loads
+       pipeline stages whose data no slot uses
+   * - tse_stripe
+     - 104
+     - a scrub check flag without reset
+     - equivalent at the ports: the flag is cleared in the first cycle
+       after reset, while the scrub is stopped
+   * - tse_stripe
+     - 101
+     - march_start left out of the partition's ev_ready
+     - equivalent at the ports of the top, which drains a partition before
+       it starts the march
+
+The top misses its bar by one mutant because all five of its survivors
+are equivalent at its ports and the proof that would replace them does not
+finish on the whole design within its time.

@@ -495,7 +495,25 @@ def bist():
     # over 16,384 us of traffic, so a time base kept across the BIST would make
     # cleared pixels look fresh
     spread_burst(case, cluster, 100, step=200, idle=10)
-    spread_burst(case, cluster, 300, step=1)
+    spread_burst(case, cluster, 100, step=1)
+
+    # The BIST starts with about 170 beats in the FIFO: stripe 3's events first, which drain
+    # at its own rate while stripes 0 to 2 stand idle, then events of stripes 0 to 2 that are
+    # still in the FIFO when stripe 3 runs out of entries.
+    for number in range(150):
+        lanes = []
+        for lane in range(2):
+            x, y = cluster.position(3)
+            lanes.append((x, y, case.random.getrandbits(1), case.time))
+        case.beat(lanes)
+        case.step(1)
+    for number in range(60):
+        lanes = []
+        for lane in range(2):
+            x, y = cluster.position((2 * number + lane) % 3)
+            lanes.append((x, y, case.random.getrandbits(1), case.time))
+        case.beat(lanes)
+        case.step(1)
     case.bist(early=64)
 
     case.read(TOP, TOP_SIGNATURE_LOW)
