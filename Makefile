@@ -1,67 +1,208 @@
 include tools/tools.mk
 
 LEVELS = tse_stripe tse_top
+CORNERS = slow typ fast
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 results = build/$(1)/results/ihp-sg13g2/$(1)/base
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
-flow_scripts = $(wildcard flow/common/*.tcl flow/$(1)/*.tcl) flow/$(1)/config.mk flow/floorplan.mk
+corner_suffix = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m55C))
+stripe_views = build/tse_stripe/views/tse_stripe.lef $(foreach corner,$(CORNERS),build/tse_stripe/views/tse_stripe_$(corner).lib)
 
-.PHONY: synth floorplan place check-floorplan $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-floorplan-$(level))
+STAGES = synth floorplan place cts grt route
+.PHONY: $(STAGES) views handoff pictures check-floorplan FORCE \
+	$(foreach stage,$(STAGES) check-floorplan,$(foreach level,$(LEVELS),$(stage)-$(level)))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+grt: $(foreach level,$(LEVELS),grt-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+views: $(stripe_views)
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): build/$(level)/floorplan.def))
 $(foreach level,$(LEVELS),$(eval place-$(level): build/$(level)/placed.def))
+$(foreach level,$(LEVELS),$(eval cts-$(level): build/$(level)/cts_timing.rpt))
+$(foreach level,$(LEVELS),$(eval grt-$(level): build/$(level)/grt_timing.rpt))
+$(foreach level,$(LEVELS),$(eval route-$(level): build/$(level)/final.gds))
+
+# Each stage depends on a stamp that holds the sha256 of its inputs. The
+# stamp is rewritten only when that changes, so a stage is redone when the
+# content of an input changes, not its date. A stage removes only its own
+# databases: those of later stages stay valid while its output is the same.
+FORCE:
+define stamp_rule
+build/$(1)/stamps/$(2): $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(3) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+# inputs of each stage; a stage's databases stay in the flow's results
+settings = flow/$(1)/config.mk flow/floorplan.mk tools/tools.mk tools/layout_settings.tcl
+synth_inputs = designs/$(1).json $(call rtl_files,$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk
+floorplan_inputs = build/$(1)/synth.v constraints/$(1).sdc $(call settings,$(1)) \
+	$(addprefix flow/common/,tracks.tcl fastroute.tcl scan_swap.tcl rows.tcl pin_rows.tcl write_def.tcl) \
+	$(wildcard $(addprefix flow/$(1)/,pins.tcl macros.tcl pdn.tcl supply_taps.tcl)) $(if $(filter tse_top,$(1)),$(stripe_views))
+place_inputs = $(call results,$(1))/2_floorplan.odb $(call settings,$(1)) flow/common/scan_stitch.tcl flow/common/report_stage.tcl
+cts_inputs = $(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc $(call settings,$(1)) constraints/$(1).sdc \
+	flow/common/cts.tcl flow/common/clock_report.tcl flow/common/report_stage.tcl $(wildcard flow/$(1)/clock_*.tcl)
+grt_inputs = $(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc $(call settings,$(1)) flow/common/report_stage.tcl \
+	$(wildcard flow/$(1)/antennas.tcl)
+route_inputs = $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc $(call settings,$(1)) \
+	tools/routed_repair.tcl flow/common/write_def.tcl flow/common/report_stage.tcl flow/common/clock_report.tcl \
+	$(if $(filter tse_top,$(1)),build/tse_stripe/final.gds)
+$(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts grt route,\
+	$(eval $(call stamp_rule,$(level),$(stage),$(call $(stage)_inputs,$(level))))))
 
 # synthesis
 define synth_rule
-build/$(1)/synth.v: designs/$(1).json $(call rtl_files,$(1)) constraints/$(1).sdc tools/synth.tcl
+build/$(1)/synth.v: build/$(1)/stamps/synth
 	mkdir -p build/$(1)
 	$(call synthesize,$(1),build/$(1),constraints/$(1).sdc,$(call rtl_files,$(1))) > build/$(1)/synth.log 2>&1 || (tail -20 build/$(1)/synth.log; exit 1)
 	cat build/$(1)/synth_counts.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 
+# Timing report of a stage: level, stage, parasitics, report
+report_stage = $(call orfs,$(1)) run RUN_SCRIPT=flow/common/report_stage.tcl STAGE=$(2) PARASITICS=$(3) REPORT=$(4) \
+	> $(4:.rpt=.log) 2>&1 || (tail -20 $(4:.rpt=.log); exit 1)
+clock_report = $(call orfs,$(1)) run RUN_SCRIPT=flow/common/clock_report.tcl STAGE=$(2) PARASITICS=$(3) REPORT=$(4) \
+	> $(4:.rpt=.log) 2>&1 || (tail -20 $(4:.rpt=.log); exit 1)
+
 # Floorplan, macros, pins, scan swap and power grid, then placement with the
 # chains stitched after global placement and a setup repair under ideal
-# clocks, whose database becomes the placed one. Each stage's database stays
-# in the flow's results; the flow's synthesis step only takes the netlist over.
-define layout_rule
-build/$(1)/floorplan.def: build/$(1)/synth.v constraints/$(1).sdc $(call flow_scripts,$(1)) $(2)
-	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/objects build/$(1)/reports
+# clocks, whose database becomes the placed one. The flow's synthesis step
+# only takes the netlist over.
+define floorplan_rule
+build/$(1)/floorplan.def $(call results,$(1))/2_floorplan.odb &: build/$(1)/stamps/floorplan
 	mkdir -p $(call results,$(1))
+	rm -f $(call results,$(1))/1_* $(call results,$(1))/2_*
 	cp build/$(1)/synth.v $(call results,$(1))/1_2_yosys.v
 	cp constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
 	$(call orfs,$(1)) -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc floorplan > build/$(1)/floorplan.log 2>&1 || (tail -20 build/$(1)/floorplan.log; exit 1)
-	ODB=$(call results,$(1))/2_floorplan.odb DEF=$$@ $(call pnr_session,flow/common/write_def.tcl) > /dev/null
+	ODB=$(call results,$(1))/2_floorplan.odb DEF=build/$(1)/floorplan.def $(call pnr_session,flow/common/write_def.tcl) > /dev/null
 
-build/$(1)/placed.def: build/$(1)/floorplan.def
+build/$(1)/placed.def $(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc &: build/$(1)/stamps/place
 	rm -f $(call results,$(1))/3_*
 	$(call orfs,$(1)) -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc place place_repair_timing > build/$(1)/place.log 2>&1 || (tail -20 build/$(1)/place.log; exit 1)
 	cp $(call results,$(1))/3_6_place_repair_timing.odb $(call results,$(1))/3_place.odb
-	$(call orfs,$(1)) run RUN_SCRIPT=flow/common/report_stage.tcl STAGE=3_place REPORT=build/$(1)/place_timing.rpt > /dev/null 2>&1
-	head -5 build/$(1)/place_timing.rpt
-	ODB=$(call results,$(1))/3_place.odb DEF=$$@ $(call pnr_session,flow/common/write_def.tcl) > /dev/null
+	$(call report_stage,$(1),3_place,placement,build/$(1)/place_timing.rpt)
+	head -6 build/$(1)/place_timing.rpt
+	ODB=$(call results,$(1))/3_place.odb DEF=build/$(1)/placed.def $(call pnr_session,flow/common/write_def.tcl) > /dev/null
 endef
-$(eval $(call layout_rule,tse_stripe,))
-$(eval $(call layout_rule,tse_top,build/tse_stripe/views/tse_stripe.lef build/tse_stripe/views/tse_stripe_slow.lib build/tse_stripe/views/tse_stripe_fast.lib build/tse_stripe/views/tse_stripe_typ.lib))
+$(foreach level,$(LEVELS),$(eval $(call floorplan_rule,$(level))))
 
-# the partition's abstract and timing views for the top, a session a corner
-build/tse_stripe/views/tse_stripe_%.lib: build/tse_stripe/placed.def flow/common/abstract.tcl constraints/tse_stripe.sdc
-	CORNER=$* ODB=$(call results,tse_stripe)/3_place.odb SDC=constraints/tse_stripe.sdc VIEWS=build/tse_stripe/views \
-	  $(call pnr_session,flow/common/abstract.tcl) > build/tse_stripe/views_$*.log 2>&1 || (tail -20 build/tse_stripe/views_$*.log; exit 1)
-build/tse_stripe/views/tse_stripe.lef: build/tse_stripe/views/tse_stripe_slow.lib
+# Clock tree with the SRAM clock pins 1.0 ns early, timing repair against
+# the port budgets of the built tree, and hold repair at both corners
+define cts_rule
+build/$(1)/cts_timing.rpt $(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc &: build/$(1)/stamps/cts
+	rm -f $(call results,$(1))/4_* build/$(1)/cts_timing.rpt
+	$(call orfs,$(1)) do-4_1_cts do-4_cts > build/$(1)/cts.log 2>&1 || (tail -20 build/$(1)/cts.log; exit 1)
+	$(call clock_report,$(1),4_cts,placement,build/$(1)/cts_clock.rpt)
+	$(call report_stage,$(1),4_cts,placement,build/$(1)/cts_timing.rpt.new)
+	mv build/$(1)/cts_timing.rpt.new build/$(1)/cts_timing.rpt
+	head -6 build/$(1)/cts_timing.rpt
+endef
+$(foreach level,$(LEVELS),$(eval $(call cts_rule,$(level))))
 
-# floorplan and scan targets on the placed design
+# Global route, with repair and antenna repair on its parasitics. The router
+# stops where the die lacks tracks; detailed routing waits, too, until setup
+# is within GRT_SETUP_LIMIT of met.
+GRT_SETUP_LIMIT = -0.1
+define grt_rule
+build/$(1)/grt_timing.rpt $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc &: build/$(1)/stamps/grt
+	rm -f $(call results,$(1))/5_1_* build/$(1)/grt_timing.rpt
+	$(call orfs,$(1)) do-5_1_grt > build/$(1)/grt.log 2>&1 || (tail -20 build/$(1)/grt.log; exit 1)
+	sed -n '/Final congestion report/,/^Total/p' build/$(1)/grt.log | head -12
+	grep -E 'GRT-9038|GRT-9011' build/$(1)/grt.log | tail -2
+	$(call report_stage,$(1),5_1_grt,global_routing,build/$(1)/grt_timing.rpt.new)
+	head -6 build/$(1)/grt_timing.rpt.new
+	awk -v limit=$(GRT_SETUP_LIMIT) '/^setup wns/ { if ($$$$3 < limit) { print "setup misses by " -$$$$3 " ns at global route"; exit 1 } }' build/$(1)/grt_timing.rpt.new
+	mv build/$(1)/grt_timing.rpt.new build/$(1)/grt_timing.rpt
+endef
+$(foreach level,$(LEVELS),$(eval $(call grt_rule,$(level))))
+
+# Detailed route with antenna repair, fill cells, the final database with
+# its parasitics, and the GDS merged with the macros' layouts. The final DEF
+# is written from the database, as sign-off reads it.
+define route_rule
+build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc \
+	$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef &: build/$(1)/stamps/route
+	rm -f $(call results,$(1))/5_2_* $(call results,$(1))/5_3_* $(call results,$(1))/5_route.* $(call results,$(1))/6_* build/$(1)/final.gds
+	$(call orfs,$(1)) do-5_2_route > build/$(1)/route.log 2>&1 || (tail -20 build/$(1)/route.log; exit 1)
+	grep -E 'DRT-0199' build/$(1)/route.log | tail -1
+	$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds > build/$(1)/finish.log 2>&1 || (tail -20 build/$(1)/finish.log; exit 1)
+	ODB=$(call results,$(1))/6_final.odb DEF=build/$(1)/final.def $(call pnr_session,flow/common/write_def.tcl) > /dev/null
+	cp $(call results,$(1))/6_final.v build/$(1)/final.v
+	cp $(call results,$(1))/6_final.spef build/$(1)/final.spef
+	cp $(call results,$(1))/6_final.sdc build/$(1)/final.sdc
+	$(call report_stage,$(1),6_final,$(call results,$(1))/6_final.spef,build/$(1)/final_timing.rpt)
+	$(call clock_report,$(1),6_final,$(call results,$(1))/6_final.spef,build/$(1)/final_clock.rpt)
+	head -6 build/$(1)/final_timing.rpt
+	cp $(call results,$(1))/6_final.gds build/$(1)/final.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_rule,$(level))))
+
+# Views of a level for the level above, from its routed database: Liberty
+# at each corner in a session of its own, and the LEF abstract
+view_libs_tse_stripe = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(1)).lib
+view_libs_tse_top = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(1)).lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call corner_suffix,$(1)).lib build/tse_stripe/views/tse_stripe_$(1).lib
+define views_rule
+$(foreach corner,$(CORNERS),$(eval $(call stamp_rule,$(1),views_$(corner),$(call results,$(1))/6_final.odb \
+	$(call results,$(1))/6_final.spef constraints/$(1).sdc flow/common/abstract.tcl $(call view_libs_$(1),$(corner)))))
+$(2)/$(1)_%.lib: build/$(1)/stamps/views_%
+	mkdir -p $(2)
+	LEVEL=$(1) CORNER=$$* ODB=$(call results,$(1))/6_final.odb SPEF=$(call results,$(1))/6_final.spef SDC=constraints/$(1).sdc \
+	  LIBS="$$(call view_libs_$(1),$$*)" VIEWS=$(2) \
+	  $(call pnr_session,flow/common/abstract.tcl) > build/$(1)/views_$$*.log 2>&1 || (tail -20 build/$(1)/views_$$*.log; exit 1)
+$(2)/$(1).lef: $(2)/$(1)_slow.lib ;
+endef
+# the views stay once the hand-off copies them
+.SECONDARY: $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),build/$(level)/views/$(level)_$(corner).lib))
+$(eval $(call views_rule,tse_stripe,build/tse_stripe/views))
+$(eval $(call views_rule,tse_top,build/tse_top/views))
+
+# Hand-off views of each level: GDS, LEF, Liberty at each corner, netlist,
+# parasitics and constraints
+handoff_files = build/handoff/$(1)/$(1).gds build/handoff/$(1)/$(1).lef \
+	$(foreach corner,$(CORNERS),build/handoff/$(1)/$(1)_$(corner).lib) \
+	build/handoff/$(1)/$(1).v build/handoff/$(1)/$(1).spef build/handoff/$(1)/$(1).sdc
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+define handoff_rule
+build/handoff/$(1)/$(1).gds: build/$(1)/final.gds
+	mkdir -p $$(@D) && cp $$< $$@
+build/handoff/$(1)/$(1).v: build/$(1)/final.v
+	mkdir -p $$(@D) && cp $$< $$@
+build/handoff/$(1)/$(1).spef: build/$(1)/final.spef
+	mkdir -p $$(@D) && cp $$< $$@
+build/handoff/$(1)/$(1).sdc: build/$(1)/final.sdc
+	mkdir -p $$(@D) && cp $$< $$@
+build/handoff/$(1)/$(1).lef: build/$(1)/views/$(1).lef
+	mkdir -p $$(@D) && cp $$< $$@
+build/handoff/$(1)/$(1)_%.lib: build/$(1)/views/$(1)_%.lib
+	mkdir -p $$(@D) && cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+# a picture of each level's final layout
 LEFS_tse_stripe = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 LEFS_tse_top = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/tse_stripe/views/tse_stripe.lef
+PICTURE_WIDTH_tse_stripe = 400
+PICTURE_WIDTH_tse_top = 800
+pictures: $(foreach level,$(LEVELS),runs/$(level)_layout.png)
+runs/%_layout.png: build/%/final.def flow/common/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< LEFS="$(LEFS_$*)" PNG=$@ WIDTH=$(PICTURE_WIDTH_$*) \
+	  openroad -gui -no_init -no_splash flow/common/layout_image.tcl > build/$*/picture.log 2>&1 || (tail -20 build/$*/picture.log; exit 1)
+	test -s $@
+
+# floorplan and scan targets on the placed design
 define check_rule
 check-floorplan-$(1): build/$(1)/placed.def
 	LEVEL=$(1) DEF=build/$(1)/placed.def LEFS="$(LEFS_$(1))" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -112,3 +253,6 @@ check-cases:
 .PHONY: check
 check:
 	scripts/check.sh
+
+# equivalence of each level's last netlist with its RTL
+include mk/equivalence.mk

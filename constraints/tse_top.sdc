@@ -48,8 +48,10 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports {test_mode scan_en}]
 }
 
-# drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# drivers and loads; timing views are written without the driver
+if {![info exists timing_view] || !$timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 set core [at_mean_arrival clk]

@@ -34,7 +34,7 @@ repair; buffers inserted by the mapper are counted apart.
 
 Each kernel costs about 5,000 cells: 25 signed products and their share of
 an adder tree, built from XOR and AOI cells since the library has no full
-adder. The lanes, memories and control cost about 14,700 cells whatever the
+adder. The lanes, memories and control cost about 14,600 cells whatever the
 count. KERNELS = 4 is the value in the accepted range nearest 27,000 cells
 and is set in the package; even so the partition is 29% over the estimate.
 

@@ -39,6 +39,7 @@ step layout make place
 step floorplan make check-floorplan
 step early-tse_stripe signoff_early tse_stripe
 step early-tse_top signoff_early tse_top
+step equivalence make equivalence
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${names[*]}"

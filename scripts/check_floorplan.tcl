@@ -69,10 +69,11 @@ proc macros_matching {pattern} {
 }
 if {$level eq "tse_stripe"} {
   set expected [dict create]
-  foreach name [macros_matching u_surface*] orient {R0 MX R0 MX R0} {
+  # upright macros, each pin column facing its channel
+  foreach name [macros_matching u_surface*] orient {R270 R90 R270 R90 R270} {
     dict set expected $name $orient
   }
-  foreach name [macros_matching u_state*] orient {R0 MX} {
+  foreach name [macros_matching u_state*] orient {R90 R270} {
     dict set expected $name $orient
   }
   set count 7

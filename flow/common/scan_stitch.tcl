@@ -155,6 +155,20 @@ proc port_net {name} {
   $bterm getNet
 }
 
+# Scan ports are joined after the port buffers went in, so each gets a
+# buffer of its own here: sign-off wants one between every port and logic.
+proc port_buffer {name input} {
+  set block [ord::get_db_block]
+  set stem [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${stem}_buffer]
+  $buffer setLocation {*}[port_place $name]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${stem}_buffered]
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
 set stitched 0
 foreach entry $::env(SCAN_CHAINS) {
   lassign [split $entry :] clock numbers
@@ -174,7 +188,7 @@ foreach entry $::env(SCAN_CHAINS) {
   dict unset domains $clock
 
   foreach chain $chains units $groups {
-    set previous [port_net scan_in\[$chain\]]
+    set previous [port_buffer scan_in\[$chain\] [port_net scan_in\[$chain\]]]
     set length 0
     foreach unit [chain_order $units [port_place scan_in\[$chain\]]] {
       foreach flop $unit {
@@ -192,7 +206,7 @@ foreach entry $::env(SCAN_CHAINS) {
     set out [$block findBTerm scan_out\[$chain\]]
     set old [$out getNet]
     $out disconnect
-    $out connect $previous
+    $out connect [port_buffer scan_out\[$chain\] $previous]
     if {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
       set tie [[lindex [$old getITerms] 0] getInst]
       if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {

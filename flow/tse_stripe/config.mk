@@ -9,6 +9,7 @@ export ADDITIONAL_LEFS = $(SRAM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(SRAM)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
@@ -21,13 +22,13 @@ export FASTROUTE_TCL = flow/common/fastroute.tcl
 export FOOTPRINT_TCL = flow/tse_stripe/pins.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 
-# macros: channel heights between facing pin rows, sized from their cells
+# macros upright: channel widths between facing pin columns, sized from
+# their cells and the nets that leave them
 export MACRO_PLACE_HALO = 20 20
 export MACRO_PLACEMENT_TCL = flow/tse_stripe/macros.tcl
-export STACK_PAIR_CHANNEL = 174
-export STACK_SINGLE_CHANNEL = 107
-export STACK_STATE_CHANNEL = 107
-export STACK_STRIP_WIDTH = 60
+export STACK_PAIR_CHANNEL = 160
+export STACK_SINGLE_CHANNEL = 100
+export STACK_STATE_CHANNEL = 150
 export TAPCELL_TCL = flow/common/rows.tcl
 
 # power grid
@@ -39,3 +40,17 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export SCAN_CHAINS = clk:0,1,2
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# clock tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -latency_as_skew
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/common/cts.tcl
+export FLOW_SDC = constraints/tse_stripe.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
+# Repair after the tree and at global route keeps setup margin for the
+# difference between the flow's nominal extraction and sign-off's slow one.
+export SETUP_SLACK_MARGIN = 0.2
+
+# routing: fill cells only, since decap cells break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

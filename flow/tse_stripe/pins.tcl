@@ -1,10 +1,14 @@
 source flow/common/pin_rows.tcl
 
-# every port on the south edge, facing the spine: clk at the middle, the
-# entry side and register bus to the west of it, features to the east
+# every port on the south edge, facing the spine, east of the state pair in
+# the south-west corner: the entry side and register bus first, clk, then
+# the features
 set block [ord::get_db_block]
-set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-set middle [expr {$width / 2}]
+set micron [$block getDbUnitsPerMicron]
+set width [expr {[[$block getDieArea] dx] / double($micron)}]
+set sram [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
+set state_east [expr {[[$block getCoreArea] xMin] / double($micron) + 2 * [$sram getHeight] / double($micron) \
+  + $::env(STACK_STATE_CHANNEL) + [lindex $::env(MACRO_PLACE_HALO) 0]}]
 set pitch 2.88
 
 set west {}
@@ -16,6 +20,8 @@ foreach port {feat_valid feat_ready feat_last feat_data scan_out} {
   lappend east {*}[port_bits $port]
 }
 
-place_pin_row south [expr {$middle - $pitch * [llength $west]}] $pitch $west
-place_pin_row south $middle $pitch clk
-place_pin_row south [expr {$middle + $pitch}] $pitch $east
+set clock [expr {($state_east + $width) / 2 + $pitch * ([llength $west] - [llength $east]) / 2}]
+set clock [expr {round($clock / 0.48) * 0.48}]
+place_pin_row south [expr {$clock - $pitch * [llength $west]}] $pitch $west
+place_pin_row south $clock $pitch clk
+place_pin_row south [expr {$clock + $pitch}] $pitch $east

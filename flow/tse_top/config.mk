@@ -10,6 +10,7 @@ export ADDITIONAL_LEFS = $(SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(STRIP
 export ADDITIONAL_SLOW_LIBS = $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(STRIPE_VIEWS)/tse_stripe_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(STRIPE_VIEWS)/tse_stripe_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(STRIPE_VIEWS)/tse_stripe_typ.lib
+export ADDITIONAL_GDS = $(SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds build/tse_stripe/final.gds
 export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
@@ -27,6 +28,8 @@ export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export MACRO_PLACE_HALO = 20 20
 export MACRO_PLACEMENT_TCL = flow/tse_top/macros.tcl
 export SPINE_INPUT_BAND = 40
+export FIFO_CHANNEL = 120
+export FIFO_TOP_BAND = 20
 export TAPCELL_TCL = flow/common/rows.tcl
 
 # power grid and the supply taps
@@ -39,3 +42,27 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export SCAN_CHAINS = clk:12,13,14 ring_clk:15
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# clock tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -latency_as_skew
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/common/cts.tcl
+export FLOW_SDC = constraints/tse_top.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
+# Repair after the tree and at global route keeps setup margin for the
+# difference between the flow's nominal extraction and sign-off's slow one,
+# which grows with the spine's long wires; loads and slews keep a fifth of
+# their limits in hand for the same reason.
+export SETUP_SLACK_MARGIN = 0.4
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
+# Repair on the extracted routes keeps this setup margin, for the same
+# difference between extractions.
+export ROUTED_SETUP_MARGIN = 0.4
+
+# routing: antenna diodes at the partitions' edges, and fill cells only,
+# since decap cells break Metal1 spacing
+export PRE_GLOBAL_ROUTE_TCL = flow/tse_top/antennas.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

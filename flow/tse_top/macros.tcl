@@ -42,14 +42,24 @@ foreach name $stripes {
   set x [expr {$x + $width + $channel}]
 }
 
-# the pair's east edge stops short of the middle, where clk enters
+# No wire crosses a macro north to south, so the channel between the two
+# macros carries the read data and the BIST bus north to the dispatcher,
+# and the pair's east edge stops a channel short of the middle, where clk
+# enters and the feature pins begin.
 set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $micron}]
 set y [expr {$core_bottom + $::env(SPINE_INPUT_BAND) + $halo}]
-set x [expr {$middle - 40.0}]
+set x [expr {$middle - $::env(FIFO_CHANNEL)}]
 foreach name $fifos {
   set width [expr {[[[$block findInst $name] getMaster] getWidth] / double($micron)}]
   set x [expr {$x - $width}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0
   [$block findInst $name] setPlacementStatus FIRM
-  set x [expr {$x - $halo}]
+  set x [expr {$x - $::env(FIFO_CHANNEL)}]
+
+  # the read data and the BIST bus turn north at the macro's top edge,
+  # where the placer leaves them a band free of cells beyond the halo
+  set box [[$block findInst $name] getBBox]
+  set band [expr {int(($halo + $::env(FIFO_TOP_BAND)) * $micron)}]
+  set free [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]]
+  $free setSoft
 }
