@@ -256,3 +256,8 @@ check:
 
 # equivalence of each level's last netlist with its RTL
 include mk/equivalence.mk
+
+# gate-level simulations of the final netlists and layout checks of our own
+include tools/simulation.mk
+include mk/gatesim.mk
+include mk/layout_checks.mk

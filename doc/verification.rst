@@ -604,8 +604,9 @@ Figures
 Not checked
 -----------
 
-* The latencies of the specification, the scan chains and the shift mode.
-  test_mode is checked only for the reset timing.
+* The latencies of the specification. The scan chains and the shift mode
+  are left to the scan shift simulation of the final netlists (Gate-level
+  checks below), and test_mode is checked here only for the reset timing.
 * The dropped flag of the response word, beyond a frame cut short during an
   early BIST start, and frames of other wrong lengths.
 * Partition STATUS and top STATUS bits other than those the operations
@@ -712,3 +713,149 @@ reads during the BIST catch a partition that reports idle during its march
 The top misses its bar by one mutant because all five of its survivors
 are equivalent at its ports and the proof that would replace them does not
 finish on the whole design within its time.
+
+Equivalence
+===========
+
+``make equivalence`` proves each level's last netlist equal to its RTL. The
+RTL is read as a flat reference in which the SRAM macros, and at the top the
+four partitions, are boxes compared at their pins. The proof has two steps.
+The first compares the reference with the synthesized netlist, guided by
+the inner stages of the same synthesis run. Registers are free there, and
+the claim is that every power-up state of the netlist behaves as some
+power-up state of the RTL, at every output and box pin in every cycle. The
+second compares the synthesized netlist with the layout's netlist register
+by register, from any state. The layout's netlist is written from the
+placed database by default; ``EQUIVALENCE_STAGE`` (or
+``EQUIVALENCE_STAGE_<level>``) names a later database, and
+``NETLIST_<level>`` a netlist file. Only a proof passes: a difference or a
+run without an answer within the time budget fails the target. A single
+proof from the RTL to the placed partition gave no answer within 7.5
+minutes, so the proof goes through the synthesized netlist.
+
+Both steps hold scan_en and test_mode at 0, so the functional mode is
+compared, and scan_out is taken off both sides. The following is left
+unchecked:
+
+* The shift mode, test_mode and the scan chains, which the scan shift
+  simulation covers.
+* Glitches on clocks and resets. The rule that looks for them is off at the
+  top, whose two clocks are asynchronous to each other, and in the second
+  step of both levels, where the stitched chains give flip-flop outputs
+  readers on scan data pins. Clock-domain crossings are left to the crossing
+  check of sign-off.
+* The partition's feature buffer has six entries behind a three-bit index.
+  The RTL leaves the two spare entries unknown, and any value of the netlist
+  is accepted there.
+* The partition inside the top, which the top's proof takes as a box and the
+  partition's own proof covers, and the contents of the SRAMs.
+
+The table gives the first run, made at four threads on the placed
+databases of a full build. A later run on the routed databases of both
+levels (``EQUIVALENCE_STAGE=6_final``, commit c18b28b) proved both steps
+at both levels in 73 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 14 10 10
+
+   * - Level
+     - Step and netlist
+     - Outputs, box pins
+     - Register bits
+     - Result
+     - Time
+   * - tse_stripe
+     - RTL against the synthesized netlist
+     - 84, 1,974
+     - 4,048
+     - equivalent
+     - 14 s
+   * - tse_stripe
+     - synthesized against placed (3_place)
+     - 84, 1,974
+     - 4,048
+     - equivalent
+     - 1 s
+   * - tse_stripe
+     - synthesized against routed (6_final)
+     - 84, 1,974
+     - 4,048
+     - equivalent
+     - 1 s
+   * - tse_top
+     - RTL against the synthesized netlist
+     - 68, 884
+     - 2,689 in the RTL, 2,683
+     - equivalent
+     - 1 s
+   * - tse_top
+     - synthesized against placed (3_place)
+     - 68, 884
+     - 2,683
+     - equivalent
+     - 1 s
+   * - tse_top
+     - synthesized against clock tree (4_cts)
+     - 68, 884
+     - 2,683
+     - equivalent
+     - 1 s
+   * - tse_top
+     - synthesized against global route (5_1_grt)
+     - 68, 884
+     - 2,683
+     - equivalent
+     - 1 s
+
+``make equivalence-fault`` turns the first two-input NAND of each level's
+last netlist into a NOR and passes only when the second step finds a
+difference there. In the last run it did at both levels (instances
+``_31783_`` of the partition and ``_09200_`` of the top, exit 1 in 1 s and
+2 s). The same change in the partition's synthesized netlist fails the
+first step with a difference in 45 s, and a time budget of 3 s ends that
+step without an answer (exit 2), which fails the target as well.
+
+Gate-level checks
+=================
+
+Three checks of the project's own simulate the final netlists of both
+levels in four states, with the kit's cell and SRAM models and no delays
+(``make gatesim``):
+
+* ``make scan-shift`` traces every chain in the netlist, fails on a broken,
+  looping or misrouted chain or a flip-flop on no chain, and shifts a
+  pattern through each chain in shift mode, checking it at its scan output
+  after exactly the chain's length. At the top the partition netlist is
+  bound into the four instances, so all 16 chains are shifted.
+* ``make bist-netlist`` runs the BIST through the ring on the top's netlist
+  with the partition netlist bound in, all 30 macros, and checks the
+  combined signature 0x6116D551 and each partition's 0x30665F65.
+* ``make reset-unknown`` checks that no control output (ev_ready,
+  feat_valid, feat_last, ring_dout at the top; ev_ready, feat_valid,
+  feat_last, cfg_rvalid at a partition) is unknown after reset, on RTL and
+  on the netlists. scan_out is left out: in functional mode it shows the
+  storage flip-flop that ends each chain, which has no reset.
+
+``make gatesim-faults`` plants a fault for each check (a flip-flop's scan
+enable tied low, a chain link cut, an SRAM BIST data pin stuck at 0, an
+output left undriven) and passes only if each check fails on it.
+
+.. list-table:: Results on the routed databases of commit c18b28b
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan-shift, tse_stripe
+     - pass, chains of 1,321, 1,320 and 1,320 flip-flops
+   * - scan-shift, tse_top
+     - pass, 16 chains, 18,525 of 18,525 flip-flops chained (core chains
+       859, 859 and 858, ring chain 105)
+   * - bist-netlist
+     - pass, signature 0x6116D551
+   * - reset-unknown
+     - pass at both levels, RTL and netlists
+
+The first run of reset-unknown found feat_last unknown after a core reset
+at both levels; the RTL was fixed (commit c18b28b) and the check passes
+since.

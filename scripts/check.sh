@@ -27,19 +27,33 @@ signoff_function() {
   signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants --out "build/check/signoff-$1" -j 4
 }
 
+layout_result() {
+  wait "$layout" && return 0
+  tail -30 build/check/layout.log
+  return 1
+}
+
 signoff_early() {
   signoff run "signoff/$1.toml" --early "build/$1/placed.def" --out "build/check/early-$1" -j 4
 }
+
+# the layout runs beside the function checks, on eight threads of its own
+mkdir -p build/check
+make route views THREADS=8 > build/check/layout.log 2>&1 &
+layout=$!
 
 step model make model-test
 step cases make check-cases
 step function-tse_stripe signoff_function tse_stripe
 step function-tse_top signoff_function tse_top
-step layout make place
+step layout layout_result
+step route scripts/check_route.sh tse_stripe tse_top
 step floorplan make check-floorplan
 step early-tse_stripe signoff_early tse_stripe
 step early-tse_top signoff_early tse_top
-step equivalence make equivalence
+step equivalence make equivalence EQUIVALENCE_STAGE=6_final
+step gatesim make gatesim
+step layout-checks make hold-buffers tm2-spacing flat-timing
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${names[*]}"

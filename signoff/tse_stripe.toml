@@ -55,3 +55,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the synchronizer is bypassed so that scan controls the reset"
+
+[[allow]]
+what = "unread_input"
+names = ["ev_data[31]"]
+reason = "entry bit 31 is reserved, and the top drives it 0"

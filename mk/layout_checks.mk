@@ -1,0 +1,103 @@
+# targets that sign-off leaves to the project, on the final layouts
+CHECKS = build/checks
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_SRAM ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_OPENROAD ?= openroad -no_init -no_splash -threads 4 -exit
+CHECK_STA ?= sta -no_splash -exit
+CHECK_OPENROAD_PYTHON ?= openroad -python -no_splash -exit
+CHECK_PYTHON ?= $(PYTHON_EXE)
+
+FINAL_DEF_tse_stripe ?= build/tse_stripe/final.def
+FINAL_DEF_tse_top ?= build/tse_top/final.def
+FINAL_GDS_tse_top ?= build/tse_top/final.gds
+CHECK_LEFS_tse_stripe ?= $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(CHECK_SRAM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+CHECK_LEFS_tse_top ?= $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(CHECK_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/tse_stripe/views/tse_stripe.lef
+
+# Shows a check's verdict from its log: log, name, lines to show. It passes
+# only on exit 0 with a PASS line; a crash or a missing verdict fails.
+define check_verdict
+status=$$?; grep -E '^(PASS|FAIL)|$(3)' $(1); \
+if [ $$status -ne 0 ] || ! grep -q '^PASS' $(1); then \
+  grep -q '^FAIL' $(1) || { tail -20 $(1); echo "FAIL $(2): no verdict, exit $$status (log $(1))"; }; exit 1; \
+fi
+endef
+
+.PHONY: layout-checks hold-buffers tm2-spacing flat-timing ir-between-levels
+
+layout-checks: hold-buffers tm2-spacing flat-timing ir-between-levels
+
+# hold buffers under 2% of each level's standard-cell area; the flow's logs
+# confirm how its repair names them
+HOLD_LOGS_tse_stripe ?= $(wildcard $(addprefix build/tse_stripe/,cts.log grt.log route.log finish.log))
+HOLD_LOGS_tse_top ?= $(wildcard $(addprefix build/tse_top/,cts.log grt.log route.log finish.log))
+hold-buffers:
+	@mkdir -p $(CHECKS)
+	@failed=0; for level in tse_stripe tse_top; do \
+	  case $$level in \
+	    tse_stripe) def="$(FINAL_DEF_tse_stripe)"; lefs="$(CHECK_LEFS_tse_stripe)"; logs="$(HOLD_LOGS_tse_stripe)";; \
+	    tse_top) def="$(FINAL_DEF_tse_top)"; lefs="$(CHECK_LEFS_tse_top)"; logs="$(HOLD_LOGS_tse_top)";; \
+	  esac; \
+	  ( LEVEL=$$level DEF=$$def LEFS="$$lefs" LOGS="$$logs" $(CHECK_OPENROAD) scripts/hold_buffers.tcl > $(CHECKS)/hold_buffers_$$level.log 2>&1; \
+	    $(call check_verdict,$(CHECKS)/hold_buffers_$$level.log,hold buffers $$level,^hold buffers|^flow logs|^  ) ) || failed=1; \
+	done; exit $$failed
+
+# TopMetal2 spacing (the kit's TM2.bR) on the top's GDS, or on its DEF
+TM2_LAYOUT ?= $(FINAL_GDS_tse_top)
+tm2-spacing:
+	@mkdir -p $(CHECKS)
+	@$(CHECK_PYTHON) scripts/tm2_spacing.py $(TM2_LAYOUT) $(addprefix --lef ,$(CHECK_LEFS_tse_top)) \
+	  --map $(CHECK_PLATFORM)/sg13g2.map --report $(CHECKS)/tm2_spacing.txt > $(CHECKS)/tm2_spacing.log 2>&1; \
+	$(call check_verdict,$(CHECKS)/tm2_spacing.log,tm2 spacing,^TopMetal2|^  )
+
+# Flat timing of both levels in both modes at both corners. Netlists and
+# parasitics come from each level's final DEF; FLAT_VIEWS_LEVEL may name a
+# folder of the same form (layout/final.v, parasitics/CORNER.spef), such as
+# the sign-off run's own.
+FLAT_VIEWS_tse_stripe ?= $(CHECKS)/tse_stripe
+FLAT_VIEWS_tse_top ?= $(CHECKS)/tse_top
+FLAT_RUNS = func:slow func:fast shift:slow shift:fast
+
+# The final DEF is never a prerequisite here: the flow's own rules would
+# rebuild the layout. Parasitics are extracted again when the DEF is newer.
+flat-timing:
+	@for level in tse_stripe tse_top; do \
+	  case $$level in \
+	    tse_stripe) def="$(FINAL_DEF_tse_stripe)"; lefs="$(CHECK_LEFS_tse_stripe)"; views="$(FLAT_VIEWS_tse_stripe)";; \
+	    tse_top) def="$(FINAL_DEF_tse_top)"; lefs="$(CHECK_LEFS_tse_top)"; views="$(FLAT_VIEWS_tse_top)";; \
+	  esac; \
+	  case $$views in $(CHECKS)/*) ;; *) continue;; esac; \
+	  [ -s $$def ] || { echo "FAIL flat timing: $$def is missing"; exit 1; }; \
+	  spef=$$views/parasitics/slow_1p08V_125C.spef; \
+	  if [ ! -s $$spef ] || [ $$def -nt $$spef ] || [ scripts/level_parasitics.tcl -nt $$spef ]; then \
+	    mkdir -p $$views; rm -f $$spef; \
+	    DEF=$$def LEFS="$$lefs" OUT=$$views $(CHECK_OPENROAD) scripts/level_parasitics.tcl > $$views/parasitics.log 2>&1 && [ -s $$spef ] || \
+	      { tail -20 $$views/parasitics.log; echo "FAIL flat timing: no parasitics of $$level"; exit 1; }; \
+	  fi; \
+	done
+	@mkdir -p $(CHECKS)/flat
+	@rm -f $(CHECKS)/flat/*.status
+	@for run in $(FLAT_RUNS); do \
+	  log=$(CHECKS)/flat/$${run%:*}_$${run#*:}; \
+	  ( MODE=$${run%:*} CORNER=$${run#*:} \
+	    TOP_NETLIST=$(FLAT_VIEWS_tse_top)/layout/final.v TOP_PARASITICS=$(FLAT_VIEWS_tse_top)/parasitics \
+	    PARTITION_NETLIST=$(FLAT_VIEWS_tse_stripe)/layout/final.v PARTITION_PARASITICS=$(FLAT_VIEWS_tse_stripe)/parasitics \
+	    $(CHECK_STA) scripts/flat_timing.tcl > $$log.log 2>&1; echo $$? > $$log.status ) & \
+	done; wait
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  log=$(CHECKS)/flat/$${run%:*}_$${run#*:}; \
+	  ( (exit $$(cat $$log.status)); $(call check_verdict,$$log.log,flat timing $${run%:*} $${run#*:},^flat timing) ) || failed=1; \
+	done; exit $$failed
+
+# IR drop along the partitions' TopMetal1 pins between the top's vias, which
+# neither level's own analysis sees, added to the drops that each level's
+# sign-off run measured; IR_POWER_MW overrides the partition's power
+IR_PARTITION_REPORT ?= build/signoff/tse_stripe/report.json
+IR_TOP_REPORT ?= build/signoff/tse_top/report.json
+ir-between-levels:
+	@mkdir -p $(CHECKS)
+	@$(CHECK_OPENROAD_PYTHON) scripts/ir_between_levels.py --def $(FINAL_DEF_tse_top) \
+	  $(addprefix --lef ,$(CHECK_LEFS_tse_top)) --partition-report $(IR_PARTITION_REPORT) --top-report $(IR_TOP_REPORT) \
+	  $(if $(IR_POWER_MW),--power-mw $(IR_POWER_MW)) > $(CHECKS)/ir_between_levels.log 2>&1; \
+	$(call check_verdict,$(CHECKS)/ir_between_levels.log,ir between levels,^(VDD|VSS|partition|drop|top)[ :])

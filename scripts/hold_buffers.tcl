@@ -1,0 +1,85 @@
+set limit_pct 2.0
+set level [file rootname [file tail $env(DEF)]]
+if {[info exists env(LEVEL)]} {
+  set level $env(LEVEL)
+}
+
+# inputs
+foreach path [list {*}$env(LEFS) $env(DEF)] {
+  if {![file readable $path]} {
+    puts "FAIL hold buffers $level: $path is missing"
+    exit 1
+  }
+}
+foreach lef $env(LEFS) {
+  read_lef $lef
+}
+read_def $env(DEF)
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+# Standard cells without fill and decap (LEF class CORE SPACER) or taps, and
+# among them the buffers that the flow's hold repair named hold<N>
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+set hold_masters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
+
+  # a hold buffer has one signal input and one signal output
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+    if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+  }
+  if {$inputs != 1 || $outputs != 1} {
+    puts "FAIL hold buffers $level: [$inst getName] is [$master getName], not a buffer"
+    exit 1
+  }
+  set hold_area [expr {$hold_area + $area}]
+  incr hold_count
+  dict incr hold_masters [$master getName]
+}
+if {$cell_area == 0.0} {
+  puts "FAIL hold buffers $level: no standard cells in $env(DEF)"
+  exit 1
+}
+
+# The flow's logs, when given, count the hold buffers inserted, so that a
+# change of their naming fails here instead of passing with none.
+if {[info exists env(LOGS)] && [string trim $env(LOGS)] ne ""} {
+  set inserted 0
+  foreach path $env(LOGS) {
+    set log [open $path]
+    foreach line [split [read $log] \n] {
+      if {[regexp {Inserted ([0-9]+) hold buffers} $line -> count]} {
+        incr inserted $count
+      }
+    }
+    close $log
+  }
+  puts "flow logs: $inserted hold buffers inserted, $hold_count named so in the layout"
+  if {$inserted > 0 && $hold_count == 0} {
+    puts "FAIL hold buffers $level: the logs report $inserted hold buffers, but no cell is named hold<N>"
+    exit 1
+  }
+}
+
+set share [expr {100.0 * $hold_area / $cell_area}]
+foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $hold_masters] {
+  puts [format "  %-24s %6d" $name $count]
+}
+puts [format "hold buffers %s: %d cells, %.1f um2 of %.1f um2 standard-cell area, %.2f%% (limit under %.1f%%)" \
+  $level $hold_count $hold_area $cell_area $share $limit_pct]
+if {$share >= $limit_pct} {
+  puts [format "FAIL hold buffers %s: %.2f%% of cell area, not under %.1f%%" $level $share $limit_pct]
+  exit 1
+}
+puts "PASS hold buffers $level"
