@@ -1,8 +1,8 @@
-# Partition outline (um). The cells after scan replacement (544,000 um2)
-# fill about 63% of the rows outside macros, halos and the routing strip
-# (848,000 um2): the three timestamp-bank channels and the state channel
-# between the macros, the column east of the strip and the south band.
-# Width is a whole number of sites, height a whole number of rows.
+# Partition outline (um). The placed cells (about 590,000 um2) fill 62% of
+# the rows outside the upright macros and their halos (951,000 um2): the
+# pin channels between the banks, the state pair's channel and the logic
+# below the banks. Width is a whole number of sites, height a whole number
+# of rows.
 STRIPE_WIDTH := 1025.28
 STRIPE_HEIGHT := 1784.16
 

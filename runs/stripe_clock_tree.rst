@@ -46,8 +46,8 @@ was not kept (CTS-0945) and lengthened the tree by 0.85 ns, which costs
 5% derate on that much more clock path, so the distance is left to the
 builder. The tree of run ``cts-skew`` is the flow's.
 
-On the upright floorplan the final partition reads, with the flow's
-extraction:
+On the upright floorplan the final partition (run ``stripe-final-3``)
+reads, with the flow's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -57,17 +57,20 @@ extraction:
      - SRAM clock pins (ns)
      - SRAM early against launch and capture (ns)
    * - slow
-     - 1.604 to 1.744
-     - 0.674 to 0.725
-     - 0.89 to 0.96
+     - 1.516 to 1.677
+     - 0.691 to 0.731
+     - 0.87 to 0.90
    * - fast
-     - 0.684 to 0.744
-     - 0.305 to 0.334
-     - 0.38 to 0.41
+     - 0.683 to 0.739
+     - 0.312 to 0.334
+     - 0.38 to 0.40
 
 The offset is built of cell delays, so it shrinks to about 0.4 ns at the
-fast corner, where the macros' hold times shrink with it. Hold repair with
-a 0.1 ns margin at both corners then added 44 buffers, 319 um2 or 0.05% of
-the cell area. A register latency of 1.6 to 1.7 ns follows from the SRAM
-branch: the banks' clock pins lie up to 1.4 mm from the clk pin, and their
-branch takes about 0.7 ns before the registers' tree begins.
+fast corner, where the macros' hold times shrink with it. The repair on the
+extracted routes trims the register branches a little, which leaves the
+SRAMs 0.87 to 0.90 ns early at the slow corner. Hold repair with a 0.1 ns
+margin at both corners, in all three repairs, left 414 hold buffers,
+3,043 um2 or 0.50% of the cell area. A register latency of 1.5 to 1.7 ns
+follows from the SRAM branch: the banks' clock pins lie up to 1.4 mm from
+the clk pin, and their branch takes about 0.7 ns before the registers'
+tree begins.

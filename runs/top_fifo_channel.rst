@@ -32,7 +32,11 @@ Fix
 The macros stand 120 um apart (``FIFO_CHANNEL``), and the event pins spread
 at the pitch that lays one lane under each macro across the wider pair. A
 soft placement blockage 20 um deep beyond the halo along each macro's top
-edge (``FIFO_TOP_BAND``) leaves room where the nets turn north.
+edge (``FIFO_TOP_BAND``) leaves room where the nets turn north. With new
+partition views the placement changed, and in run ``top-final-4`` the
+crowding moved to the pair's east end, 40 um from the clk pin, where the
+nets to the feature output pass (150 edges short of tracks). The pair now
+stops a channel's width short of the middle too.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +64,12 @@ edge (``FIFO_TOP_BAND``) leaves room where the nets turn north.
      - 147
      - 8
      - +0.360
+     - 0
+   * - top-final-6
+     - 120, with the top band, the pair 120 um off the middle
+     - 104
+     - 8
+     - +0.382
      - 0
 
 Eight gcell edges stay one or two tracks short at the ends of the pair and

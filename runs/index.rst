@@ -1,0 +1,188 @@
+Runs
+====
+
+Layout runs of both levels, in order. Slacks are sign-off's (its slack
+check, both modes, slow and fast corners) where a run reached it, and
+otherwise the flow's own at the stage reached, marked *flow*. Overflow is
+the global router's, in tracks against the adjusted layer capacities, with
+the gcell edges that lack tracks outright. Cell area counts standard cells
+without fill. Each run's record is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 12 9 9 9 14 6 10 18
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow (short edges)
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - stack-grt
+     - tse_stripe
+     - global route, stopped
+     - +0.203 flow
+     - 0
+     - +0.100 flow
+     - 24,669 (4,498)
+     - --
+     - 605,378
+     - Partition floorplan
+   * - stack-fences
+     - tse_stripe
+     - placement
+     - --
+     - --
+     - --
+     - 1,491 nets across one macro
+     - --
+     - --
+     - Partition floorplan
+   * - upright-grt
+     - tse_stripe
+     - detailed route
+     - +0.41 flow
+     - 0
+     - +0.10 flow
+     - 4,182 (0)
+     - 0
+     - --
+     - Partition floorplan
+   * - cts-skew-distance
+     - tse_stripe
+     - clock tree
+     - +0.226 flow
+     - 0
+     - +0.100 flow
+     - --
+     - --
+     - 611,222
+     - Partition clock tree
+   * - cts-skew
+     - tse_stripe
+     - clock tree
+     - +0.203 flow
+     - 0
+     - +0.100 flow
+     - --
+     - --
+     - 605,378
+     - Partition clock tree
+   * - stripe-final-1
+     - tse_stripe
+     - GDS
+     - -0.047
+     - -0.047
+     - +0.091
+     - 6,010 (0)
+     - 0
+     - 607,053
+     - Partition sign-off timing
+   * - stripe-final-2
+     - tse_stripe
+     - GDS
+     - +0.125
+     - 0
+     - +0.104
+     - 5,599 (0)
+     - 0
+     - 609,522
+     - Partition sign-off timing
+   * - stripe-final-3
+     - tse_stripe
+     - GDS
+     - +0.240
+     - 0
+     - +0.114
+     - 4,398 (0)
+     - 0
+     - 613,458
+     - Partition sign-off timing
+   * - top-grt-1
+     - tse_top
+     - global route, stopped
+     - -0.439 flow
+     - -0.515 flow
+     - +0.107 flow
+     - 4,920 (643)
+     - --
+     - 276,057
+     - Top FIFO channel
+   * - top-final-1
+     - tse_top
+     - GDS
+     - +0.346 flow
+     - 0
+     - +0.124 flow
+     - 267 (8)
+     - 0
+     - 278,610
+     - Top FIFO channel
+   * - top-final-2
+     - tse_top
+     - GDS
+     - -0.182
+     - -0.508
+     - +0.128
+     - 147 (8)
+     - 0
+     - 281,168
+     - Top sign-off timing
+   * - top-final-3
+     - tse_top
+     - GDS
+     - -0.219
+     - -0.344
+     - +0.126
+     - 236 (8)
+     - 0
+     - 277,592
+     - Top sign-off timing
+   * - top-final-4
+     - tse_top
+     - GDS
+     - -0.021
+     - -0.021
+     - +0.132
+     - 1,891 (150)
+     - 0
+     - 275,845
+     - Top sign-off timing
+   * - top-final-5
+     - tse_top
+     - GDS
+     - +0.244
+     - 0
+     - +0.142
+     - 1,891 (150)
+     - 0
+     - 276,063
+     - Top sign-off timing
+   * - top-final-6
+     - tse_top
+     - GDS
+     - +0.145
+     - 0
+     - +0.111
+     - 104 (8)
+     - 0
+     - 277,447
+     - Top clock tree, Top sign-off timing
+
+Records:
+
+* *Partition floorplan: stacked banks against upright columns*
+* *Partition clock tree and the early SRAM clocks*
+* *Partition sign-off timing and port buffers*
+* *Top: a channel between the FIFO macros*
+* *Top clock tree: trunk, partition latency and the FIFO clocks*
+* *Top sign-off timing on the spine's long wires*
+* *Trial synthesis and the kernel count*
+
+Runs stripe-final-3 and top-final-6 are the current layouts. Sign-off ran
+only its slack and electrical checks on them; placement, routing, antenna,
+grid, IR drop, DRC and LVS have not been run on these layouts.
