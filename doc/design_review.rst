@@ -50,7 +50,11 @@ check script.
      - The tap lanes up to the decayed surface value sit in the banks' pin
        channels, so 45 bits per bank leave them, east-west to a routing
        strip beside the stack. Banks rotated into columns are the fallback.
-     - tse_stripe global-route run record
+       The stack did not route (24,669 tracks of overflow at global
+       route), so the partition uses the fallback: banks upright in
+       columns with north-south pin channels open to the logic below.
+     - run record "Partition floorplan: stacked banks against upright
+       columns"
    * - R4
      - The outline left out macro halos and the spine. A 3.9 x 1.95 mm die
        leaves a 200 um spine at 82% utilization before halos, while a FIFO

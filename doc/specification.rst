@@ -734,6 +734,108 @@ once every partition has finished clearing. Events taken before the BIST
 start are all processed and their features are sent before the march
 starts.
 
+Floorplan
+=========
+
+The outline follows from the measured cell area. Both levels route their
+signals on Metal1 to Metal5; the grid of a partition uses Metal1 rails and
+TopMetal1, and the top adds TopMetal2 for power only.
+
+Partition
+---------
+
+The seven SRAMs (784.48 x 118.78 um each) stand upright, rotated so that
+their long side runs north-south and their pins face east or west. The five
+timestamp banks form a row of columns across the north part of the core: a
+single bank beside a 106 um pin channel at the west edge, and two mirrored
+pairs whose pins face a shared 160 um channel. Each channel holds its banks'
+address and write registers, the read capture registers and the five tap
+lanes of each bank up to the decayed surface value, and is open at its south
+end, so that only the 45 value bits of each bank leave it toward the logic
+below. The two state banks form a mirrored pair around a 150 um channel in
+the south-west, with the read-modify-write in that channel. Row alignment,
+the adder trees, the scheduler, the feature buffer and the ports fill the
+rest of the south part, and every port is on the south edge, east of the
+state pair.
+
+The plan first stacked the banks lying flat in the north part, each pair
+facing a pin channel that opened only east into a routing strip. That stack
+did not route: every channel shared one corridor of about 238 um of vertical
+tracks to the logic below, and global routing ended with 24,669 tracks of
+overflow. The upright columns give each channel its own path south. The run
+record "Partition floorplan: stacked banks against upright columns" has the
+figures.
+
+.. list-table:: Partition outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - synthesized cells (KERNELS = 4)
+     - 35,142, 489,000 um2
+   * - placed cells with scan, tree and repair
+     - about 590,000 um2
+   * - rows outside macros and 20 um halos
+     - 951,000 um2, so 62% utilization
+   * - macros
+     - 7 x 93,180 um2 = 652,264 um2
+   * - outline
+     - 1025.28 x 1784.16 um (1.83 mm2)
+
+Top
+---
+
+The die is 4211.12 x 2105.56 um, a 2:1 rectangle (8.87 mm2): four partition
+widths, three 30 um channels between partitions and 10 um margins set the
+width, and the height is half of it. The partitions stand side by side at
+the north edge, stripe 0 at the west. The spine below them is about 0.3 mm
+tall and 31% utilized; it holds the input register, the FIFO, the
+dispatcher, the queues opposite each partition's ports, the merge, the ring
+and the BIST sequencer. The two FIFO macros lie in the spine behind the
+event pins with their pins facing south toward the input register, 120 um
+apart so that the read data and the dispatcher's wires pass north between
+them.
+
+The event stream and its handshake sit on the south edge in the sensor
+interface's pin order (ev_valid, ev_ready, ev_data[63] to ev_data[0]) under
+the FIFO, clk at the centre of the south edge, then feat_valid, feat_ready,
+feat_last and feat_data[63] to feat_data[0]. The ring, test, scan and reset
+pins are on the west edge.
+
+Clock
+=====
+
+The SRAM clock pins are scheduled early against the flip-flops that launch
+their inputs and capture their outputs, for the macros' input hold of up to
+1.0 ns at the slow corner (design review R10). The constraints give them
+-1.0 ns of latency until the tree is built; the tree builder turns that
+into early branches and the constraints then drop it. In the routed
+partition the SRAM clocks are 0.87 to 0.90 ns early at the slow corner and
+about 0.4 ns early at the fast corner; the FIFO macros at the top are 0.99
+to 1.03 ns early. The top's trunk runs north from the clk pin and then along
+the north side of the spine, with a tap driver for each partition, so that
+a partition's flip-flops, behind its own tree of about 1.7 ns, are clocked
+level with the spine's flip-flops at about 2.2 ns.
+
+Power grid and IR drop
+======================
+
+Supply enters the top only at six taps per rail on TopMetal2, three on the
+north edge and three on the east edge. TopMetal2 straps, 12 um wide and at
+least 8 um apart, run east-west, twice as dense over the south third where
+the spine and the tap lanes draw most; TopMetal1 straps run north-south.
+Each partition's TopMetal1 straps, 2 um wide at a 20 um pitch, are its
+supply pins, reached from the top's TopMetal2 by vias; the upright SRAMs'
+Metal4 supply pins run east-west, so the TopMetal1 straps cross them
+directly and Metal5 carries only the via stacks. VDDARRAY joins VDD.
+
+The limit is 2% per rail at 1.25 times the power-virus current, so 1.6% at
+the virus current, shared as 1.3% for the top (taps to partition pins and
+spine cells) and 0.3% for a partition (its pins to its cells). The drop
+along a partition's TopMetal1 pins between the top's vias belongs to
+neither analysis; a project script estimates it from the strap geometry
+and the partition's power and adds it to the two measured drops.
+
 Test
 ====
 
