@@ -69,3 +69,19 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode the synchronizers are bypassed so that scan controls every reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.ring_acknowledge", "u_ring.request"]
+reason = "the request and acknowledge of the four-phase ring handshake, each through a two-stage synchronizer of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frame"]
+reason = "the frame holds from the request's rise until the acknowledge returns, and the core takes it only after its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.ring_read_data"]
+to = ["u_ring.read_data"]
+reason = "the read data holds while the acknowledge is high, and the ring loads it only after its acknowledge synchronizer shows the acknowledge"
