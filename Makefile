@@ -261,3 +261,10 @@ include mk/equivalence.mk
 include tools/simulation.mk
 include mk/gatesim.mk
 include mk/layout_checks.mk
+
+# Sign-off of every level from the committed sources: the layouts, the
+# hand-off views, the sign-off command on the partition and then the top,
+# and the project's own checks. Each step runs even after an earlier miss.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

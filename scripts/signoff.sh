@@ -1,0 +1,37 @@
+#!/bin/bash
+# Builds both levels to GDS and hand-off views, runs the sign-off command on
+# the partition and then the top, and the project's own checks. It ends with
+# a line of counts, and fails if anything failed.
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff-logs
+passed=0
+failed=0
+names=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "build/signoff-logs/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (build/signoff-logs/$name.log)"
+    tail -15 "build/signoff-logs/$name.log"
+    failed=$((failed + 1))
+    names+=("$name")
+  fi
+}
+
+step layout make route views handoff pictures THREADS=8
+step signoff-tse_stripe signoff run signoff/tse_stripe.toml -j 8
+step signoff-tse_top signoff run signoff/tse_top.toml -j 8
+step equivalence make equivalence EQUIVALENCE_STAGE=6_final
+step gatesim make gatesim
+step layout-checks make hold-buffers tm2-spacing flat-timing ir-between-levels
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${names[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
