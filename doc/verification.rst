@@ -683,8 +683,11 @@ reads during the BIST catch a partition that reports idle during its march
    * - tse_stripe
      - 17
      - bist_en raised one state early
-     - equivalent at the ports with the kit's SRAM model; the assertion on
-       the macros' BIST entry fails on it in the RTL testbench
+     - equivalent at the ports with the kit's SRAM model, which does not
+       check the datasheet's rule for entering BIST. The testbench does not
+       check that rule: an RTL assertion on it fired in sign-off's
+       gate-level runs of the top, where the partition starts from a random
+       state before its reset synchronizer has acted, and was removed
    * - tse_stripe
      - 28
      - a march element's address order
