@@ -268,3 +268,23 @@ include mk/layout_checks.mk
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
+
+# unit testbench of the partition's surface memory, tap lanes and adder
+# trees, with the scrub collisions of the second review's case 2
+UNIT_SOURCES = rtl/tse_pkg.sv rtl/tse_clock_gate.sv rtl/tse_ram_1p_256x64.sv rtl/tse_bank_port.sv rtl/tse_surface.sv \
+	rtl/tse_decay.sv rtl/tse_tap_lane.sv rtl/tse_tap_bank.sv rtl/tse_taps.sv rtl/tse_adder_tree.sv rtl/tse_sum.sv
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+.PHONY: unit
+unit:
+	mkdir -p build/unit
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module tse_datapath_tb \
+	  -Mdir build/unit/obj -o tse_datapath_tb $(UNIT_SOURCES) $(KIT_MODELS) tests/unit/tse_datapath_tb.sv > build/unit/build.log 2>&1 \
+	  || (tail -20 build/unit/build.log; exit 1)
+	@failed=0; for seed in 1 2 3; do \
+	  build/unit/obj/tse_datapath_tb +seed=$$seed > build/unit/seed$$seed.log 2>&1; \
+	  verdict=$$(grep -E '^UNIT (PASS|FAIL)' build/unit/seed$$seed.log | tail -1); \
+	  echo "seed $$seed: $${verdict:-UNIT FAIL no verdict}"; \
+	  [ "$$verdict" = "UNIT PASS" ] || failed=1; \
+	done; exit $$failed

@@ -149,7 +149,9 @@ A second review of the plan found five further cases.
      - medium
      - A write that hits a pixel clears it from the scrub's pending mask
        (specification, Expiry scrub).
-     - run ``workload``, surface unit check
+     - run ``workload``; the unit testbench of the surface memory
+       (``make unit``), whose directed phase lands writes 1 to 4 cycles
+       after a scrub read
    * - C3
      - After a long output stall, queued entries are taken faster than
        real time, and the partition's time outruns the scrub.

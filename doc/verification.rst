@@ -862,3 +862,19 @@ output left undriven) and passes only if each check fails on it.
 The first run of reset-unknown found feat_last unknown after a core reset
 at both levels; the RTL was fixed (commit c18b28b) and the check passes
 since.
+
+Unit testbench
+==============
+
+``tests/unit/tse_datapath_tb.sv`` drives the partition's surface memory,
+tap lanes and adder trees directly, playing the entry scheduler with the
+scrub hold rule, and compares every slot's sums with its own computation of
+the specification's arithmetic on unwrapped times, so that any aliasing the
+scrub misses shows as a mismatch. Its phases cover the first events after a
+clear, a directed phase of about 400 own and halo writes landing 1 to 4
+cycles after a scrub read of the same word (the second review's case 2), a
+continuously busy small area, a fast-time phase in which the hold rule
+holds entries, a quiet scene across wraps, sensor edges and a clear in
+mid-stream. ``make unit`` runs it at three seeds, in about a minute. With
+the scrub's hit clearing removed from the bank port it fails at seed 1
+with 20 mismatches.
