@@ -821,7 +821,10 @@ Power grid and IR drop
 ======================
 
 Supply enters the top only at six taps per rail on TopMetal2, three on the
-north edge and three on the east edge. TopMetal2 straps, 12 um wide and at
+north edge, on the rail's northmost strap, and three on the east edge, at
+the east ends of the rail's lowest, middle and highest straps over the
+spine. The east taps feed the spine directly, because its grid joins the
+grid over the partitions only through the channels between them. TopMetal2 straps, 12 um wide and at
 least 8 um apart, run east-west, twice as dense over the south third where
 the spine and the tap lanes draw most; TopMetal1 straps run north-south.
 Each partition's TopMetal1 straps, 2 um wide at a 20 um pitch, are its
@@ -835,6 +838,30 @@ spine cells) and 0.3% for a partition (its pins to its cells). The drop
 along a partition's TopMetal1 pins between the top's vias belongs to
 neither analysis; a project script estimates it from the strap geometry
 and the partition's power and adds it to the two measured drops.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 55eba90. From then on an RTL change needs a
+reason from a report, a review or a failing test. At the freeze the
+measured layouts are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Placed instances (no fill)
+     - Utilization
+   * - tse_stripe
+     - 1025.28 x 1784.16
+     - 41,266
+     - 69.8% of the core, macros included; 62% of the rows outside
+       macros and halos
+   * - tse_top
+     - 4211.12 x 2105.56
+     - 15,619
+     - 31% of the spine's rows
 
 Test
 ====

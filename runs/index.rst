@@ -172,6 +172,46 @@ without fill. Each run's record is named in the last column.
      - 0
      - 277,447
      - Top clock tree, Top sign-off timing
+   * - stripe-signoff-3
+     - tse_stripe
+     - whole sign-off, PASS
+     - +0.240
+     - 0
+     - +0.114
+     - --
+     - 0
+     - 613,616
+     - Partition sign-off
+   * - top-signoff-1
+     - tse_top
+     - whole sign-off, FAIL
+     - +0.145
+     - 0
+     - +0.111
+     - --
+     - 16
+     - 281,557
+     - Top: static IR drop and the east supply taps
+   * - stripe-signoff-5
+     - tse_stripe
+     - whole sign-off, PASS
+     - +0.012
+     - 0
+     - +0.095
+     - --
+     - 0
+     - 611,839
+     - Partition sign-off
+   * - top-signoff-3
+     - tse_top
+     - whole sign-off, OPEN (mutants)
+     - +0.464
+     - 0
+     - +0.125
+     - 166 (8)
+     - 0
+     - 281,121
+     - Top: static IR drop and the east supply taps
 
 Records:
 
@@ -182,7 +222,11 @@ Records:
 * *Top clock tree: trunk, partition latency and the FIFO clocks*
 * *Top sign-off timing on the spine's long wires*
 * *Trial synthesis and the kernel count*
+* *Partition sign-off*
+* *Top: static IR drop and the east supply taps*
 
-Runs stripe-final-3 and top-final-6 are the current layouts. Sign-off ran
-only its slack and electrical checks on them; placement, routing, antenna,
-grid, IR drop, DRC and LVS have not been run on these layouts.
+The current layouts are those of stripe-signoff-5 and top-signoff-3, built
+from commit 55eba90 and later; the whole sign-off ran on both. Sign-off's
+slacks are at its slow corner with maximum RC; the DRC column counts the
+sign-off deck's markers where a whole sign-off ran, and the router's
+otherwise.

@@ -17,8 +17,10 @@ it unread; it is listed under ``[[allow]]`` with that reason. The port
 buffers and the setup miss were flow faults, described in the record
 "Partition sign-off timing and port buffers". With those fixed, the second
 run passed every check but the missing record, and a third run with
-``--record`` (``stripe-signoff-3``, sources of commit 02227ed and later,
-whose RTL is unchanged since commit c18b28b) gave SIGNOFF PASS.
+``--record`` (``stripe-signoff-3``) gave SIGNOFF PASS. After the last RTL
+changes (the BIST entry assertion removed, and the clock gates of reset
+registers opened during reset, commit 55eba90), the partition was rebuilt
+and signed off again (``stripe-signoff-5``): SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -26,21 +28,32 @@ whose RTL is unchanged since commit c18b28b) gave SIGNOFF PASS.
    * - Figure
      - stripe-signoff-1
      - stripe-signoff-3
+     - stripe-signoff-5
    * - setup slack (ns)
      - -0.047
      - +0.240
+     - +0.012
    * - hold slack (ns)
      - +0.091
      - +0.114
+     - +0.095
    * - cell area (um2)
      - 607,240
      - 613,616
+     - 611,839
    * - power at the workload (mW)
      - 20.91
      - 20.65
+     - 21.45
    * - static IR drop, worst rail
      - 0.050%
      - 0.050%
+     - 0.038%
+
+The rebuilt partition met timing by 0.291 ns with the flow's own
+extraction and by only 0.012 ns at sign-off, whose slow corner takes the
+maximum RC; the same repair margin had left 0.240 ns on the build before,
+so the margin at sign-off is not stable from one build to the next.
 
 The excerpt of the passing run is in ``runs/signoff/tse_stripe.txt`` and
 ``runs/signoff.csv`` holds its figures.
@@ -65,15 +78,13 @@ uses for power):
      - Place (um)
      - Map
    * - VDD
-     - 0.507 mV (0.042%)
-     - (483, 1565)
+     - 0.451 mV (0.038%)
+     - (371, 1036)
      - ``runs/ir/tse_stripe_VDD.png``
    * - VSS
-     - 0.560 mV (0.047%)
-     - (480, 1561)
+     - 0.436 mV (0.036%)
+     - (769, 1448)
      - ``runs/ir/tse_stripe_VSS.png``
 
-The worst place lies in the north part, in one of the timestamp banks'
-pin channels, where the tap lanes switch. Sign-off
-reports 0.598 mV (0.050%) as the level's figure, which includes points of
-the grid that the pin map leaves out.
+The maps are from ``stripe-signoff-5``, whose level figure is 0.451 mV
+(0.038%).

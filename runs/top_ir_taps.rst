@@ -35,24 +35,31 @@ taps broke the TopMetal2 pin grid rule in DRC (16 markers,
    * - Rail
      - top-signoff-1
      - after the taps (run ``top-ir-2``)
+     - final layout (run ``top-signoff-3``)
      - limit at the virus current
    * - VDD
      - 17.1 mV, 1.43%
      - 6.13 mV, 0.51%
+     - 7.24 mV, 0.60%
      - 1.3%
    * - VSS
      - 97.3 mV, 8.11%
      - 5.99 mV, 0.50%
+     - 6.34 mV, 0.53%
      - 1.3%
+
+The final layout was rebuilt after the last RTL change (commit 55eba90),
+with the partitions' power at 21.45 mW each; its maps are the "after"
+maps.
 
 The maps show the worst drop of the cell pins in each square of about 10.5
 um over the spine (the partitions are blocks, whose drop their own run
 gives). ``tse_top_RAIL_before.png`` and ``tse_top_RAIL_after.png`` share one
 colour scale, from 0 to 97.3 mV; ``tse_top_RAIL_after_own_scale.png`` spans
-the after run's own range, 0 to about 6 mV, and shows the drop rising
+the final run's own range, 0 to about 7 mV, and shows the drop rising
 toward the spine's west end, away from the east taps.
 
-With the partition's own 0.050% and the drop along the partition's
-TopMetal1 pins between the top's vias (about 0.0005%, from
-``scripts/ir_between_levels.py``), the sum is about 0.56% at the virus
-current, against 1.6% for the 2% limit at 1.25 times that current.
+With the partition's own 0.038% (``stripe-signoff-5``) and the drop along
+the partition's TopMetal1 pins between the top's vias (0.0005%, from
+``make ir-between-levels``), the sum is 0.641% at the virus current,
+against 1.6% for the 2% limit at 1.25 times that current.
