@@ -101,3 +101,39 @@ ir-between-levels:
 	  $(addprefix --lef ,$(CHECK_LEFS_tse_top)) --partition-report $(IR_PARTITION_REPORT) --top-report $(IR_TOP_REPORT) \
 	  $(if $(IR_POWER_MW),--power-mw $(IR_POWER_MW)) > $(CHECKS)/ir_between_levels.log 2>&1; \
 	$(call check_verdict,$(CHECKS)/ir_between_levels.log,ir between levels,^(VDD|VSS|partition|drop|top)[ :])
+
+# Maps of each level's static IR drop from a sign-off run, one a rail, as
+# IR_MAPS/LEVEL_RAIL_LABEL.png with the table LEVEL_LABEL.txt. A "before"
+# run saves its colour scales in IR_SCALE_FILE, and every other label draws
+# on those, so that the two maps of a pair compare; IR_SCALE=own gives a run
+# its own range instead. The layout is the one that the run itself wrote,
+# where it is there, and otherwise the level's final DEF.
+IR_RUN ?=
+IR_RUN_tse_stripe ?= $(IR_RUN)
+IR_RUN_tse_top ?= $(IR_RUN)
+IR_LABEL ?= before
+IR_LEVELS ?= tse_stripe tse_top
+IR_RAILS ?= VDD VSS
+IR_MAPS ?= runs/ir
+IR_SCALE_FILE ?= $(IR_MAPS)/scale.json
+IR_SCALE ?= $(if $(filter before,$(IR_LABEL)),save,saved)
+IR_DIR_tse_stripe ?= build/signoff/tse_stripe/ir
+IR_DIR_tse_top ?= build/signoff/tse_top/ir
+IR_DEF_tse_stripe ?= $(firstword $(wildcard $(IR_DIR_tse_stripe:%/ir=%/layout/final.def)) $(FINAL_DEF_tse_stripe))
+IR_DEF_tse_top ?= $(firstword $(wildcard $(IR_DIR_tse_top:%/ir=%/layout/final.def)) $(FINAL_DEF_tse_top))
+ir_scale_option = $(if $(filter save,$(IR_SCALE)),--save-scale $(IR_SCALE_FILE),$(if $(filter saved,$(IR_SCALE)),--scale-file $(IR_SCALE_FILE)))
+ir_map_inputs = def="$(IR_DEF_$(1))"; lefs="$(addprefix --lef ,$(CHECK_LEFS_$(1)))"; run="$(IR_RUN_$(1))"; \
+	voltages="$(foreach rail,$(IR_RAILS),$(IR_DIR_$(1))/$(rail).voltage.csv)"
+.PHONY: ir-maps
+ir-maps:
+	@case "$(IR_SCALE)" in save|saved|own) ;; *) echo "FAIL ir maps: IR_SCALE is save, saved or own"; exit 1;; esac
+	@for level in $(IR_LEVELS); do \
+	  case $$level in \
+	    tse_stripe) $(call ir_map_inputs,tse_stripe);; \
+	    tse_top) $(call ir_map_inputs,tse_top);; \
+	    *) echo "FAIL ir maps: no level $$level"; exit 1;; \
+	  esac; \
+	  [ -n "$$run" ] || { echo "FAIL ir maps: name the sign-off run of $$level, as IR_RUN=NAME or IR_RUN_$$level=NAME"; exit 1; }; \
+	  $(CHECK_PYTHON) scripts/ir_map.py --level $$level --def $$def $$lefs --run "$$run" --label "$(IR_LABEL)" \
+	    --out $(IR_MAPS) $(ir_scale_option) $$voltages || exit 1; \
+	done
