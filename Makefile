@@ -45,8 +45,8 @@ endef
 settings = flow/$(1)/config.mk flow/floorplan.mk tools/tools.mk tools/layout_settings.tcl
 synth_inputs = designs/$(1).json $(call rtl_files,$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk
 floorplan_inputs = build/$(1)/synth.v constraints/$(1).sdc $(call settings,$(1)) \
-	$(addprefix flow/common/,tracks.tcl fastroute.tcl scan_swap.tcl rows.tcl pin_rows.tcl write_def.tcl) \
-	$(wildcard $(addprefix flow/$(1)/,pins.tcl macros.tcl pdn.tcl supply_taps.tcl)) $(if $(filter tse_top,$(1)),$(stripe_views))
+	$(addprefix flow/common/,tracks.tcl fastroute.tcl scan_swap.tcl rows.tcl pin_rows.tcl write_def.tcl metal5_straps.tcl) \
+	$(wildcard $(addprefix flow/$(1)/,pins.tcl macros.tcl pdn.tcl post_pdn.tcl partition_joins.tcl supply_taps.tcl)) $(if $(filter tse_top,$(1)),$(stripe_views))
 place_inputs = $(call results,$(1))/2_floorplan.odb $(call settings,$(1)) flow/common/scan_stitch.tcl flow/common/report_stage.tcl
 cts_inputs = $(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc $(call settings,$(1)) constraints/$(1).sdc \
 	flow/common/cts.tcl flow/common/clock_report.tcl flow/common/report_stage.tcl $(wildcard flow/$(1)/clock_*.tcl)

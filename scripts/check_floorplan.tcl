@@ -113,6 +113,190 @@ if {$level eq "tse_top"} {
   }
 }
 
+# supply grid: Metal1 rails, Metal5 straps east to west, TopMetal1 straps
+# north to south at a 20 um pitch per rail, and at the top TopMetal2 straps
+# east to west; Metal5 over every SRAM supply bar that runs east to west,
+# with Via4 to it
+proc via_cut_layer {box} {
+  set via [$box getBlockVia]
+  if {$via ne "NULL"} {
+    set params [$via getViaParams]
+    set layer [$params getCutLayer]
+    if {$layer ne "NULL"} {
+      return [$layer getName]
+    }
+    foreach shape [$via getBoxes] {
+      if {[[$shape getTechLayer] getType] eq "CUT"} {
+        return [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  set via [$box getTechVia]
+  if {$via ne "NULL"} {
+    foreach shape [$via getBoxes] {
+      if {[[$shape getTechLayer] getType] eq "CUT"} {
+        return [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  return none
+}
+set m5_width [expr {[dict get $settings M5_STRAP_WIDTH] * $micron}]
+set supply_layers [dict create tse_stripe {Metal1 Metal5 TopMetal1} tse_top {Metal1 Metal5 TopMetal1 TopMetal2}]
+set m5_area 0.0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    fail "no supply net $net_name"
+    continue
+  }
+  set shapes [dict create]
+  set cuts [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        dict lappend cuts [via_cut_layer $box] $box
+        continue
+      }
+      dict lappend shapes [[$box getTechLayer] getName] $box
+    }
+  }
+  foreach layer [dict get $supply_layers $level] {
+    if {![dict exists $shapes $layer]} {
+      fail "$net_name has no straps on $layer"
+    }
+  }
+  foreach layer [dict keys $shapes] {
+    if {$layer ni [dict get $supply_layers $level]} {
+      fail "$net_name has straps on $layer, outside the grid's layers"
+    }
+  }
+  if {![dict exists $shapes Metal5] || ![dict exists $shapes TopMetal1]} continue
+
+  # Metal5 straps run east to west at the set width
+  set straps 0
+  foreach box [dict get $shapes Metal5] {
+    if {[$box getDX] < 10 * $micron} continue
+    if {[$box getDY] > [$box getDX]} {
+      fail "$net_name Metal5 strap at ([um [$box xMin]], [um [$box yMin]]) runs north to south"
+    }
+    if {[$box getDY] < $m5_width - 1} {
+      fail "$net_name Metal5 strap at ([um [$box xMin]], [um [$box yMin]]) is [um [$box getDY]] um wide"
+    }
+    set m5_area [expr {$m5_area + double([$box getDX]) * [$box getDY]}]
+    incr straps
+  }
+  if {$straps < 20} {
+    fail "$net_name has $straps Metal5 straps"
+  }
+
+  # TopMetal1 straps north to south, 20 um apart
+  set columns {}
+  foreach box [dict get $shapes TopMetal1] {
+    if {[$box getDY] < 100 * $micron} continue
+    if {[$box getDX] > [$box getDY]} {
+      fail "$net_name TopMetal1 strap at ([um [$box xMin]], [um [$box yMin]]) runs east to west"
+    }
+    lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set columns [lsort -integer -unique $columns]
+  set pitches [dict create]
+  foreach a [lrange $columns 0 end-1] b [lrange $columns 1 end] {
+    dict incr pitches [expr {$b - $a}]
+  }
+  set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $pitches] 0]
+  if {$common != 20 * $micron} {
+    fail "$net_name TopMetal1 straps mostly [um $common] um apart, not 20 um"
+  }
+  if {$level eq "tse_stripe"} {
+    foreach box [dict get $shapes TopMetal1] {
+      if {[$box getDY] >= 100 * $micron && ([$box yMin] != [$die yMin] || [$box yMax] != [$die yMax])} {
+        fail "$net_name TopMetal1 pin at x [um [$box xMin]] does not reach both edges of the die"
+        break
+      }
+    }
+  }
+
+  # at the top, every TopMetal1 supply pin of a partition goes on south into
+  # the spine as a strap of the top's
+  set spine_ends [dict create]
+  foreach box [dict get $shapes TopMetal1] {
+    if {[$box getDY] > [$box getDX]} {
+      dict set spine_ends [list [$box xMin] [$box xMax] [$box yMax]] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tse_stripe"} continue
+    set bottom [[$inst getBBox] yMin]
+    set pins 0
+    set joined 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne $net} continue
+      foreach {layer rect} [join [$iterm getGeometries]] {
+        if {[$layer getName] ne "TopMetal1" || [$rect yMin] != $bottom || [$rect dy] < 100 * $micron} continue
+        incr pins
+        if {[dict exists $spine_ends [list [$rect xMin] [$rect xMax] [expr {$bottom + int($micron)}]]]} {
+          incr joined
+        }
+      }
+    }
+    if {$pins == 0 || $joined < $pins} {
+      fail "[$inst getName] $net_name: $joined of $pins TopMetal1 supply pins go on into the spine"
+    }
+  }
+
+  # SRAM supply bars that run east to west: a Metal5 strap along each, and
+  # Via4 on it, both centred on the bar
+  set strap_at [dict create]
+  foreach box [dict get $shapes Metal5] {
+    dict lappend strap_at [expr {([$box yMin] + [$box yMax]) / 2}] $box
+  }
+  set via_at [dict create]
+  if {[dict exists $cuts Via4]} {
+    foreach box [dict get $cuts Via4] {
+      dict lappend via_at [expr {([$box yMin] + [$box yMax]) / 2}] $box
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set bars 0
+    set covered 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne $net} continue
+      foreach {layer rect} [join [$iterm getGeometries]] {
+        if {[$layer getName] ne "Metal4" || [$rect dx] <= [$rect dy]} continue
+        incr bars
+        set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+        set strap 0
+        set vias 0
+        if {[dict exists $strap_at $centre]} {
+          foreach box [dict get $strap_at $centre] {
+            set overlap [expr {min([$box xMax], [$rect xMax]) - max([$box xMin], [$rect xMin])}]
+            if {$overlap >= [$rect dx] - 2 * $micron} {
+              set strap 1
+            }
+          }
+        }
+        if {[dict exists $via_at $centre]} {
+          foreach box [dict get $via_at $centre] {
+            if {[$box xMin] >= [$rect xMin] && [$box xMax] <= [$rect xMax]} {
+              set vias 1
+            }
+          }
+        }
+        if {$strap && $vias} {
+          incr covered
+        }
+      }
+    }
+    if {$bars && $covered < $bars} {
+      fail "[$inst getName] $net_name: [expr {$bars - $covered}] of $bars east-west supply bars lack a Metal5 strap with Via4"
+    }
+  }
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+puts [format "Metal5 straps cover %.1f%% of the core" [expr {100.0 * $m5_area / $core_area}]]
+
 # keep-outs: no cell within a halo of a macro, except at the core's edge
 set cell_area 0
 foreach inst [$block getInsts] {

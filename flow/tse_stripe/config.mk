@@ -31,8 +31,13 @@ export STACK_SINGLE_CHANNEL = 100
 export STACK_STATE_CHANNEL = 150
 export TAPCELL_TCL = flow/common/rows.tcl
 
-# power grid
+# power grid; Metal5 straps 1.2 um wide on every fifth rail, VDD and VSS
+# alternating, and one over each SRAM supply bar
 export PDN_TCL = flow/tse_stripe/pdn.tcl
+export POST_PDN_TCL = flow/common/metal5_straps.tcl
+export M5_STRAP_WIDTH = 1.2
+export M5_STRAP_ROWS = 10
+export M5_BAR_STRAP_WIDTH = 1.2
 
 # placement
 export PLACE_DENSITY = 0.68

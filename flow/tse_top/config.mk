@@ -32,9 +32,14 @@ export FIFO_CHANNEL = 120
 export FIFO_TOP_BAND = 20
 export TAPCELL_TCL = flow/common/rows.tcl
 
-# power grid and the supply taps
+# power grid, its joins to the partitions and the supply taps; Metal5 as in
+# the partition
 export PDN_TCL = flow/tse_top/pdn.tcl
-export POST_PDN_TCL = flow/tse_top/supply_taps.tcl
+export POST_PDN_TCL = flow/tse_top/post_pdn.tcl
+export M5_STRAP_WIDTH = 1.2
+export M5_STRAP_ROWS = 10
+export M5_BAR_STRAP_WIDTH = 1.2
+export STRIPE_CHANNEL
 
 # placement
 export PLACE_DENSITY = 0.60
