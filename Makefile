@@ -54,6 +54,7 @@ grt_inputs = $(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc $(cal
 	$(wildcard flow/$(1)/antennas.tcl)
 route_inputs = $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc $(call settings,$(1)) \
 	tools/routed_repair.tcl flow/common/write_def.tcl flow/common/report_stage.tcl flow/common/clock_report.tcl \
+	flow/common/final_extraction.tcl \
 	$(if $(filter tse_top,$(1)),build/tse_stripe/final.gds)
 $(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts grt route,\
 	$(eval $(call stamp_rule,$(level),$(stage),$(call $(stage)_inputs,$(level))))))

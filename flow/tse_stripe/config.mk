@@ -53,9 +53,17 @@ export POST_CTS_TCL = flow/common/cts.tcl
 export FLOW_SDC = constraints/tse_stripe.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
-# Repair after the tree and at global route keeps setup margin for the
-# difference between the flow's nominal extraction and sign-off's slow one.
-export SETUP_SLACK_MARGIN = 0.2
+# setup margins of repair after the tree, at global route and on the
+# extracted routes
+export SETUP_SLACK_MARGIN = 0.1
+export ROUTED_SETUP_MARGIN = 0.1
+
+# Final parasitics as sign-off extracts them, and the wire capacitance of
+# each corner against that nominal extraction: the kit's maximum and
+# minimum RC, with resistance nominal, as sign-off reads its slow and fast
+# corners
+export POST_FINAL_REPORT_TCL = flow/common/final_extraction.tcl
+export CORNER_CAPACITANCE = slow 1.12 fast 0.88
 
 # routing: fill cells only, since decap cells break Metal1 spacing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -55,17 +55,19 @@ export POST_CTS_TCL = flow/common/cts.tcl
 export FLOW_SDC = constraints/tse_top.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
-# Repair after the tree and at global route keeps setup margin for the
-# difference between the flow's nominal extraction and sign-off's slow one,
-# which grows with the spine's long wires; loads and slews keep a fifth of
-# their limits in hand for the same reason.
-export SETUP_SLACK_MARGIN = 0.4
-export CAP_MARGIN = 20
-export SLEW_MARGIN = 20
+# Setup margins of repair after the tree and at global route, then on the
+# extracted routes. Global-route estimates read the spine's long register
+# bus and scan nets 0.3 to 0.5 ns better than their extraction, so repair
+# before routing keeps 0.3 ns at the top.
+export SETUP_SLACK_MARGIN = 0.3
+export ROUTED_SETUP_MARGIN = 0.1
 
-# Repair on the extracted routes keeps this setup margin, for the same
-# difference between extractions.
-export ROUTED_SETUP_MARGIN = 0.4
+# Final parasitics as sign-off extracts them, and the wire capacitance of
+# each corner against that nominal extraction: the kit's maximum and
+# minimum RC, with resistance nominal, as sign-off reads its slow and fast
+# corners
+export POST_FINAL_REPORT_TCL = flow/common/final_extraction.tcl
+export CORNER_CAPACITANCE = slow 1.12 fast 0.88
 
 # routing: antenna diodes at the partitions' edges, and fill cells only,
 # since decap cells break Metal1 spacing
