@@ -1,10 +1,7 @@
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_BUDGET ?= 1200
 
-# The partition's output stage reads its six-entry feature buffer by a
-# three-bit index, and the RTL leaves the two spare entries unknown. The
-# netlist may give any value there, so an unknown of the RTL is a don't-care.
-EQUIVALENCE_GOLDEN_X_tse_stripe = dont_care
+EQUIVALENCE_GOLDEN_X_tse_stripe = free
 EQUIVALENCE_GOLDEN_X_tse_top = free
 
 # reference of one level, with its findings: top, folder, libraries, black
