@@ -190,6 +190,9 @@ build/handoff/$(1)/$(1)_%.lib: build/$(1)/views/$(1)_%.lib
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 
+# resets of the partition around its BIST, from random start states
+include mk/bist.mk
+
 # a picture of each level's final layout
 LEFS_tse_stripe = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef

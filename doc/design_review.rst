@@ -179,3 +179,51 @@ Known weaknesses of the coverage:
 
 * C2: the collision is rare, and no directed test at the top's pins forces
   it.
+
+Changes after the RTL freeze
+============================
+
+Two faults found after the freeze changed the RTL, each with the smallest
+change that removes it.
+
+.. list-table:: Changes after the RTL freeze
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The partition's assertion of the macros' BIST entry rule fired in
+       sign-off's gate-level runs of the top, at the first rising edge of
+       clk, and was removed. Those runs start every register from a random
+       value and hold rst_n low from time zero. The partition's rst_n is
+       then low without ever falling, so its reset synchronizer keeps a
+       start value of 1, the local reset stays released, and the first edge
+       judges the start state (a bist_en of 1 against the first sample).
+       The design was not at fault: after every reset its BIST registers
+       start from their reset values. The top's register bus and FIFO BIST
+       assertions had the same fault in the partition's gate-level runs.
+     - medium
+     - The partition's port reset disables the assertion as well as the
+       synchronized reset, and it is restored. The top's two assertions
+       are disabled by the rst_n pin as well as by the core reset.
+     - ``make bist-resets``; sign-off's gate-level runs
+   * - F2
+     - The partition's feature buffer has six entries behind a three-bit
+       read index. From a start state with index 6 or 7 the RTL read an
+       unknown entry, so the equivalence proof had to take any value of the
+       netlist there, and without that allowance it gave no answer within
+       500 s. A four-state simulation from such a state reads an unknown.
+     - low
+     - The spare codes read zero. Of the two defined forms this costs the
+       fewest cells: synthesized alone, the buffer takes 933 cells where
+       it took 990 with the unknown read and 938 with the spare codes
+       reading entries 4 and 5, and its worst path keeps 1.75 ns of
+       slack. An assertion that the index stays below 6 would cost no
+       cells but would leave the proof, which starts from any state, with
+       the unknown.
+     - ``make equivalence``; the partition proved equal to its
+       synthesized netlist with no allowance for unknowns in 15 s

@@ -45,6 +45,7 @@ layout=$!
 step model make model-test
 step cases make check-cases
 step unit make unit
+step bist-resets make bist-resets
 step function-tse_stripe signoff_function tse_stripe
 step function-tse_top signoff_function tse_top
 step layout layout_result
