@@ -67,7 +67,8 @@
       "+test=arithmetic",
       "+test=resets",
       "+test=ring",
-      "+test=random"
+      "+test=random",
+      "+test=timebase"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,6 +49,10 @@ MARCH_CYCLES = 10 * 256 + 256
 
 NONZERO_WEIGHTS = [value for value in range(-8, 8) if value]
 
+# workload beats: the FIFO, queues and entry buffers hold about 290 beats ahead of the taps
+WORKLOAD_LAG = 320
+WORKLOAD_WINDOW = 4000
+
 
 def event_lane(x, y, polarity, time, reserved=0):
     return 1 << 31 | reserved << 30 | (time % 32768) << 15 | polarity << 14 | y << 7 | x
@@ -316,35 +320,29 @@ def workload():
         case.load_weights(kernel, random_weights(case.random))
     case.settings(decay=5, sum_shift=3, leak=2, threshold=2)
 
-    # every partition takes one event per five cycles; the pixels of a stripe come in
-    # random order, and one event in four returns to a pixel already written so that the own
-    # pixel's tap is fresh too
-    orders = []
-    for stripe in range(4):
-        order = list(range(32 * 128))
-        case.random.shuffle(order)
-        orders.append(order)
-    visited = [0] * 4
-    beats = 8000
-    for number in range(beats):
-        if number == 1000:
+    # Each stripe's pixels come in passes, in a new random order each pass, and time advances
+    # 2 us every five beats, so every pixel is written again within 6,554 us, before DECAY 5
+    # takes its value to 0 at 8,192 us. The window opens once the first pass has left the FIFO.
+    pixels = 32 * 128
+    start = 2 * pixels + WORKLOAD_LAG
+    stop = start + WORKLOAD_WINDOW
+    orders = [[] for _ in range(4)]
+    for number in range(stop):
+        if number == start:
             case.mark(True)
-        if number == 7500:
-            case.mark(False)
         lanes = []
         for lane in range(2):
             stripe = (2 * number + lane) % 4
-            order = orders[stripe]
-            if visited[stripe] > 16 and case.random.random() < 0.25:
-                position = order[case.random.randrange(visited[stripe])]
-            else:
-                position = order[visited[stripe] % len(order)]
-                visited[stripe] += 1
+            if not orders[stripe]:
+                orders[stripe] = list(range(pixels))
+                case.random.shuffle(orders[stripe])
+            position = orders[stripe].pop()
             x = 32 * stripe + position % 32
             y = position // 32
             lanes.append((x, y, case.random.getrandbits(1), case.time))
         case.beat(lanes)
-        case.step(1)
+        case.step(2 * (number + 1) // 5 - 2 * number // 5)
+    case.mark(False)
     case.end()
     return case
 
@@ -744,6 +742,52 @@ def random_run():
     return case
 
 
+# latency of the specification: pins to state write issue, then to the first beat at the pins
+LATENCY_STATE = 26
+LATENCY_OUTPUT = 8
+
+
+def prompt(case, since):
+    """Every expected beat so far must leave within the latency after the last beat is taken,
+    one cycle more for each beat after the first that is owed since the given count."""
+    beats = len(case.expected)
+    limit = LATENCY_STATE + LATENCY_OUTPUT + beats - since - 1
+    case.records[-1] |= (beats << 16 | limit) << 64
+
+
+def timebase():
+    case = Case("timebase", seed=12, start=32767)
+    case.load_weights(0, random_weights(case.random))
+    case.settings(decay=15, sum_shift=0, threshold=1)
+
+    # First entry at 32,767, so every bit of the time base but bit 14 is 1, then an event
+    # 12,287 us later, one short of the scrub's hold, before the first pass has completed.
+    # With the slowest decay a never-written neighbour must still give 0.
+    first = case.time
+    case.time_beat(first)
+    case.time_beat(first + 6200)
+    case.time_beat(first + 12287)
+    case.time = first + 12287
+    since = len(case.expected)
+    case.beat([(10, 60, 1, case.time), (42, 60, 0, case.time)], idle=20)
+    case.beat([(74, 60, 1, case.time), (106, 60, 0, case.time)])
+    prompt(case, since)
+    case.drain()
+
+    # after a BIST the first entry at 16,384 gives a time base of 0, then fresh neighbours
+    case.bist()
+    case.time = first + 12287 + 4098
+    for stripe in range(4):
+        case.beat([(32 * stripe + 20, 100, stripe % 2, case.time)], idle=20)
+    case.step(30)
+    for stripe in range(4):
+        since = len(case.expected)
+        case.beat([(32 * stripe + 21, 101, stripe % 2, case.time)], idle=40)
+        prompt(case, since)
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": workload,
     "halo": halo,
@@ -756,6 +800,7 @@ RUNS = {
     "resets": resets,
     "ring": ring,
     "random": random_run,
+    "timebase": timebase,
 }
 
 

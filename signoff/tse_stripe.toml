@@ -26,6 +26,12 @@ output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# power and IR drop over the power virus's steady state, the rate window
+# that the workload run prints
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_stop_ns"
+
 [files]
 synth = "build/tse_stripe/synth.v"
 def = "build/tse_stripe/final.def"

@@ -35,6 +35,12 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# power and IR drop over the power virus's steady state, the rate window
+# that the workload run prints
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_stop_ns"
+
 [files]
 synth = "build/tse_top/synth.v"
 def = "build/tse_top/final.def"
