@@ -372,6 +372,10 @@ feature's last beat leaves the partition or, if the cell does not reach its
 threshold, when the threshold decision is made. Output back-pressure
 therefore stops admission and never stalls the state loop.
 
+The feature buffer holds the six records in arrival order and is read
+through a three-bit index that wraps from 5 to 0. The index never takes the
+spare codes 6 and 7 after a reset, and a read at either gives zero.
+
 A credit is held for about 15 cycles from slot start to the last beat at
 the partition's pins, which three slots in flight cover at one slot every
 five cycles. The rest covers the merge's wait at the top: with four credits
@@ -428,7 +432,9 @@ Port protocols
 At the top's pins both streams use valid/ready: a beat moves in every
 cycle in which valid and ready are both high at the rising edge of clk.
 feat_ready is the load enable of the output stage, so feat_valid, feat_data
-and feat_last hold while feat_ready is low. ev_ready comes from a flip-flop.
+and feat_last hold while feat_ready is low. While feat_valid is low,
+feat_data and feat_last keep the last beat sent. ev_ready comes from a
+flip-flop.
 
 After a core reset feat_valid, feat_last, feat_data, cfg_rvalid and
 cfg_rdata are 0 and ev_ready is low.
@@ -708,6 +714,12 @@ broadcast write to the partitions' CONTROL register whose fixed latency the
 top's controller matches. Each controller holds MEN low for one cycle before
 and one after A_BIST_EN changes, with the SRAM clock running.
 
+That rule holds from the first clock edge after a reset has acted. A core
+reset in mid-BIST stops the march at once, because it acts asynchronously:
+A_BIST_EN, MEN and the SRAM clock enable fall together with it. The
+clearing that follows the release in every partition enters BIST by the
+rule, and the memories hold no defined data until it ends.
+
 Every macro runs the March C- sequence over addresses 0 to 255:
 up(w D0); up(r D0, w D1); up(r D1, w D0); down(r D0, w D1);
 down(r D1, w D0); up(r D0). D1(a) is the 64-bit word
@@ -738,8 +750,8 @@ Floorplan
 =========
 
 The outline follows from the measured cell area. Both levels route their
-signals on Metal1 to Metal5; the grid of a partition uses Metal1 rails and
-TopMetal1, and the top adds TopMetal2 for power only.
+signals on Metal1 to Metal5; the grid of a partition uses Metal1 rails,
+Metal5 and TopMetal1, and the top adds TopMetal2 for power only.
 
 Partition
 ---------
@@ -823,14 +835,80 @@ Power grid and IR drop
 Supply enters the top only at six taps per rail on TopMetal2, three on the
 north edge, on the rail's northmost strap, and three on the east edge, at
 the east ends of the rail's lowest, middle and highest straps over the
-spine. The east taps feed the spine directly, because its grid joins the
-grid over the partitions only through the channels between them. TopMetal2 straps, 12 um wide and at
-least 8 um apart, run east-west, twice as dense over the south third where
-the spine and the tap lanes draw most; TopMetal1 straps run north-south.
-Each partition's TopMetal1 straps, 2 um wide at a 20 um pitch, are its
-supply pins, reached from the top's TopMetal2 by vias; the upright SRAMs'
-Metal4 supply pins run east-west, so the TopMetal1 straps cross them
-directly and Metal5 carries only the via stacks. VDDARRAY joins VDD.
+spine. VDDARRAY joins VDD. Both levels use the same three layers below
+TopMetal2: Metal1 rails, Metal5 straps east-west and TopMetal1 straps
+north-south.
+
+Partition grid
+--------------
+
+The TopMetal1 straps, 2 um wide at a 20 um pitch per rail (51 per rail),
+run over the whole height of the die and are the partition's supply pins.
+Every Metal1 rail meets a strap of its own rail every 20 um and joins it
+through a via stack. The Metal5 straps, 1.2 um wide, lie on every fifth
+rail boundary, VDD and VSS alternating, so that each rail has a strap every
+37.8 um. Each lies on a rail of its own net, where it merges with the
+Metal5 landing of every via stack from that rail to a TopMetal1 strap of the
+same net, and so ties the TopMetal1 straps together east-west.
+
+The upright SRAMs' Metal4 supply bars (VDD!, VDDARRAY! and VSS!) run
+east-west, 5.62 um apart and 2.81 um wide, so a Metal5 strap running
+east-west cannot cross them. A 1.2 um Metal5 strap lies along each bar
+instead, the full width of the macro, and joins it through two-row Via4
+arrays in the stretches between the via stacks that tie the bar to the
+TopMetal1 straps above.
+
+Top grid
+--------
+
+TopMetal2 straps, 12 um wide and at least 8 um apart, run east-west, twice
+as dense over the south third where the spine and the partitions' logic
+draw most. Over the spine the top has its own Metal1 rails and Metal5
+straps as in the partition, and TopMetal1 straps at the places of the
+partitions' supply pins, 2 um wide at a 20 um pitch. Each of these
+continues a partition's TopMetal1 pin south, so that the spine joins the
+grid over the partitions along the whole width of all four partitions and
+not only through the channels between them (408 joins). The FIFO macros
+stand unrotated, so Metal5 straps 1.2 um wide at a 20 um pitch cross their
+Metal4 supply bars.
+
+Sizing
+------
+
+The virus current is about 33 mA per rail for a partition (39.7 mW, run
+grid-ir-stripe) and about 160 mA for the whole top. Current sets no width
+here. A 2 um TopMetal1 strap carries 30 mA by the kit's limit, against
+0.7 mA for a partition strap's share. A Metal5 strap carries 2.4 mA, while
+its 20 um between two TopMetal1 straps of its rail serves cells drawing
+about 25 uA. The Metal5 straps are therefore sized by the signal tracks
+that they take and by the kit's rule that a via on a Metal5 wire 1.4 um
+wide or wider needs two cuts, which the single-cut TopVia1 of the rails'
+via stacks does not have.
+
+.. list-table:: Metal5 tracks taken by the grid
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Metal5 track pitch
+     - 0.42 um
+   * - tracks taken by one 1.2 um strap with its spacing
+     - 4
+   * - tracks taken over the logic, two straps per 37.8 um
+     - 8 of 90 (9%)
+   * - tracks taken over an SRAM, two straps per 11.24 um
+     - 8 of 27 (29%)
+   * - partition Metal5 capacity at global route, without and with the straps
+     - 390,120 and 333,665 (14.5% less)
+   * - partition Metal5 demand at global route
+     - 85,350 (26% of the capacity left)
+
+East-west signals use 25% of the partition's Metal5 at global route, so
+the straps leave it more than half free. Over the SRAMs Metal5 is the only
+layer that crosses them, and a third of it still remains after the straps.
+
+Budget
+------
 
 The limit is 2% per rail at 1.25 times the power-virus current, so 1.6% at
 the virus current, shared as 1.3% for the top (taps to partition pins and
@@ -843,7 +921,8 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 55eba90. From then on an RTL change needs a
-reason from a report, a review or a failing test. At the freeze the
+reason from a report, a review or a failing test, and the *Design review*
+lists each one under Changes after the RTL freeze. At the freeze the
 measured layouts are:
 
 .. list-table::

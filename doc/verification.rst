@@ -42,7 +42,9 @@ comment line that names their generator, which ``$readmemh`` skips.
    * - 0x01
      - BEAT
      - after count idle cycles, present data on ev_data with ev_valid until
-       it is taken
+       it is taken. When argument[15:0] is not 0, the first
+       argument[31:16] lines of expect.hex must all be received within
+       argument[15:0] clk cycles after that.
    * - 0x02
      - WRITE
      - ring write frame: target argument[2:0], address argument[15:8],
@@ -158,6 +160,12 @@ Runs
      - every register written and read, addressed and broadcast
    * - random
      - random traffic and settings
+   * - timebase
+     - first entries at DECAY 15, where every neighbour never written gives
+       0, after reset with every bit of the time base but bit 14 set and an
+       event 12,287 us after the first entry, one short of the scrub's hold,
+       and after a BIST with a time base of 0, their features due within
+       the latency of the specification
 
 Reference model
 ===============
@@ -333,11 +341,11 @@ clearing.
      - Expected beats
      - Cycles (estimate)
    * - workload
-     - 8,000
-     - 16,000
+     - 12,512
+     - 25,024
      - 32
-     - 15,502
-     - 29,600
+     - 24,510
+     - 40,900
    * - halo
      - 164
      - 322
@@ -398,16 +406,111 @@ clearing.
      - 33
      - 658
      - 13,800
+   * - timebase
+     - 13
+     - 12
+     - 13
+     - 24
+     - 7,100
 
-Ring frames take about two thirds of the 168,900 estimated cycles.
+Ring frames take about two thirds of the 187,300 estimated cycles.
 The workload and ring runs are the longest because every weight register
-is written by its own frame.
+is written by its own frame, and the workload also writes every pixel
+once before its rate window opens.
 
-In the workload run, each stripe receives its pixels in a random order,
-and one event in four returns to a pixel already written, so that the
-event's own tap is not always zero. Every pixel is written about once in
-the run, so about 38% of the tap values in the measurement window are
-nonzero, and every tap lane takes at least 249 different values there.
+Workload run
+------------
+
+The workload run is the power virus. Every partition takes one event per
+five cycles, with random polarity, and receives the pixels of its stripe in
+passes, each pass a new random order of all 4,096 pixels. Time advances by
+2 us every five beats, so a pass lasts 3,277 us and every pixel is written
+again within 6,554 us, before DECAY 5 takes its value to 0 at 8,192 us.
+The rate window opens 320 beats after the first pass, when the FIFO, the
+queues and the entry buffers hold only events of the second pass, and it
+lasts 4,000 beats. Every weight is nonzero, THRESHOLD is 2 and feat_ready
+is always high, so the output carries about 0.8 beats per cycle.
+
+In the rate window every tap inside the sensor is nonzero. The other 2% of
+the taps lie beyond the sensor's edges and read pixels that are never
+written. A tap differs from the same tap of its partition's previous event
+in 99.5% of the events, and each tap takes at least 219 different values.
+
+The table compares this workload (run virus-after) with the previous one,
+in which every pixel was written about once (run virus-before). The
+activity figures come from ``scripts/virus_activity.py``, which dumps the
+tap lanes and adder trees of all four partitions from an RTL simulation of
+the run and counts over the whole run and over the rate window. Tap-lane
+outputs are the value registers of the 25 lanes, adder-tree inputs are the
+25 aligned tap values that every kernel's tree takes, and products are the
+KERNELS x 25 weight-value products. Toggles are counted per bit and per
+event, with the count per bit and per clock cycle in parentheses, and
+without glitches. The power figures are those of the sign-off power check
+at the typical corner, on the layouts of both levels frozen in
+``build/before``, for the whole run and for the rate window (``[power]``
+window keys). The top counts each partition with the partition's power
+from the same run and window.
+
+.. list-table:: Workload activity and power
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - virus-before, whole run
+     - virus-before, rate window
+     - virus-after, whole run
+     - virus-after, rate window
+   * - Events through the taps
+     - 16,000
+     - 12,999
+     - 25,024
+     - 8,000
+   * - Nonzero surface values
+     - 35.5%
+     - 35.2%
+     - 64.7%
+     - 98.1%
+   * - Taps changed from the previous event
+     - 54.0%
+     - 55.1%
+     - 75.6%
+     - 99.5%
+   * - Nonzero products
+     - 35.5%
+     - 35.2%
+     - 64.7%
+     - 98.1%
+   * - Tap-lane output toggles
+     - 0.270 (0.032)
+     - 0.275 (0.055)
+     - 0.381 (0.053)
+     - 0.499 (0.100)
+   * - Adder-tree input toggles
+     - 0.270 (0.032)
+     - 0.274 (0.055)
+     - 0.377 (0.052)
+     - 0.499 (0.100)
+   * - Product toggles
+     - 0.257 (0.031)
+     - 0.262 (0.052)
+     - 0.360 (0.050)
+     - 0.476 (0.095)
+   * - tse_stripe power_mw
+     - 21.45
+     - 36.09
+     - 25.38
+     - 40.24
+   * - tse_top power_mw
+     - 111.59
+     - 174.42
+     - 128.08
+     - 191.07
+
+Both runs print an event rate of 125 Mevent/s or more (125.02 and 125.00),
+and the run grows from 33,447 to 44,916 cycles. Over the whole run the
+ring frames and the first pass dilute the activity, so the power of the
+rate window is 1.6 times that of the whole run for a partition and 1.5
+times for the top.
 
 Testbench
 =========
@@ -438,7 +541,9 @@ Operations
      - Testbench action
    * - BEAT
      - ev_valid is high from the falling edge after count idle cycles until
-       the beat is taken. ev_data is random while ev_valid is low.
+       the beat is taken. ev_data is random while ev_valid is low. With a
+       latency limit, playback waits until the beats are received, and the
+       run fails if the limit passes first.
    * - WRITE, READ
      - a 28-bit frame on the falling edges of ring_clk, then ring_sel low
        for 10 cycles. The response word is read after each of the first 18
@@ -493,8 +598,15 @@ Checks
      - ring_dout is 0 after the 18 response bits, between frames and while
        ring_rst_n is low.
    * - Output stage
-     - After a cycle with feat_ready low, feat_valid is unchanged, and with
-       it feat_last and feat_data.
+     - After a cycle with feat_ready low, feat_valid, feat_last and
+       feat_data are unchanged, whether feat_valid is high or not. While
+       feat_valid is low, feat_last and feat_data equal the last beat sent,
+       or 0 after a core reset.
+   * - Latency
+     - The features owed at a BEAT record with a latency limit arrive
+       within 34 cycles of the beat being taken (26 cycles to the state
+       write issue and 8 to the pins), one cycle more for each beat owed
+       after the first since the group of beats began.
    * - Core reset
      - ev_ready and feat_valid are 0 from 0.1 ns after rst_n falls and in
        every cycle of the reset. ev_ready stays low for at least 256 cycles
@@ -513,10 +625,9 @@ Checks
      - In every read, by a BIST, a DRAIN or the resets procedure, bit 1
        (idle) is 0 when bit 0 (clearing) or bit 2 (BIST running) is 1.
    * - Register bus
-     - An assertion in the top's register bus master, which the testbench
-       runs with the RTL, requires each partition's cfg_rvalid exactly
-       four cycles after that partition was sent a read, and low in every
-       other cycle.
+     - An assertion in the top's RTL, which the testbench runs, requires
+       each partition's cfg_rvalid exactly four cycles after that partition
+       was sent a read, and low in every other cycle.
    * - Watchdog
      - 150,000 cycles without a beat taken or a feature beat while the
        testbench waits on the design, or 40 ms of simulated time.
@@ -604,9 +715,10 @@ Figures
 Not checked
 -----------
 
-* The latencies of the specification. The scan chains and the shift mode
-  are left to the scan shift simulation of the final netlists (Gate-level
-  checks below), and test_mode is checked here only for the reset timing.
+* The latencies of the specification, beyond the events of the timebase
+  run. The scan chains and the shift mode are left to the scan shift
+  simulation of the final netlists (Gate-level checks below), and
+  test_mode is checked here only for the reset timing.
 * The dropped flag of the response word, beyond a frame cut short during an
   early BIST start, and frames of other wrong lengths.
 * Partition STATUS and top STATUS bits other than those the operations
@@ -623,7 +735,7 @@ is the whole design, so a mutant is caught only at the top's ports. At
 ``tse_stripe`` it is the partition, and the top's RTL around it keeps its
 assertions, the register bus check among them.
 
-.. list-table:: Latest runs
+.. list-table:: Latest runs, sign-off's mutant check with the twelve runs
    :header-rows: 1
    :widths: 16 21 33 30
 
@@ -632,9 +744,9 @@ assertions, the register bus check among them.
      - Control logic
      - Result
    * - tse_top
-     - 25 of 30
+     - 26 of 30
      - 20 of 20, after one mutant proved equivalent and one set aside
-     - one short of the bar
+     - passes
    * - tse_stripe
      - 28 of 30
      - 16 of 20, after one mutant set aside
@@ -644,7 +756,16 @@ The bist run catches a BIST that starts its march without draining the
 FIFO (top mutant 13), the test mode step of the resets procedure catches a
 ring reset that is not bypassed in test mode (21), and the partition STATUS
 reads during the BIST catch a partition that reports idle during its march
-(23).
+(23). The timebase run catches bit 7 of a partition's time base stuck at 0
+in the relative time (11). Every relative time after the first entry then
+runs 128 us ahead, so the entry 12,287 us after the first is held by the
+scrub rule until the second pass has completed, and its feature leaves
+about 2,400 cycles after the latency allows.
+
+The remaining survivors of the top change nothing at its ports in
+functional operation. Sign-off's proof gave no answer for 9, 10 and 24
+within its limit of 20 s of processor time (its logs are empty), and for 3
+it reports a difference, which exists with test_mode high.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -658,64 +779,70 @@ reads during the BIST catch a partition that reports idle during its march
      - 3
      - clock inverted at the clock gate of entry 0 of a partition's entry
        buffer
-     - equivalent at the ports: the entry loads half a cycle early from
-       data that is stable for the whole cycle and is read only later
+     - The gate then takes its enable while clk is high and loads the
+       entry at the falling edge, from the pin register, which changes only
+       at rising edges, so the entry gets the same value half a cycle
+       early. The entry written in a cycle is never read in that cycle,
+       because ev_ready keeps the buffer at three entries or fewer whenever
+       one is pushed and an empty buffer is bypassed. With test_mode high
+       every gate is open and the entry follows the pin register half a
+       cycle ahead, but the specification leaves functional operation in
+       test mode open, so no test can check it.
    * - tse_top
      - 9
      - write_step toggles in elements 0 and 5 of the top's march
-     - equivalent at the ports: neither element uses it, and element 0
-       leaves it as it found it after 256 steps
+     - Only elements 1 to 4 read write_step. Element 0 runs exactly 256
+       steps, so it hands write_step on as 0, element 5 ends the march, and
+       the next march clears write_step before it starts.
    * - tse_top
      - 10
      - a write to a partition register also returns cfg_rvalid
-     - equivalent at the top's ports, which use read data only at a read's
-       return; the register bus assertion fails on it in the RTL testbench
-   * - tse_top
-     - 11
-     - bit 7 of a partition's time base stuck at 0 in the relative time
-     - equivalent at the ports: every relative time after the first entry,
-       which is a time entry, moves by the same amount, so no age changes
+     - The top's bus master serves one access at a time and takes partition
+       read data only in the return cycle of a read, where cfg_rvalid and
+       cfg_rdata come from that read. A write's stray response comes in the
+       write's own return cycle, in which the ring side takes 0 and the BIST
+       sequencer takes no data. The register bus assertion catches it in
+       the RTL testbench, and so at tse_stripe.
    * - tse_top
      - 24
      - the valid bit that enables an adder tree stage stuck at 1
-     - equivalent at the ports: the stage also loads in cycles whose sums
-       nothing uses
+     - The total and shift stages then load in every cycle from row sums
+       that change only when a slot's row stage loads. The state update
+       takes the shifted sums in the cycle right after the shift stage
+       loads them for its slot, so it sees the same value, and nothing else
+       reads the stages or the valid bits.
    * - tse_stripe
      - 17
      - bist_en raised one state early
      - equivalent at the ports with the kit's SRAM model, which does not
-       check the datasheet's rule for entering BIST. The testbench does not
-       check that rule: an RTL assertion on it fired in sign-off's
-       gate-level runs of the top, where the partition starts from a random
-       state before its reset synchronizer has acted, and was removed
+       check the datasheet's rule for entering BIST. The partition's
+       assertion on that rule, which mutant runs do not simulate, fails on
+       it: with bist_en raised in ENTER, every run of the BIST reset
+       testbench fails
    * - tse_stripe
      - 28
      - a march element's address order
      - equivalent at the ports: the data backgrounds make every compacted
        word byte-periodic, so the signature does not see the order
    * - tse_stripe
-     - 95
+     - 96
      - a timestamp bank's read enable stuck at 1, also during writes
      - equivalent at the ports: the write-through data is never captured
    * - tse_stripe
-     - 98
+     - 99
      - the first valid bit of the tap lanes without reset
      - equivalent at the ports: a wrong value after reset only loads
        pipeline stages whose data no slot uses
    * - tse_stripe
-     - 104
+     - 105
      - a scrub check flag without reset
      - equivalent at the ports: the flag is cleared in the first cycle
        after reset, while the scrub is stopped
    * - tse_stripe
-     - 101
+     - 102
      - march_start left out of the partition's ev_ready
      - equivalent at the ports of the top, which drains a partition before
        it starts the march
-
-The top misses its bar by one mutant because all five of its survivors
-are equivalent at its ports and the proof that would replace them does not
-finish on the whole design within its time.
 
 Equivalence
 ===========
@@ -747,9 +874,11 @@ unchecked:
   step of both levels, where the stitched chains give flip-flop outputs
   readers on scan data pins. Clock-domain crossings are left to the crossing
   check of sign-off.
-* The partition's feature buffer has six entries behind a three-bit index.
-  The RTL leaves the two spare entries unknown, and any value of the netlist
-  is accepted there.
+* Unknown values of the partition's RTL, which the tool layer still lets
+  the netlist give any value. The RTL has none since the feature buffer's
+  spare index codes read zero, and the partition's first step passes
+  without that allowance too (15 s on a fresh synthesis of the current
+  RTL, where the RTL with the unknown read gave no answer within 500 s).
 * The partition inside the top, which the top's proof takes as a box and the
   partition's own proof covers, and the contents of the SRAMs.
 
@@ -878,3 +1007,85 @@ holds entries, a quiet scene across wraps, sensor edges and a clear in
 mid-stream. ``make unit`` runs it at three seeds, in about a minute. With
 the scrub's hit clearing removed from the bank port it fails at seed 1
 with 20 mismatches.
+
+BIST reset testbench
+====================
+
+``tests/bist/stripe_bist_reset_tb.sv`` runs one partition's RTL with the
+kit's SRAM and cell models and with the assertion on the macros' BIST
+entry rule active. It starts the way sign-off's gate-level runs start a
+partition inside the top: the simulator gives every register and memory
+bit a random value before time zero (seeds 1 to 3) or sets them all to one,
+rst_n is low from time zero without a falling edge, and the reset
+synchronizer starts released, so the first rising edge of clk still sees
+the start state. On top of the random state, ``+phase=N`` sets the BIST
+controller to one of its seven phases (IDLE, DRAIN, ENTER, START, RUN,
+STOP, LEAVE) with its registered bist_clock, bist_en and bist_men as that
+phase leaves them.
+
+After the release the testbench resets the partition again in the same
+phase of the clearing that follows (phases ENTER to LEAVE, at a random
+address in RUN), then in the same phase of a BIST (at a random cycle of
+DRAIN or RUN, and in IDLE just after a finished BIST). Each of these resets
+falls at a random point of the cycle and lasts 24 cycles. A whole BIST
+follows. The testbench requires ev_ready low while rst_n is low and for at
+least 256 cycles after each release, and high within 1,000, STATUS 0x2
+after each clearing, and STATUS 0xA with the signature 0x30665F65 after
+the last BIST. It counts the changes of bist_en that the assertion judges,
+and fails if there are none.
+
+``make bist-resets`` runs the seven phases from the four starts, 28 runs in
+about 20 s with the build, and CI runs it.
+
+.. list-table:: make bist-resets on the RTL with changes F1 and F2 of the *Design review*
+   :header-rows: 1
+
+   * - Start phase
+     - Runs
+     - Resets per run
+     - bist_en changes judged per run
+     - Result
+   * - IDLE
+     - 4
+     - 2
+     - 8
+     - pass
+   * - DRAIN
+     - 4
+     - 2
+     - 6
+     - pass
+   * - ENTER, START
+     - 8
+     - 3
+     - 6
+     - pass
+   * - RUN, STOP, LEAVE
+     - 12
+     - 3
+     - 8
+     - pass
+
+Two broken copies of the RTL show that the runs fail. With bist_en raised
+in ENTER, one state early, all 28 runs fail on the assertion, at the first
+BIST entry after a release. With the assertion disabled by the synchronized
+reset alone, as it stood before, the 12 runs that start in RUN, STOP or
+LEAVE fail on it at the first rising edge (3.2 ns).
+
+That second failure is the one that removed the assertion from sign-off's
+gate-level runs of the top, which simulate the partitions as RTL. There the
+partition's rst_n comes from the top's netlist, already low at time zero,
+so the partition's synchronizer never sees it fall and keeps a start value
+of 1 until the first edge, which then compares a random bist_en with the
+first sample. A rebuild of those runs on the last sign-off's netlist with
+the old condition fired in 37 of 200 random seeds, always at 3.2 ns. With
+the port reset in the condition none of the 200 fired, and all 44 runs of
+sign-off's set (eleven runs from three random starts and all ones) passed.
+The top's register bus and FIFO BIST assertions had the same fault in the
+partition's gate-level runs, where the top is RTL: the register bus
+assertion fired at 3.2 ns in 7 of 60 seeds. They now take the rst_n pin
+into their condition as well, and none of the 60 seeds and all 44 runs
+passed. In the testbench on RTL the ring run still fails on the register
+bus assertion when a partition also returns cfg_rvalid for a write, and the
+bist run on the FIFO entry assertion when the top raises the FIFO's BIST
+enable one state early.
