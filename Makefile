@@ -148,47 +148,8 @@ build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.sp
 endef
 $(foreach level,$(LEVELS),$(eval $(call route_rule,$(level))))
 
-# Views of a level for the level above, from its routed database: Liberty
-# at each corner in a session of its own, and the LEF abstract
-view_libs_tse_stripe = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(1)).lib
-view_libs_tse_top = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(1)).lib \
-	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call corner_suffix,$(1)).lib build/tse_stripe/views/tse_stripe_$(1).lib
-define views_rule
-$(foreach corner,$(CORNERS),$(eval $(call stamp_rule,$(1),views_$(corner),$(call results,$(1))/6_final.odb \
-	$(call results,$(1))/6_final.spef constraints/$(1).sdc flow/common/abstract.tcl $(call view_libs_$(1),$(corner)))))
-$(2)/$(1)_%.lib: build/$(1)/stamps/views_%
-	mkdir -p $(2)
-	LEVEL=$(1) CORNER=$$* ODB=$(call results,$(1))/6_final.odb SPEF=$(call results,$(1))/6_final.spef SDC=constraints/$(1).sdc \
-	  LIBS="$$(call view_libs_$(1),$$*)" VIEWS=$(2) \
-	  $(call pnr_session,flow/common/abstract.tcl) > build/$(1)/views_$$*.log 2>&1 || (tail -20 build/$(1)/views_$$*.log; exit 1)
-$(2)/$(1).lef: $(2)/$(1)_slow.lib ;
-endef
-# the views stay once the hand-off copies them
-.SECONDARY: $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),build/$(level)/views/$(level)_$(corner).lib))
-$(eval $(call views_rule,tse_stripe,build/tse_stripe/views))
-$(eval $(call views_rule,tse_top,build/tse_top/views))
-
-# Hand-off views of each level: GDS, LEF, Liberty at each corner, netlist,
-# parasitics and constraints
-handoff_files = build/handoff/$(1)/$(1).gds build/handoff/$(1)/$(1).lef \
-	$(foreach corner,$(CORNERS),build/handoff/$(1)/$(1)_$(corner).lib) \
-	build/handoff/$(1)/$(1).v build/handoff/$(1)/$(1).spef build/handoff/$(1)/$(1).sdc
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
-define handoff_rule
-build/handoff/$(1)/$(1).gds: build/$(1)/final.gds
-	mkdir -p $$(@D) && cp $$< $$@
-build/handoff/$(1)/$(1).v: build/$(1)/final.v
-	mkdir -p $$(@D) && cp $$< $$@
-build/handoff/$(1)/$(1).spef: build/$(1)/final.spef
-	mkdir -p $$(@D) && cp $$< $$@
-build/handoff/$(1)/$(1).sdc: build/$(1)/final.sdc
-	mkdir -p $$(@D) && cp $$< $$@
-build/handoff/$(1)/$(1).lef: build/$(1)/views/$(1).lef
-	mkdir -p $$(@D) && cp $$< $$@
-build/handoff/$(1)/$(1)_%.lib: build/$(1)/views/$(1)_%.lib
-	mkdir -p $$(@D) && cp $$< $$@
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+# views for the level above, and the hand-off of both levels
+include mk/handoff.mk
 
 # resets of the partition around its BIST, from random start states
 include mk/bist.mk

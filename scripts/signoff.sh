@@ -23,11 +23,20 @@ step() {
   fi
 }
 
-step layout make route views handoff pictures THREADS=8
-step signoff-tse_stripe signoff run signoff/tse_stripe.toml -j 8
-step signoff-tse_top signoff run signoff/tse_top.toml -j 8
+step layout make route views handoff-views pictures THREADS=8
+# RELEASE=1 holds both levels to the release bars, where nothing may be open
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
+step signoff-tse_stripe signoff run signoff/tse_stripe.toml -j 8 "${release[@]}"
+step signoff-tse_top signoff run signoff/tse_top.toml -j 8 "${release[@]}"
+
+step handoff make handoff
 step equivalence make equivalence EQUIVALENCE_STAGE=6_final
 step gatesim make gatesim
+step floorplan make check-floorplan
+step bist-resets make bist-resets
 step layout-checks make hold-buffers tm2-spacing flat-timing ir-between-levels
 
 if [ "$failed" -ne 0 ]; then

@@ -13,7 +13,23 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
-read_spef $::env(SPEF)
+
+# the corner's wires: the nominal extraction with the capacitance scaled as
+# sign-off scales it (typical stays nominal)
+set factors [dict merge {typ 1} $::env(CORNER_CAPACITANCE)]
+set channel [open $::env(SPEF)]
+set nominal [read $channel]
+close $channel
+if {[regsub -line {^\*C_UNIT\s+1\s+PF$} $nominal "*C_UNIT [dict get $factors $corner] PF" text] != 1} {
+  error "$::env(SPEF) has no nominal capacitance unit"
+}
+set spef $::env(VIEWS)/[file rootname [file tail $::env(SPEF)]]_$corner.spef
+file mkdir $::env(VIEWS)
+set channel [open $spef w]
+puts -nonewline $channel $text
+close $channel
+read_spef $spef
+file delete $spef
 
 set timing_view 1
 set clock_tree_built 1

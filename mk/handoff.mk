@@ -1,0 +1,178 @@
+# Views of the partition for the top's flow and sign-off, from its routed
+# database: Liberty at each corner in a session of its own, and the LEF
+# abstract, each corner with its own wire capacitance as the level's flow
+# settings give it
+view_libs_tse_stripe = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(1)).lib
+corner_capacitance = $(shell sed -n 's/^export CORNER_CAPACITANCE = //p' flow/$(1)/config.mk)
+define views_rule
+$(foreach corner,$(CORNERS),$(eval $(call stamp_rule,$(1),views_$(corner),$(call results,$(1))/6_final.odb \
+	$(call results,$(1))/6_final.spef constraints/$(1).sdc flow/common/abstract.tcl flow/$(1)/config.mk $(call view_libs_$(1),$(corner)))))
+$(2)/$(1)_%.lib: build/$(1)/stamps/views_%
+	mkdir -p $(2)
+	LEVEL=$(1) CORNER=$$* ODB=$(call results,$(1))/6_final.odb SPEF=$(call results,$(1))/6_final.spef SDC=constraints/$(1).sdc \
+	  CORNER_CAPACITANCE="$(call corner_capacitance,$(1))" \
+	  LIBS="$$(call view_libs_$(1),$$*)" VIEWS=$(2) \
+	  $(call pnr_session,flow/common/abstract.tcl) > build/$(1)/views_$$*.log 2>&1 || (tail -20 build/$(1)/views_$$*.log; exit 1)
+$(2)/$(1).lef: $(2)/$(1)_slow.lib ;
+endef
+$(eval $(call views_rule,tse_stripe,build/tse_stripe/views))
+
+# Hand-off of both levels under build/handoff/LEVEL: GDS, LEF, netlist,
+# parasitics of each corner, constraints and Liberty of each mode, the virus
+# activity and the IR maps. Everything but the activity and the maps is made
+# from the level's final DEF and GDS, which the flow's rules never rebuild
+# from here. HANDOFF_LAYOUT_LEVEL names another folder of the same form, and
+# HANDOFF_SIGNOFF_LEVEL another sign-off run.
+HANDOFF = build/handoff
+HANDOFF_MODES = func shift
+HANDOFF_RAILS = VDD VSS
+HANDOFF_RUN ?= handoff
+HANDOFF_LAYOUT_tse_stripe ?= build/tse_stripe
+HANDOFF_LAYOUT_tse_top ?= build/tse_top
+HANDOFF_SIGNOFF_tse_stripe ?= build/signoff/tse_stripe
+HANDOFF_SIGNOFF_tse_top ?= build/signoff/tse_top
+HANDOFF_THREADS = 4
+HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_STA ?= sta -no_splash -exit
+HANDOFF_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+handoff_lefs_tse_stripe = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+handoff_lefs_tse_top = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF)/tse_stripe/tse_stripe.lef
+
+# macro views of a level at a mode and corner
+handoff_libs_tse_stripe = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(2)).lib
+handoff_libs_tse_top = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call corner_suffix,$(2)).lib \
+	$(HANDOFF)/tse_stripe/tse_stripe_$(1)_$(2).lib
+cell_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
+
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc $(foreach corner,$(CORNERS),_$(mode)_$(corner).lib)))
+handoff_products = $(addprefix $(HANDOFF)/$(1)/$(1),_virus_activity.tcl _virus_activity.txt \
+	$(foreach rail,$(HANDOFF_RAILS),_$(rail)_before.png _$(rail)_after.png))
+
+.PHONY: handoff handoff-views views-vs-flat
+handoff-views: $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
+handoff: handoff-views $(foreach level,$(LEVELS),$(call handoff_products,$(level))) views-vs-flat
+
+# A level's stamp holds the sha256 of its final DEF and GDS and changes only
+# with them.
+define handoff_rule
+$(HANDOFF)/stamps/$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_LAYOUT_$(1))/final.gds > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+# netlist and parasitics, extracted from the DEF as sign-off does
+$(HANDOFF)/$(1)/$(1).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(HANDOFF)/stamps/$(1) \
+		scripts/handoff_parasitics.tcl $(filter $(HANDOFF)/%,$(handoff_lefs_$(1)))
+	mkdir -p $(HANDOFF)/logs
+	LEVEL=$(1) DEF=$(HANDOFF_LAYOUT_$(1))/final.def LEFS="$(handoff_lefs_$(1))" OUT=$(HANDOFF)/$(1) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_parasitics.tcl > $(HANDOFF)/logs/$(1)_parasitics.log 2>&1 \
+	  || (tail -20 $(HANDOFF)/logs/$(1)_parasitics.log; exit 1)
+
+# constraints of each mode, resolved at all corners
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(1),$(mode))))
+
+# Liberty of each mode and corner, each in a session of its own; the LEF
+# abstract comes with the first
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_liberty_rule,$(1),$(mode),$(corner)))))
+
+# virus activity of the sign-off run on this layout, with a note of its run
+# and window
+$(HANDOFF)/$(1)/$(1)_virus_activity.tcl $(HANDOFF)/$(1)/$(1)_virus_activity.txt &: $(HANDOFF)/stamps/$(1) \
+		scripts/handoff_activity.py $(wildcard $(addprefix $(HANDOFF_SIGNOFF_$(1))/,report.json activity/activity.tcl))
+	python3 scripts/handoff_activity.py --level $(1) --signoff $(HANDOFF_SIGNOFF_$(1)) \
+	  --def $(HANDOFF_LAYOUT_$(1))/final.def --activity $(HANDOFF)/$(1)/$(1)_virus_activity.tcl \
+	  --note $(HANDOFF)/$(1)/$(1)_virus_activity.txt
+
+# IR maps before and after the hot-spot work
+$(foreach rail,$(HANDOFF_RAILS),$(foreach stage,before after,$(eval $(call handoff_map_rule,$(1),$(rail)_$(stage)))))
+endef
+
+define handoff_map_rule
+$(HANDOFF)/$(1)/$(1)_$(2).png: $(wildcard runs/ir/$(1)_$(2).png)
+	@test -s runs/ir/$(1)_$(2).png || { echo "FAIL IR map runs/ir/$(1)_$(2).png is missing"; exit 1; }
+	mkdir -p $$(@D) && cp runs/ir/$(1)_$(2).png $$@
+endef
+
+define handoff_sdc_rule
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef \
+		$(call handoff_libs_$(1),$(2),$(corner))) constraints/$(1)_$(2).sdc constraints/$(1).sdc scripts/handoff_sdc.tcl
+	LEVEL=$(1) MODE=$(2) NETLIST=$(HANDOFF)/$(1)/$(1).v PARASITICS=$(HANDOFF)/$(1) SDC_OUT=$$@.new \
+	  $(foreach corner,$(CORNERS),LIBS_$(corner)="$(call handoff_libs_$(1),$(2),$(corner))") \
+	  $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)_$(2)_sdc.log 2>&1 \
+	  || (tail -20 $(HANDOFF)/logs/$(1)_$(2)_sdc.log; exit 1)
+	mv $$@.new $$@
+endef
+
+define handoff_liberty_rule
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib $(if $(filter func_slow,$(2)_$(3)),$(HANDOFF)/$(1)/$(1).lef) &: $(HANDOFF)/stamps/$(1) \
+		$(HANDOFF)/$(1)/$(1)_$(3).spef $(call handoff_libs_$(1),$(2),$(3)) $(filter $(HANDOFF)/%,$(handoff_lefs_$(1))) \
+		constraints/$(1)_$(2).sdc constraints/$(1).sdc scripts/handoff_liberty.tcl
+	THREADS=$(HANDOFF_THREADS) LEVEL=$(1) MODE=$(2) CORNER=$(3) DEF=$(HANDOFF_LAYOUT_$(1))/final.def \
+	  LEFS="$(handoff_lefs_$(1))" SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef LIBS="$(call handoff_libs_$(1),$(2),$(3))" \
+	  LIBERTY=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib $(if $(filter func_slow,$(2)_$(3)),LEF=$(HANDOFF)/$(1)/$(1).lef) \
+	  $(call pnr_session,scripts/handoff_liberty.tcl) > $(HANDOFF)/logs/$(1)_$(2)_$(3)_liberty.log 2>&1 \
+	  || (tail -20 $(HANDOFF)/logs/$(1)_$(2)_$(3)_liberty.log; exit 1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+# The partition's GDS as it is. The top's holds the partition merged in by
+# the flow, which must be the partition's present layout.
+$(HANDOFF)/tse_stripe/tse_stripe.gds: $(HANDOFF)/stamps/tse_stripe
+	mkdir -p $(@D) && cp $(HANDOFF_LAYOUT_tse_stripe)/final.gds $@
+$(HANDOFF)/tse_top/tse_top.gds: $(HANDOFF)/stamps/tse_top $(HANDOFF)/stamps/tse_stripe scripts/handoff_gds.py
+	mkdir -p $(@D)
+	$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff_gds.py --top $(HANDOFF_LAYOUT_tse_top)/final.gds \
+	  --block $(HANDOFF_LAYOUT_tse_stripe)/final.gds --cell tse_stripe --out $@
+
+# The partition's views against flat timing, at each mode and corner. The
+# views side reads the top's hand-off netlist, parasitics and constraints
+# with the partition's LEF and Liberty. The flat side is the script of make
+# flat-timing on both levels' hand-off netlists and parasitics and the top's
+# hand-off constraints, so that both sides take the same extraction and the
+# same budgets (make flat-timing extracts its own, nominal at both corners);
+# that script times the slow and fast corners only. A run that fails leaves
+# LOG.failed, and the comparison then fails.
+VIEWS_TOLERANCE_NS = 0.05
+FLAT_CORNERS = slow fast
+
+# checks with paths on one side only, as PORT:CHECK:REASON
+VIEWS_ONE_SIDED = rst_n:hold:the partition constraints give rst_n no hold check (asynchronous assertion), \
+	so its views carry no removal arc, while flat timing checks removal from the reset synchronizer of the top
+
+define views_run
+$(HANDOFF)/flat/views_$(1)_$(2).log: scripts/views_vs_flat.tcl $(HANDOFF)/tse_top/tse_top.v $(HANDOFF)/tse_top/tse_top_$(2).spef \
+		$(HANDOFF)/tse_top/tse_top_$(1).sdc $(handoff_lefs_tse_top) $(call handoff_libs_tse_top,$(1),$(2))
+	@mkdir -p $$(@D) && rm -f $$@.failed
+	@echo "views timing $(1) $(2)"
+	@SIDE=views MODE=$(1) CORNER=$(2) LEFS="$(handoff_lefs_tse_top)" NETLIST=$(HANDOFF)/tse_top/tse_top.v \
+	  LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(call cell_corner,$(2)).lib $(call handoff_libs_tse_top,$(1),$(2))" \
+	  SPEF=$(HANDOFF)/tse_top/tse_top_$(2).spef SDC=$(HANDOFF)/tse_top/tse_top_$(1).sdc \
+	  $(HANDOFF_OPENROAD) scripts/views_vs_flat.tcl > $$@.new 2>&1 && mv $$@.new $$@ \
+	  || { mv $$@.new $$@.failed; echo "FAIL views timing $(1) $(2) (log $$@.failed)"; }
+endef
+
+define flat_run
+$(HANDOFF)/flat/flat_$(1)_$(2).log: scripts/views_vs_flat.tcl scripts/flat_timing.tcl $(HANDOFF)/tse_top/tse_top_$(1).sdc \
+		$(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level)_$(2).spef)
+	@mkdir -p $(foreach level,$(LEVELS),$(HANDOFF)/flat/$(level)) && rm -f $$@.failed
+	@$(foreach level,$(LEVELS),ln -sf ../../$(level)/$(level)_$(2).spef $(HANDOFF)/flat/$(level)/$(call cell_corner,$(2)).spef &&) true
+	@echo "flat timing $(1) $(2)"
+	@SIDE=flat MODE=$(1) CORNER=$(2) TOP_NETLIST=$(HANDOFF)/tse_top/tse_top.v TOP_PARASITICS=$(HANDOFF)/flat/tse_top \
+	  PARTITION_NETLIST=$(HANDOFF)/tse_stripe/tse_stripe.v PARTITION_PARASITICS=$(HANDOFF)/flat/tse_stripe \
+	  SDC=$(HANDOFF)/tse_top/tse_top_$(1).sdc $(HANDOFF_STA) scripts/views_vs_flat.tcl > $$@.new 2>&1 && mv $$@.new $$@ \
+	  || { mv $$@.new $$@.failed; echo "FAIL flat timing $(1) $(2) (log $$@.failed)"; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_run,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+
+views-vs-flat: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/flat/views_$(mode)_$(corner).log) \
+		$(foreach corner,$(FLAT_CORNERS),$(HANDOFF)/flat/flat_$(mode)_$(corner).log))
+	@python3 scripts/views_vs_flat.py --logs $(HANDOFF)/flat --modes $(HANDOFF_MODES) --corners $(CORNERS) --flat-corners $(FLAT_CORNERS) \
+	  --tolerance $(VIEWS_TOLERANCE_NS) --one-sided "$(VIEWS_ONE_SIDED)" --run $(HANDOFF_RUN) --report $(HANDOFF)/views_vs_flat.txt \
+	  --layouts $(foreach level,$(LEVELS),$(HANDOFF_LAYOUT_$(level))/final.def)
