@@ -161,7 +161,9 @@ LEFS_tse_top = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/tse_stripe/views/tse_stripe.lef
 PICTURE_WIDTH_tse_stripe = 400
 PICTURE_WIDTH_tse_top = 800
-pictures: $(foreach level,$(LEVELS),runs/$(level)_layout.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)_layout.png) runs/tse_top_gds.png
+runs/tse_top_gds.png: build/tse_top/final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py $< $@ --width 1200
 runs/%_layout.png: build/%/final.def flow/common/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< LEFS="$(LEFS_$*)" PNG=$@ WIDTH=$(PICTURE_WIDTH_$*) \
 	  openroad -gui -no_init -no_splash flow/common/layout_image.tcl > build/$*/picture.log 2>&1 || (tail -20 build/$*/picture.log; exit 1)
