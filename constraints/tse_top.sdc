@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
-# the mode files set func or shift; the flow reads this file alone, times
-# func and leaves scan_en free, so that it gets a buffer tree
+# the mode files set func or shift; the flow reads this file alone and
+# times func with scan_en free
 if {![info exists mode]} {
   set mode flow
 }
@@ -92,12 +92,10 @@ set_input_delay {*}$ring -max [expr {0.5 * $ring_period}] [get_ports {scan_in[15
 set_input_delay {*}$ring -min 0.1 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring -max [expr {0.5 * $ring_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[15]}]
-if {$mode eq "flow"} {
-  # scan_en is static; in the flow it is timed only to get its buffer tree,
-  # which here also crosses the spine to every partition
-  set_input_delay {*}$core -max [expr {0.1 * $clk_period}] [get_ports scan_en]
-  set_input_delay {*}$core -min 0.1 [get_ports scan_en]
-}
+# scan_en has no input delay in the flow: both modes hold it by case
+# analysis, and at the functional period its path through the spine into
+# each partition's own tree (2.66 ns of setup at the slow corner) is one
+# that no mode has; repair's fanout and slew limits still buffer it
 
 # Each reset is asserted asynchronously and released through its domain's
 # synchronizers (in test mode it reaches every register's clear directly),

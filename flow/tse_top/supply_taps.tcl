@@ -1,16 +1,20 @@
 # The chip ring feeds each rail at six taps on TopMetal2: three on the north
-# edge, on the rail's northmost strap at a sixth, a half and five sixths of
-# the width, and three on the east edge, at the east ends of the rail's
-# lowest, middle and highest straps over the spine. These are the top's only
-# supply pins. The east taps go to the spine because its grid joins the one
-# over the partitions only through the narrow channels between them, and the
-# spine draws its current farthest from the north edge.
+# edge, near a sixth, a half and five sixths of the width, each running from
+# the rail's northmost strap to the die's edge, and three on the east edge,
+# at the east ends of the rail's lowest, middle and highest straps over the
+# spine. These are the top's only supply pins. The ring has no metal above
+# TopMetal2, so where a north tap crosses the other rail's northmost strap,
+# that strap is cut with room on both sides, and its vias there removed.
 
+# hooks are sourced inside a procedure, so the procedure below uses globals
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
+set ::micron [$block getDbUnitsPerMicron]
+set ::die [$block getDieArea]
+set ::tap [expr {int(20 * $::micron)}]
+set micron $::micron
+set die $::die
+set tap $::tap
 set layer [[$block getTech] findLayer TopMetal2]
-set tap [expr {int(20 * $micron)}]
 
 # the spine ends where the partitions begin
 set spine_top [$die yMax]
@@ -19,6 +23,76 @@ foreach inst [$block getInsts] {
     set spine_top [expr {min($spine_top, [[$inst getBBox] yMin])}]
   }
 }
+
+set gap [expr {int(5 * $micron)}]
+# VSS taps stand two tap widths east of the VDD taps
+proc north_taps {net_name} {
+  set shift [expr {$net_name eq "VSS" ? 2 * $::tap : 0}]
+  lmap share {1 3 5} {
+    # on a whole micron, so that the pin lies on the manufacturing grid
+    expr {([$::die xMin] + $share * [$::die dx] / 6) / $::micron * $::micron + $shift}
+  }
+}
+
+# each rail's northmost strap
+set northmost [dict create]
+foreach net_name {VDD VSS} {
+  set low 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getDX] > [$box getDY] && [$box yMin] > $low} {
+        set low [$box yMin]
+        set high [$box yMax]
+      }
+    }
+  }
+  dict set northmost $net_name [list $low $high]
+}
+
+# cut every strap that lies north of the other rail's northmost strap where
+# that rail's taps cross it
+set cuts 0
+foreach {net_name other} {VDD VSS VSS VDD} {
+  lassign [dict get $northmost $other] other_low other_high
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMin] < $other_high} continue
+      set gaps {}
+      foreach x [north_taps $other] {
+        set left [expr {$x - $tap / 2 - $gap}]
+        set right [expr {$x + $tap / 2 + $gap}]
+        if {[$box xMax] > $left && [$box xMin] < $right} {
+          lappend gaps [list $left $right]
+        }
+      }
+      if {![llength $gaps]} continue
+      if {[$box isVia]} {
+        odb::dbSBox_destroy $box
+        incr cuts
+        continue
+      }
+      if {[$box getTechLayer] ne $layer} continue
+      set pieces {}
+      set from [$box xMin]
+      foreach span [lsort -integer -index 0 $gaps] {
+        lassign $span left right
+        if {$left > $from} { lappend pieces [list $from $left] }
+        set from [expr {max($from, $right)}]
+      }
+      if {[$box xMax] > $from} { lappend pieces [list $from [$box xMax]] }
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      foreach piece $pieces {
+        lassign $piece x0 x1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+      }
+      incr cuts
+    }
+  }
+}
+puts "supply: $cuts strap pieces and vias cut out for the north taps"
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -44,13 +118,12 @@ foreach net_name {VDD VSS} {
     odb::dbBPin_destroy $bpin
   }
 
-  set north [lindex [lsort -integer -index 0 -decreasing $straps] 0]
-  lassign $north low high
-  foreach share {1 3 5} {
-    # on a whole micron, so that the pin lies on the manufacturing grid
-    set x [expr {([$die xMin] + $share * [$die dx] / 6) / $micron * $micron}]
+  lassign [dict get $northmost $net_name] low high
+  set swire [lindex [$net getSWires] 0]
+  foreach x [north_taps $net_name] {
+    odb::dbSBox_create $swire $layer [expr {$x - $tap / 2}] $low [expr {$x + $tap / 2}] [$die yMax] STRIPE
     set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $layer [expr {$x - $tap / 2}] $low [expr {$x + $tap / 2}] $high
+    odb::dbBox_create $pin $layer [expr {$x - $tap / 2}] $low [expr {$x + $tap / 2}] [$die yMax]
     $pin setPlacementStatus FIRM
   }
 
