@@ -1,10 +1,12 @@
 # The chip ring feeds each rail at six taps on TopMetal2: three on the north
-# edge, near a sixth, a half and five sixths of the width, each running from
-# the rail's northmost strap to the die's edge, and three on the east edge,
-# at the east ends of the rail's lowest, middle and highest straps over the
-# spine. These are the top's only supply pins. The ring has no metal above
-# TopMetal2, so where a north tap crosses the other rail's northmost strap,
-# that strap is cut with room on both sides, and its vias there removed.
+# edge, each running from the rail's northmost strap to the die's edge, and
+# three on the east edge, at the east ends of the rail's lowest, middle and
+# highest straps over the spine. These are the top's only supply pins. The
+# ring has no metal above TopMetal2, so the north VSS taps, whose strap lies
+# south of VDD's, cross VDD's northmost strap through cuts in it. The cuts
+# lie over the channels between the partitions, where that strap has no via
+# down to a partition pin to lose; the north VDD taps stand near a sixth, a
+# half and five sixths of the width, each over a partition.
 
 # hooks are sourced inside a procedure, so the procedure below uses globals
 set block [ord::get_db_block]
@@ -25,12 +27,41 @@ foreach inst [$block getInsts] {
 }
 
 set gap [expr {int(5 * $micron)}]
-# VSS taps stand two tap widths east of the VDD taps
+set ::channels {}
+set partitions [lsort -integer [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "tse_stripe" ? [[$inst getBBox] xMin] : [continue]}
+}]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tse_stripe"} continue
+  set east [[$inst getBBox] xMax]
+  foreach west $partitions {
+    if {$west > $east && $west - $east < 40 * $micron} {
+      lappend ::channels [list $east $west]
+    }
+  }
+}
+if {[llength $::channels] != 3} {
+  error "expected 3 channels between the partitions, found [llength $::channels]"
+}
+set ::channels [lsort -integer -index 0 $::channels]
+
 proc north_taps {net_name} {
-  set shift [expr {$net_name eq "VSS" ? 2 * $::tap : 0}]
+  # on a whole micron, so that the pin lies on the manufacturing grid
+  if {$net_name eq "VSS"} {
+    return [lmap channel $::channels {
+      lassign $channel east west
+      expr {($east + $west) / 2 / $::micron * $::micron}
+    }]
+  }
   lmap share {1 3 5} {
-    # on a whole micron, so that the pin lies on the manufacturing grid
-    expr {([$::die xMin] + $share * [$::die dx] / 6) / $::micron * $::micron + $shift}
+    set x [expr {([$::die xMin] + $share * [$::die dx] / 6) / $::micron * $::micron}]
+    foreach channel $::channels {
+      lassign $channel east west
+      if {$x + $::tap > $east && $x - $::tap < $west} {
+        set x [expr {($east - 2 * $::tap) / $::micron * $::micron}]
+      }
+    }
+    set x
   }
 }
 
