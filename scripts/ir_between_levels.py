@@ -41,7 +41,12 @@ def strap_boxes(inst, rail, layer):
             xs = sorted(corner.x() for corner in corners)
             ys = sorted(corner.y() for corner in corners)
             boxes.append(odb.Rect(xs[0], ys[0], xs[1], ys[1]))
-    return boxes
+    # the abstract repeats a strap's ends at the die's edge as short shapes
+    # inside the strap; each strap counts once
+    def inside(small, large):
+        return (small is not large and large.xMin() <= small.xMin() and small.xMax() <= large.xMax()
+                and large.yMin() <= small.yMin() and small.yMax() <= large.yMax())
+    return [box for box in boxes if not any(inside(box, other) for other in boxes)]
 
 
 def via_points(block, rail, bottom, top):
