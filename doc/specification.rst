@@ -832,10 +832,15 @@ level with the spine's flip-flops at about 2.2 ns.
 Power grid and IR drop
 ======================
 
-Supply enters the top only at six taps per rail on TopMetal2, three on the
-north edge, on the rail's northmost strap, and three on the east edge, at
-the east ends of the rail's lowest, middle and highest straps over the
-spine. VDDARRAY joins VDD. Both levels use the same three layers below
+Supply enters the top only at six taps per rail on TopMetal2, each 20 um
+wide and touching the die's edge: three on the north edge, running from
+the rail's northmost strap to the edge, and three on the east edge, at the
+east ends of the rail's lowest, middle and highest straps over the spine.
+The north VDD taps stand near a sixth, a half and five sixths of the width,
+each over a partition. The north VSS taps stand over the three channels
+between the partitions and cross VDD's northmost strap, which lies north
+of VSS's, through 30 um cuts in it; over a channel that strap has no via
+down to a partition pin. VDDARRAY joins VDD. Both levels use the same three layers below
 TopMetal2: Metal1 rails, Metal5 straps east-west and TopMetal1 straps
 north-south.
 

@@ -212,6 +212,56 @@ without fill. Each run's record is named in the last column.
      - 0
      - 281,121
      - Top: static IR drop and the east supply taps
+   * - stripe-ir-grid
+     - tse_stripe
+     - power and IR drop only, commit cf1e793
+     - +0.476 flow
+     - 0
+     - +0.141 flow
+     - 5,827 (0)
+     - 0
+     - 607,330
+     - Power grid
+   * - top-ir-grid
+     - tse_top
+     - power and IR drop only, commit cf1e793
+     - +0.443 flow
+     - 0
+     - +0.113 flow
+     - 186 (8)
+     - 0
+     - --
+     - Power grid
+   * - stripe-signoff-6
+     - tse_stripe
+     - whole sign-off, PASS
+     - +0.211
+     - 0
+     - +0.138
+     - 5,174 (0)
+     - 0
+     - 610,965
+     - IR hot spots; Timing correlation
+   * - top-signoff-4
+     - tse_top
+     - whole sign-off, PASS (north taps first drawn, replaced)
+     - +0.153
+     - 0
+     - +0.147
+     - 173 (8)
+     - 0
+     - 288,796
+     - IR hot spots
+   * - top-signoff-5
+     - tse_top
+     - whole sign-off, PASS
+     - +0.259
+     - 0
+     - +0.119
+     - 117 (8)
+     - 0
+     - 284,153
+     - IR hot spots
 
 Records:
 
@@ -224,9 +274,15 @@ Records:
 * *Trial synthesis and the kernel count*
 * *Partition sign-off*
 * *Top: static IR drop and the east supply taps*
+* *Power grid: Metal5 straps and the spine's joins to the partitions*
+* *Power virus: every surface value toggling*
+* *Top mutants: 25 to 26 of 30*
+* *BIST entry check and spare feature-buffer entries*
+* *Flow timing against sign-off* (the correlation runs corr-stripe-1 to -4 and corr-top-1 to -4 are listed there)
+* *IR hot spots at both levels*
 
-The current layouts are those of stripe-signoff-5 and top-signoff-3, built
-from commit 55eba90 and later; the whole sign-off ran on both. Sign-off's
-slacks are at its slow corner with maximum RC; the DRC column counts the
-sign-off deck's markers where a whole sign-off ran, and the router's
-otherwise.
+The current layouts are those of stripe-signoff-6 and top-signoff-5, built
+from the commit that the README names; the whole sign-off ran on both.
+Sign-off's slacks are at its slow corner with maximum RC; the DRC column
+counts the sign-off deck's markers where a whole sign-off ran, and the
+router's otherwise.

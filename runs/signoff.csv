@@ -1,35 +1,35 @@
 name,figure,value
-tse_stripe,bench_cycles,33447
-tse_stripe,bench_event_rate_meps,125.02
-tse_stripe,bench_window_start_ns,78726.4
-tse_stripe,bench_window_stop_ns,182714
-tse_stripe,cell_area_um2,611839
+tse_stripe,bench_cycles,44916
+tse_stripe,bench_event_rate_meps,125
+tse_stripe,bench_window_start_ns,200096
+tse_stripe,bench_window_stop_ns,264096
+tse_stripe,cell_area_um2,610965
 tse_stripe,core_area_um2,1.81298e+06
 tse_stripe,die_area_um2,1.82926e+06
 tse_stripe,excepted_endpoints,1556
 tse_stripe,exceptions,5
-tse_stripe,hold_slack_ns,0.095136
+tse_stripe,hold_slack_ns,0.138212
 tse_stripe,max_delays_ns,46.4
 tse_stripe,period_ns,6.4
-tse_stripe,power_mw,21.4487
-tse_stripe,setup_slack_ns,0.012352
-tse_stripe,synth_cells,35507
+tse_stripe,power_mw,39.9882
+tse_stripe,setup_slack_ns,0.210908
+tse_stripe,synth_cells,35277
 tse_stripe,timed_endpoints,20255
-tse_stripe,wire_length_um,2.63254e+06
-tse_top,bench_cycles,33447
-tse_top,bench_event_rate_meps,125.02
-tse_top,bench_window_start_ns,78726.4
-tse_top,bench_window_stop_ns,182714
-tse_top,cell_area_um2,281121
+tse_stripe,wire_length_um,2.51011e+06
+tse_top,bench_cycles,44916
+tse_top,bench_event_rate_meps,125
+tse_top,bench_window_start_ns,200096
+tse_top,bench_window_stop_ns,264096
+tse_top,cell_area_um2,284153
 tse_top,core_area_um2,1.15643e+06
 tse_top,die_area_um2,8.86677e+06
 tse_top,excepted_endpoints,914
 tse_top,exceptions,11
-tse_top,hold_slack_ns,0.125473
+tse_top,hold_slack_ns,0.118578
 tse_top,max_delays_ns,96.4
 tse_top,period_ns,6.4
-tse_top,power_mw,111.593
-tse_top,setup_slack_ns,0.463534
+tse_top,power_mw,190.356
+tse_top,setup_slack_ns,0.258628
 tse_top,synth_cells,11547
 tse_top,timed_endpoints,12356
-tse_top,wire_length_um,1.59765e+06
+tse_top,wire_length_um,1.59111e+06

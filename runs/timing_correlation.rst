@@ -411,3 +411,26 @@ What is still off
 * Unchecked: the partition's timing views and the clock report still read
   the nominal SPEF at every corner; flat timing of both levels was not run;
   no whole sign-off ran on these layouts.
+
+Final layouts
+-------------
+
+On the layouts that signed off, the flow's final report and sign-off's
+slack check agree again. The top's figures include the partition's views
+written with each corner's wire capacitance (before, every corner read the
+nominal wires, which made the top's slow-corner setup about 0.12 ns
+optimistic against flat timing) and scan_en left free in the top's flow
+constraints, since both modes hold it by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Flow setup / hold (ns)
+     - Sign-off setup / hold (ns)
+   * - tse_stripe, stripe-signoff-6
+     - +0.211 / +0.138
+     - +0.211 / +0.138
+   * - tse_top, top-signoff-5
+     - +0.258 / +0.119
+     - +0.259 / +0.119

@@ -52,12 +52,8 @@ The final layout was rebuilt after the last RTL change (commit 55eba90),
 with the partitions' power at 21.45 mW each; its maps are the "after"
 maps.
 
-The maps show the worst drop of the cell pins in each square of about 10.5
-um over the spine (the partitions are blocks, whose drop their own run
-gives). ``tse_top_RAIL_before.png`` and ``tse_top_RAIL_after.png`` share one
-colour scale, from 0 to 97.3 mV; ``tse_top_RAIL_after_own_scale.png`` spans
-the final run's own range, 0 to about 7 mV, and shows the drop rising
-toward the spine's west end, away from the east taps.
+The maps of these runs were replaced by those of the records *Power
+grid* and *IR hot spots*, which show the specified grid at the full virus.
 
 With the partition's own 0.038% (``stripe-signoff-5``) and the drop along
 the partition's TopMetal1 pins between the top's vias (0.0005%, from

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a merged GDS, with the cells' own layers drawn down to the devices."""
+"""Picture of a merged GDS on its diffusion layer, with the cells of every level drawn."""
 
 import argparse
 import pathlib
@@ -27,7 +27,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1200)
-    parser.add_argument("--top-layers", action="store_true", help="draw TopMetal1 and TopMetal2 too")
+    parser.add_argument("--all-layers", action="store_true", help="draw the metals too, which hide the cells")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -48,7 +48,7 @@ def main():
     view.max_hier()
     drawn = 0
     for (layer, datatype), colour, name, stipple in LAYERS:
-        if name.startswith("TopMetal") and not args.top_layers:
+        if name != "Activ" and not args.all_layers:
             continue
         if layout.find_layer(layer, datatype) is None:
             continue

@@ -1,0 +1,721 @@
+================================
+hallway-tse integration notes
+================================
+
+``tse_top`` is a hard block of 4211.12 x 2105.56 um in IHP SG13G2. It holds
+the spine logic, the two FIFO SRAMs and four placed copies of the partition
+``tse_stripe``, and is placed on the chip as one macro with its origin at
+the lower left corner. Its signals use Metal1 to Metal5 and its pins sit on
+the south and west edges. Supply enters only at twelve TopMetal2 taps on
+the north and east edges, which the chip's ring must meet. ``make handoff``
+writes the GDS, LEF, Liberty (three corners, both modes), netlist, SPEF and
+SDC of the block under ``build/handoff/tse_top/``.
+
+The behaviour at the pins is defined in the *hallway-tse interface*
+document, and the reasons for the floorplan, clocks and grid in the
+*hallway-tse specification*. Each figure below names the run that made it.
+Power and IR figures are estimates, because the top takes each partition
+at a fixed power and the activity comes from a simulation without cell
+delays.
+
+Pins
+====
+
+Every signal pin is a rectangle that touches the die edge. On the south
+edge it is on Metal2, 0.20 um wide and 0.72 um deep (centre y = 0.36 um),
+and on the west edge it is on Metal3, 0.72 um deep and 0.20 um wide
+(centre x = 0.36 um). Pins stand on the routing tracks (Metal2 at a
+0.48 um pitch in x, Metal3 at 0.42 um in y), so a bus has two step sizes.
+Positions are pin centres, read from the routed DEF of run
+``top-signoff-5``. The north and east
+edges hold no signal pin, only supply taps.
+
+.. list-table:: South edge, west to east (x in um)
+   :header-rows: 1
+   :widths: 30 8 10 12 12 28
+
+   * - Pins
+     - Dir
+     - Layer
+     - First x
+     - Last x
+     - Pitch (um)
+   * - ev_valid
+     - in
+     - Metal2
+     - 465.12
+     -
+     -
+   * - ev_ready
+     - out
+     - Metal2
+     - 488.16
+     -
+     -
+   * - ev_data[63] to ev_data[0]
+     - in
+     - Metal2
+     - 511.20
+     - 1962.72
+     - 23.04
+   * - clk
+     - in
+     - Metal2
+     - 2105.76
+     -
+     -
+   * - feat_valid
+     - out
+     - Metal2
+     - 2145.60
+     -
+     -
+   * - feat_ready
+     - in
+     - Metal2
+     - 2155.68
+     -
+     -
+   * - feat_last
+     - out
+     - Metal2
+     - 2165.76
+     -
+     -
+   * - feat_data[63] to feat_data[0]
+     - out
+     - Metal2
+     - 2175.36
+     - 2805.60
+     - 10.00 mean (steps of 10.08 and 9.60)
+
+The event pins follow the sensor interface's order (ev_valid, ev_ready,
+then ev_data from bit 63 down) and lie under the FIFO macros. clk is at the
+centre of the south edge, where the clock root stands.
+
+.. list-table:: West edge, south to north (y in um)
+   :header-rows: 1
+   :widths: 30 8 10 12 12 28
+
+   * - Pins
+     - Dir
+     - Layer
+     - First y
+     - Last y
+     - Pitch (um)
+   * - rst_n
+     - in
+     - Metal3
+     - 39.90
+     -
+     -
+   * - ring_rst_n
+     - in
+     - Metal3
+     - 44.10
+     -
+     -
+   * - ring_clk
+     - in
+     - Metal3
+     - 47.88
+     -
+     -
+   * - ring_sel
+     - in
+     - Metal3
+     - 52.08
+     -
+     -
+   * - ring_din
+     - in
+     - Metal3
+     - 55.86
+     -
+     -
+   * - ring_dout
+     - out
+     - Metal3
+     - 60.06
+     -
+     -
+   * - test_mode
+     - in
+     - Metal3
+     - 63.84
+     -
+     -
+   * - scan_en
+     - in
+     - Metal3
+     - 68.04
+     -
+     -
+   * - scan_in[0] to scan_in[15]
+     - in
+     - Metal3
+     - 71.82
+     - 131.88
+     - 4.00 mean (steps of 4.20 and 3.78)
+   * - scan_out[0] to scan_out[15]
+     - out
+     - Metal3
+     - 136.08
+     - 196.14
+     - 4.00 mean (steps of 4.20 and 3.78)
+
+Scan bits 3p to 3p+2 are the chains of partition p, bits 12 to 14 the
+top's core chains (clk) and bit 15 the ring chain (ring_clk).
+
+Supply taps
+===========
+
+VDD and VSS have six TopMetal2 taps each, three on the north edge and
+three on the east edge. They are the block's only supply pins, and each
+touches the die's edge. A north tap is 20 um wide and runs from its rail's
+northmost strap to the north edge: VDD's at about a sixth, a half and five
+sixths of the width, each over a partition, and VSS's over the three
+channels between the partitions, where they cross VDD's northmost strap
+through cuts 30 um wide. An east tap is the 20 um end of a 12 um strap over
+the spine. The currents are those of every grid segment and via that joins
+the tap shape to the rest of the grid, from sign-off's static IR solution
+at the power virus (run ``top-signoff-5``, the virus rate window), made by
+``scripts/tap_currents.py``. Each rail's taps add up to 158.63 mA, the
+total power over 1.2 V. The position is the shape's centre.
+
+.. list-table:: Supply tap currents (run top-signoff-5)
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Centre x, y (um)
+     - Shape x by y (um)
+     - From the edge (um)
+     - Layer
+     - Current (mA)
+   * - VDD
+     - north
+     - 701.00, 2080.45
+     - 20.00 by 50.22
+     - 0.00
+     - TopMetal2
+     - 47.23
+   * - VDD
+     - north
+     - 2050.00, 2080.45
+     - 20.00 by 50.22
+     - 0.00
+     - TopMetal2
+     - 34.49
+   * - VDD
+     - north
+     - 3509.00, 2080.45
+     - 20.00 by 50.22
+     - 0.00
+     - TopMetal2
+     - 36.89
+   * - VDD
+     - east
+     - 4201.12, 61.34
+     - 20.00 by 12.00
+     - 0.00
+     - TopMetal2
+     - 7.68
+   * - VDD
+     - east
+     - 4201.12, 161.34
+     - 20.00 by 12.00
+     - 0.00
+     - TopMetal2
+     - 10.42
+   * - VDD
+     - east
+     - 4201.12, 301.34
+     - 20.00 by 12.00
+     - 0.00
+     - TopMetal2
+     - 21.92
+   * - VSS
+     - north
+     - 1050.00, 2060.45
+     - 20.00 by 90.22
+     - 0.00
+     - TopMetal2
+     - 42.87
+   * - VSS
+     - north
+     - 2105.00, 2060.45
+     - 20.00 by 90.22
+     - 0.00
+     - TopMetal2
+     - 39.56
+   * - VSS
+     - north
+     - 3160.00, 2060.45
+     - 20.00 by 90.22
+     - 0.00
+     - TopMetal2
+     - 35.30
+   * - VSS
+     - east
+     - 4201.12, 21.34
+     - 20.00 by 12.00
+     - 0.00
+     - TopMetal2
+     - 9.01
+   * - VSS
+     - east
+     - 4201.12, 181.34
+     - 20.00 by 12.00
+     - 0.00
+     - TopMetal2
+     - 12.37
+   * - VSS
+     - east
+     - 4201.12, 281.34
+     - 20.00 by 12.00
+     - 0.00
+     - TopMetal2
+     - 19.52
+
+The north taps carry three quarters of each rail's current, since they feed
+the partitions, and the east taps feed the spine. The analysis holds every
+tap at an ideal supply, so the drop in the chip's ring and package comes on
+top of the figures in IR drop below. Both rails of the ring must reach the
+north edge at the six north taps and the east edge between y = 15 and
+307 um. The LEF view obstructs TopMetal2 over the whole outline; the tap
+shapes are its pins.
+
+Layers and keep-outs
+====================
+
+.. list-table:: Layers over the die
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Layer
+     - Use in tse_top
+     - Chip shapes over the die
+   * - Metal1
+     - cell pins, supply rails
+     - none
+   * - Metal2 to Metal4
+     - signal routing, via stacks of the grid, south pins (Metal2), west
+       pins (Metal3), SRAM supply bars (Metal4)
+     - none
+   * - Metal5
+     - signal routing (mainly east-west), supply straps 1.2 um wide
+     - none
+   * - TopMetal1
+     - supply straps north-south, 2 um wide at 20 um per rail, and the
+       partitions' supply pins
+     - none
+   * - TopMetal2
+     - supply only: 34 straps per rail, 12 um wide, east-west over the
+       whole width at a 20 um pitch up to y = 641 um and a 40 um pitch
+       above, and the taps
+     - only the connections to the taps
+
+No signal of the block uses a layer above Metal5. The LEF view obstructs
+every layer from Metal1 to TopMetal2 over the whole outline, and the chip
+must place no wire, via, fill or other shape over the die besides the tap
+connections. The block contains no metal fill, and its density was not
+checked (see Open items).
+
+Every TopMetal2 strap of both rails ends at the west edge (x = 0) and the
+east edge (x = 4211.12 um), although only six strap ends on the east edge
+are taps. Chip TopMetal2 along those edges must keep the kit's TopMetal2
+spacing from the strap ends of the other rail: 2 um (TM2.b), and 5 um
+(TM2.bR) where a line wider than 5 um runs beside another for more than
+50 um. The taps of both rails alternate along the east edge between
+y = 15 and 307 um, so both rails of the ring must reach that stretch on
+TopMetal2.
+
+The DEF holds two soft placement blockages inside the spine. They concern
+the block's own placement only.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 22 32
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Uncertainty (setup, hold)
+     - Registers
+   * - clk
+     - 6.4 ns (156.25 MHz)
+     - 40 ns
+     - 0.2 ns, 0.05 ns
+     - spine, every partition, scan chains 0 to 14
+   * - ring_clk
+     - 50 ns (20 MHz)
+     - 40 ns
+     - 0.2 ns, 0.05 ns
+     - ring frame logic, scan chain 15
+
+clk and ring_clk are asynchronous in both modes, and the chip may take
+them from unrelated sources. The only crossings are the ring's
+request/acknowledge handshake and the reset releases, each through a
+two-flip-flop synchronizer, and the constraints bound each crossing to
+one clk period. In shift mode no scan chain crosses between the clocks,
+so the two shift clocks need no phase relation either. Timing is signed
+off with 5% on-chip variation, early and late.
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from the clock pin. The flow's clock reports of the routed
+layouts of runs top-signoff-5 and stripe-signoff-6 (final extraction,
+nominal wires at both corners) give these latencies from the clock pins:
+
+.. list-table:: Clock insertion latency
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Path
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - clk pin to the 2,576 spine flip-flops
+     - 2.434 to 2.601, mean 2.485
+     - 1.119 to 1.201, mean 1.163
+   * - clk pin to the four partition clock pins
+     - 0.683 to 0.697
+     - 0.320 to 0.355
+   * - partition clock pin to its 3,961 flip-flops (partition's report)
+     - 1.567 to 1.685
+     - 0.743 to 0.798
+   * - clk pin to the two FIFO SRAM clock pins
+     - 1.439 to 1.461
+     - 0.699 to 0.702
+   * - ring_clk pin to the 105 ring flip-flops
+     - 0.477 to 0.485
+     - 0.212 to 0.219
+
+A partition's flip-flops therefore see clk about 2.16 to 2.38 ns after the
+pin at the slow corner, level with the spine's, and the FIFO SRAMs about
+0.94 ns ahead of their registers. The Liberty views of ``make handoff``
+include the tree, so chip-level timing with them needs no separate
+latency. A chip that balances its tree to the pin instead must count
+about 2.28 ns (slow) and 1.05 ns (fast) for the block.
+
+Port budgets
+============
+
+The block was timed against these delays outside its pins, the longest
+for setup and the shortest for hold, counted from the mean clock arrival
+at its registers of the port's clock. The chip's paths to and from the
+pins must stay within them. Every input is timed with a sg13g2_buf_4
+driver and every output with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Ports
+     - Clock
+     - func, longest / shortest (ns)
+     - shift, longest / shortest (ns)
+   * - ev_valid, ev_data[63:0] (in)
+     - clk
+     - 2.9 / 0.1
+     - 2.9 / 0.1
+   * - ev_ready (out)
+     - clk
+     - 2.9 / 0.0
+     - 2.9 / 0.0
+   * - feat_ready (in)
+     - clk
+     - 3.2 / 0.1
+     - 3.2 / 0.1
+   * - feat_valid, feat_data[63:0], feat_last (out)
+     - clk
+     - 3.2 / 0.0
+     - 3.2 / 0.0
+   * - ring_sel, ring_din (in), 40% of the period
+     - ring_clk
+     - 20.0 / 0.0
+     - 16.0 / 0.0
+   * - ring_dout (out), 40% of the period
+     - ring_clk
+     - 20.0 / 0.0
+     - 16.0 / 0.0
+   * - scan_in[14:0] (in), 50% and 1.6% of the period
+     - clk
+     - 3.2 / 0.10
+     - 20.0 / 0.64
+   * - scan_out[14:0] (out), 50% of the period
+     - clk
+     - 3.2 / 0.0
+     - 20.0 / 0.0
+   * - scan_in[15] (in), 50% and 1.6% of the period
+     - ring_clk
+     - 25.0 / 0.8
+     - 20.0 / 0.64
+   * - scan_out[15] (out), 50% of the period
+     - ring_clk
+     - 25.0 / 0.0
+     - 20.0 / 0.0
+
+feat_ready is the load enable of the output stage and the only
+combinational input path, with about 2.6 ns inside. rst_n and ring_rst_n
+have no budget: each is bounded inside to one period of its domain from
+the pin and has no hold check. test_mode and scan_en are static, 0 in func
+and 1 in shift.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through
+synchronizers inside the block, so the chip can release them at any time.
+The minimum lengths count periods of running clocks, so clk and ring_clk
+must run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Reset
+     - Minimum length
+     - After release
+   * - rst_n
+     - 150 ns, and at least 24 clk cycles and three ring_clk periods
+     - the partitions clear their memories (256 cycles) and ev_ready
+       rises; 268 clk cycles after the release in the testbench's random
+       run
+   * - ring_rst_n
+     - 150 ns, and at least three ring_clk periods
+     - ring_sel may be high first at the fourth rising edge of ring_clk
+       (the second in test_mode)
+
+The two resets need no order between them, and asserting both together is
+the normal power-up. Configuration must be written after rst_n is
+released, because a core reset returns every register to its reset value.
+A frame with any bit sampled while the ring domain still sees rst_n is
+dropped, so the first frame after a reset is best a read of the top's ID
+register (target 5, address 0x04, reading 0x7E54 with KERNELS = 4), sent
+again until the next response word reports it performed. A ring reset
+alone leaves the configuration, the streams and the memories as they are.
+In test_mode the synchronizers are bypassed, and scan controls every
+reset.
+
+Memory BIST
+===========
+
+The BIST runs the March C- test on all 30 SRAMs at once and leaves a
+32-bit signature in the top's SIGNATURE registers. It is started and read
+through the register ring. A frame is 28 bits, most significant bit first
+(bit 27 write, bits 26:24 target, 23:16 address, 15:0 data), with
+ring_sel low for at least 10 ring_clk cycles between frames. The 18-bit
+response to a frame (bit 17 performed, bit 16 dropped, bits 15:0 read
+data) is shifted out during the next frame, so a final read needs one more
+frame behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 38 40
+
+   * - Step
+     - Frame
+     - Access
+     - Expected
+   * - 1
+     - 0xD000001
+     - write 1 to the top's CONTROL (target 5, 0x00)
+     - performed; ev_ready falls
+   * - 2
+     - 0x5010000
+     - read the top's STATUS (0x01), repeated
+     - bit 0 (running) while the BIST runs; 0x6 (done, ev_ready) when it
+       has ended and the block is idle
+   * - 3
+     - 0x5020000
+     - read SIGNATURE bits 15:0 (0x02)
+     - 0xD551
+   * - 4
+     - 0x5030000
+     - read SIGNATURE bits 31:16 (0x03)
+     - 0x6116
+   * - 5
+     - 0x0860000 + p x 0x1000000, and 0x0870000 + p x 0x1000000
+     - read partition p's SIGNATURE (0x86, 0x87), optional
+     - 0x5F65 and 0x3066
+
+The expected combined signature is 0x6116D551 and each partition's is
+0x30665F65, from the reference model for good memories, and they do not
+depend on KERNELS. ``make bist-netlist`` checks both on the final
+netlists of both levels together (last run on the routed databases of
+commit c18b28b). There is no pass bit, so the host compares the
+signature. When the combined signature differs, the partition signatures
+show which partition holds the failing macro, and four good ones leave
+the FIFO macros.
+
+Before the march the block drops ev_ready, processes every beat taken
+before and sends its features, so the consumer must keep taking features
+(feat_ready) or the BIST waits. The march and the clearing take about
+2,816 clk cycles after that, by the estimate of the *hallway-tse test
+plan*, and a STATUS read takes 38 ring_clk cycles (1.9 us). The BIST keeps
+every configuration register, clears the pixel and cell memories and
+unsets the time base. ev_ready rises again when it ends.
+
+Power
+=====
+
+All figures are sign-off's power check at the typical corner (1.2 V,
+25 C) in func mode, with the activity of a testbench run without cell
+delays (no glitch power). The top counts each partition at the power of
+the partition's own run on the same workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 13 13 13 15
+
+   * - Workload
+     - Runs (top, partition)
+     - tse_top (mW)
+     - each tse_stripe (mW)
+     - spine with FIFO (mW)
+     - supply current (mA)
+   * - power virus, rate window of 64 us at 125 Mevent/s
+     - top-signoff-5, stripe-signoff-6
+     - 190.36
+     - 39.99
+     - 30.40
+     - 158.6
+   * - random run, whole run of 462.5 us
+     - top-typical, stripe-typical
+     - 79.30
+     - 14.23
+     - 22.36
+     - 66.1
+
+The power virus is the testbench's workload run: full event rate over all
+four stripes, every weight nonzero, 98% of the taps nonzero, threshold 2
+and the output always ready.
+
+The typical figure comes from the testbench's random run, which is light
+traffic and not a measured application load. Over its 72,260 clk cycles it
+takes 1,200 beats with 1,824 events, 3.94 Mevent/s on average or 3% of
+the full rate, and sends 658 feature beats. Events come in four segments
+of 300 beats with random settings (DECAY 2 to 9, THRESHOLD 1 to 4), drawn
+70% from small moving clusters and 30% at random, with idle cycles, time
+beats and feat_ready always high, random, toggling or stalled. Only
+kernels 0 and 3 have weights (random, zeros included), and the run also
+spends its reset, 33 ring frames and the drain after each segment. Its
+nets toggle 0.020 times per clk cycle on average in a partition, against
+0.099 in the virus window, as the power check read the activity. clk runs
+throughout, so the clock trees draw much of the typical power (7.3 mW at
+the top against 7.2 mW at the virus, 4.5 mW per partition against
+5.3 mW). The virus figures are from the final sign-off runs; the typical
+figures were taken on the same partition layout and on the top's layout
+before its north taps were redrawn, which changed no cell.
+
+IR drop
+=======
+
+The limit is 2% per rail at 1.25 times the virus current, so 1.6% at the
+virus current. It is shared between the levels, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Share at the virus current
+     - Run
+     - VDD
+     - VSS
+   * - tse_top, taps to partition pins and spine cells
+     - 1.3% (15.6 mV)
+     - top-signoff-5
+     - 3.48 mV (0.29%)
+     - 4.11 mV (0.34%)
+   * - tse_stripe, its pins to its cells
+     - 0.3% (3.6 mV)
+     - stripe-signoff-6
+     - 0.419 mV (0.035%)
+     - 0.736 mV (0.061%)
+   * - along the partition's pins between the top's vias
+     - within the two above
+     - ``make ir-between-levels``
+     - 0.0003%
+     - 0.0010%
+   * - sum
+     - 1.6% (19.2 mV)
+     -
+     - 3.90 mV (0.33%)
+     - 4.86 mV (0.41%)
+
+At 1.25 times the virus current the sums become 0.41% (VDD) and 0.51%
+(VSS), against 2%. The maps are ``runs/ir/LEVEL_RAIL_after.png``. The
+estimate between the levels counts each partition's own current along its
+pins, not the spine's current that the joins let through them. All drops
+are static, with ideal supplies at the taps.
+
+Open items
+==========
+
+``signoff/pending`` holds no row, so none of the items below has one.
+They come from the run records, the *hallway-tse test plan*, the Open
+points of the *hallway-tse interface* and the sections above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - State
+   * - Metal density and fill
+     - The block has no metal fill, and sign-off ran the kit's DRC without
+       its density rules, so density over the die is unchecked.
+   * - Current density of the grid
+     - Sign-off does not judge electromigration, and it was not checked.
+       The largest tap carries 47.2 mA into a 12 um TopMetal2 strap.
+   * - Metal5 at the top
+     - The router's Metal5 track loss at the top was not checked. Global
+       routing of the present layout left an overflow of 117 tracks on
+       115 gcell edges over all layers (186 on 179 in the record *Power
+       grid: Metal5 straps and the spine's joins to the partitions*),
+       and detailed routing finished with no marker.
+   * - Typical power
+     - From the random run, a light synthetic load, not an application
+       workload. No power at the slow or fast corner.
+   * - Test plan, not checked
+     - The latencies of the specification beyond the timebase run, the
+       dropped flag of the response word beyond a frame cut short during
+       an early BIST start and frames of other wrong lengths, and STATUS
+       bits beyond those that the operations read.
+   * - Equivalence, not checked
+     - shift mode, test_mode and the scan chains (left to the scan shift
+       simulation), glitches on clocks and resets, the partition inside
+       the top (proved at its own level) and the SRAM contents.
+   * - Interface, open points
+     - the counting of frames of a wrong length, the response word for a
+       frame that starts while an earlier access waits for the core, and
+       when a partition's BIST STATUS bits change.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - How it is made
+   * - pins
+     - the PINS section of ``build/tse_top/final.def``
+   * - tap currents
+     - ``python3 scripts/tap_currents.py --def build/tse_top/final.def
+       --ir IR_FOLDER --run RUN``, with the ``ir`` folder of a sign-off
+       run that includes its ir check; it prints the table above
+   * - typical power
+     - ``signoff run runs/typical_power/tse_stripe_typical.toml --only
+       power --out build/integration/so-stripe-typical``, then the same
+       for ``tse_top_typical.toml`` with ``macro_mw.tse_stripe`` set to
+       the partition's result; both are copies of the sign-off
+       configurations with ``workload = "test=random"`` and no window
+   * - clock latency
+     - ``build/tse_top/final_clock.rpt`` and
+       ``build/tse_stripe/final_clock.rpt`` of the flow
