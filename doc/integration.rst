@@ -653,6 +653,135 @@ estimate between the levels counts each partition's own current along its
 pins, not the spine's current that the joins let through them. All drops
 are static, with ideal supplies at the taps.
 
+Hand-off views
+==============
+
+``make handoff`` builds the hand-off of both levels under
+``build/handoff/LEVEL/`` from each level's final DEF and GDS. It also needs
+a sign-off run of each level on the same layout, whose power check gives the
+virus activity, and the IR maps in ``runs/ir/``, so it is run after the
+sign-off. ``make handoff-views`` builds the views of the layouts alone, and
+``make views-vs-flat`` the timing comparison below. ``HANDOFF_LAYOUT_LEVEL``
+and ``HANDOFF_SIGNOFF_LEVEL`` name another layout folder or sign-off run of
+the same form, and ``HANDOFF_RUN`` names the run in the comparison's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - layout, the top's with the four partitions that the flow merged in,
+       checked equal to the partition's own GDS
+   * - ``LEVEL.lef``
+     - abstract with pins, obstructions and antenna areas
+   * - ``LEVEL_MODE_CORNER.lib``
+     - timing model of mode ``func`` or ``shift`` at corner ``slow``,
+       ``typ`` or ``fast``
+   * - ``LEVEL.v``
+     - netlist of the final DEF without fill cells, named as in the SPEF
+   * - ``LEVEL_CORNER.spef``
+     - parasitics at the ``slow``, ``typ`` and ``fast`` corners
+   * - ``LEVEL_MODE.sdc``
+     - constraints of mode ``func`` or ``shift``
+   * - ``LEVEL_virus_activity.tcl`` and ``.txt``
+     - switching activity of the power-virus workload on the final netlist,
+       and a note of the run and window that gave it
+   * - ``LEVEL_RAIL_before.png`` and ``_after.png``
+     - IR maps of ``VDD`` and ``VSS`` before and after the hot-spot work
+   * - ``views_vs_flat.txt``
+     - the partition's views against flat timing
+
+Parasitics are extracted from the final DEF with the kit's OpenRCX rules,
+as sign-off extracts them, and the netlist is written from the same
+database. The rules are nominal only, so the typical file is the extraction
+itself and the slow and fast files scale its capacitance by 1.12 and 0.88
+through the unit in the SPEF header. On the layouts of earlier runs the files
+equalled sign-off's own apart from the date line.
+
+Each Liberty file is written from the routed layout in a session of its
+own, with the parasitics of its corner and the constraints of its mode, but
+without the port driver, which would otherwise count into every arc. A
+model is written for each mode because case analysis on ``scan_en`` and
+``test_mode`` removes different arcs in each. The top's files take the
+partition's model of the same mode and corner. The LEF abstract comes with
+the first model.
+
+The constraints are those of ``constraints/LEVEL_MODE.sdc`` as sign-off
+reads them, with the driver and the loads, written after the built tree.
+Every port budget therefore counts from a named register clock pin, the one
+nearest the mean clock arrival at all three corners.
+
+The activity is that of the power check of the level's sign-off run, and it
+is copied only when that run read the same DEF and its power check passed.
+The note beside it gives the run, the workload and the window (200,096 to
+264,096 ns, the virus's rate window), which it reads off the run itself.
+
+Views against flat timing
+-------------------------
+
+``make views-vs-flat`` times the top with each partition as a block from
+its LEF and Liberty, on the top's hand-off netlist, parasitics and
+constraints. The flat side runs the script of ``make flat-timing`` on the
+hand-off netlists and parasitics of both levels, under the same constraints
+of the top. Both sides take every figure from paths: the worst slack of the
+paths that end in the top or cross a partition port, the worst slack across
+the ports, and the worst path through each of the 616 ports (154 in
+each partition). The target fails when either side can't be read, when a figure of
+the top or across the ports, or the slack of one of the ten worst ports of
+a check, differs by more than 0.05 ns, and when a check has paths on one
+side only and is not listed with its reason. The flat script times the slow and fast corners, so the typical
+corner is timed with the views alone.
+
+.. list-table:: Run handoff-3, on the layouts of stripe-signoff-6 and top-signoff-5 (slack in ns, views / flat)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Top setup
+     - Top hold
+     - Across the ports, setup
+     - Across the ports, hold
+     - Port checks over 0.05 ns
+   * - func, slow
+     - 0.259 / 0.259
+     - 0.220 / 0.220
+     - 0.259 / 0.259
+     - 0.813 / 0.814
+     - 99 of 1,232, at most 0.125
+   * - func, typ
+     - 1.637
+     - 0.180
+     - 1.637
+     - 0.479
+     - not compared
+   * - func, fast
+     - 2.120 / 2.120
+     - 0.119 / 0.119
+     - 2.120 / 2.120
+     - 0.260 / 0.260
+     - 14 of 1,232, at most 0.069
+   * - shift, slow
+     - 17.525 / 17.525
+     - 0.220 / 0.220
+     - 17.525 / 17.525
+     - 0.813 / 0.814
+     - 103 of 1,232, at most 1.544 (rst_n)
+   * - shift, fast
+     - 18.920 / 18.920
+     - 0.119 / 0.119
+     - 18.920 / 18.920
+     - 0.259 / 0.260
+     - 18 of 1,232, at most 0.689 (rst_n)
+
+The port checks over the tolerance are ``ev_data`` and ``feat_data`` bits
+on long wires of the top with over a nanosecond of slack, where the block's
+tables and the flat RC nets differ, and in shift mode the recovery of
+``rst_n``, with tens of nanoseconds of slack. The removal check of
+``rst_n`` exists flat only, since the partition's constraints give it no
+hold check, and the make file lists it so. The flat script times the slow
+and fast corners only.
+
 Open items
 ==========
 
