@@ -280,6 +280,7 @@ Records:
 * *BIST entry check and spare feature-buffer entries*
 * *Flow timing against sign-off* (the correlation runs corr-stripe-1 to -4 and corr-top-1 to -4 are listed there)
 * *IR hot spots at both levels*
+* *Release 1.0*
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names; the whole sign-off ran on both.
