@@ -255,3 +255,4 @@ unit:
 	  echo "seed $$seed: $${verdict:-UNIT FAIL no verdict}"; \
 	  [ "$$verdict" = "UNIT PASS" ] || failed=1; \
 	done; exit $$failed
+include mk/eco.mk

@@ -408,13 +408,46 @@ The top's registers are reached with target 5.
      - constant
      - read
      - bits 15:4 0x7E5, bits 3:0 KERNELS
+   * - 0x05
+     - REVISION
+     - constant
+     - read
+     - 0x0001 in release 1.1 (0 in release 1.0, where the address is
+       unused)
+   * - 0x08 to 0x0B
+     - MASK0 to MASK3
+     - 0
+     - read, write
+     - hot-pixel mask entry: bits 6:0 x, bits 13:7 y, bit 15 enable
 
-Unused bits read 0. Addresses 0x05 to 0xFF read 0 and ignore writes.
+Unused bits read 0. Addresses 0x06, 0x07 and 0x0C to 0xFF read 0 and
+ignore writes, and so do writes to the read-only registers.
 
 STATUS bit 0 (BIST running) is set by the write that starts the BIST and
 cleared when ev_ready rises after the BIST. Bit 1 (BIST done) is set in
 the same cycle as bit 0 is cleared, and cleared by the next start of a BIST
 or a core reset. A write to CONTROL while a BIST runs is ignored.
+
+The MASK registers are cleared by a core reset, and only by it. A ring
+reset and a BIST leave them as they are, as they leave every configuration
+register.
+
+Hot-pixel mask
+--------------
+
+A valid event whose x and y equal those of an enabled MASK entry is masked.
+A masked event makes no own event and no halo write, in either lane and in
+any column, so its pixel and the pixels of its neighbours are not written
+and its cell counts nothing. The beat is taken from the input as before,
+and a masked event takes the same dispatch cycle as an unmasked one.
+
+A masked event still counts as a valid event for the time entries. The
+first valid event of a beat decides whether the beat needs a time entry,
+masked or not, and the time entry goes to all four partitions. A stream in
+which every event is masked therefore keeps every partition's time and its
+expiry scrub current, and the time base after a reset or a BIST is set by
+the first such time entry. Two entries that hold the same x and y act as
+one.
 
 tse_stripe ports
 ================
@@ -834,6 +867,17 @@ slot can use the old or the new value. The ring is asynchronous to clk and
 beats wait in the FIFO and queues, so the ports do not show which events
 start their slots after the write. A setting that must apply from a given
 event on is therefore written while the partitions are idle.
+
+Mask writes and beats in flight
+-------------------------------
+
+A MASK write applies to every beat that the input takes after the response
+word of the next frame reports the write performed (bit 17 set). For a beat
+taken before that and not yet dispatched, each of its events can be
+dispatched with the old entry or with the new one. Beats wait in the input
+FIFO and the dispatcher, so the ports do not show where the change falls
+among them. The testbench therefore checks such events against both
+outcomes, and every other event against the new entry.
 
 Ring frame during a reset
 -------------------------

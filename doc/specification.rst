@@ -196,6 +196,15 @@ The second rule gives every partition the current time at least once every
 1,024 us whether or not its stripe has events, so that no partition's time
 falls behind the stream.
 
+From release 1.1 the top holds a hot-pixel mask of four entries (MASK0 to
+MASK3 in the interface's top registers). A valid event whose x and y match
+an enabled entry is masked, and the dispatcher forms neither its own event
+nor its halo writes. The event still counts as a valid event in both rules
+above, so a masked event whose timestamp differs in bits 14:10 from the
+last time entry still sends a time entry to all four queues. This keeps
+every partition's current time, time base and expiry scrub exactly as they
+would be if the event had not been masked.
+
 Time base and ages
 ------------------
 
