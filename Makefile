@@ -4,7 +4,10 @@ LEVELS = tse_stripe tse_top
 CORNERS = slow typ fast
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-results = build/$(1)/results/ihp-sg13g2/$(1)/base
+results = build/$(1)/results/ihp-sg13g2/$(call design_of,$(1))/base
+# the design that a level's build holds: the ECO's build holds the top
+design_of = $(or $(DESIGN_$(1)),$(1))
+DESIGN_tse_top_pixel_mask = tse_top
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 corner_suffix = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m55C))
 stripe_views = build/tse_stripe/views/tse_stripe.lef $(foreach corner,$(CORNERS),build/tse_stripe/views/tse_stripe_$(corner).lib)

@@ -48,7 +48,7 @@ eco-check-cases: $(ECO_SRC)/.patched
 # The ECO stage, on the released top's routed database. Its result is the
 # final database of a run of its own, which the flow's last steps then
 # report, extract and stream out as they do the 1.0 levels.
-ECO_RESULTS = $(ECO_DIR)/results/ihp-sg13g2/tse_top/base
+ECO_RESULTS = $(call results,$(ECO))
 eco_inputs = $(call results,tse_top)/6_final.odb $(call results,tse_top)/6_final.sdc \
 	flow/$(ECO)/eco.tcl flow/$(ECO)/config.mk $(call settings,tse_top) constraints/tse_top.sdc \
 	tools/routed_repair.tcl flow/common/final_extraction.tcl flow/common/report_stage.tcl flow/common/clock_report.tcl \
@@ -86,3 +86,6 @@ $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.sp
 $(ECO_DIR)/synth.v: $(ECO_SRC)/.patched constraints/tse_top.sdc tools/synth.tcl tools/tools.mk
 	$(call synthesize,tse_top,$(ECO_DIR),constraints/tse_top.sdc,$(call rtl_files,$(ECO))) > $(ECO_DIR)/synth.log 2>&1 || (tail -20 $(ECO_DIR)/synth.log; exit 1)
 	cat $(ECO_DIR)/synth_counts.txt
+
+# equivalence of the ECO's netlist with the 1.1 RTL, as for the levels
+$(eval $(call equivalence_rules,$(ECO)))

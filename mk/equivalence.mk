@@ -42,11 +42,11 @@ $(call equivalence_folder,$(1))/inputs/reference.v: designs/$(1).json $(call rtl
 	  > $(call equivalence_folder,$(1))/reference.log 2>&1 || (tail -20 $(call equivalence_folder,$(1))/reference.log; exit 1)
 
 # the stages guide the first proof; the netlist of this run must be the flow's
-$(call equivalence_folder,$(1))/inputs/stages/ladder.txt: designs/$(1).json $(call rtl_files,$(1)) constraints/$(1).sdc \
+$(call equivalence_folder,$(1))/inputs/stages/ladder.txt: designs/$(1).json $(call rtl_files,$(1)) constraints/$(call design_of,$(1)).sdc \
 	  tools/synth.tcl tools/equivalence_stages.tcl build/$(1)/synth.v
 	rm -rf $(call equivalence_folder,$(1))/inputs/stages $(call equivalence_folder,$(1))/synthesis
 	mkdir -p $(call equivalence_folder,$(1))/inputs
-	$(call equivalence_stages,$(call equivalence_folder,$(1))/inputs/stages,$(1),$(call equivalence_folder,$(1))/synthesis,constraints/$(1).sdc,$(call rtl_files,$(1))) \
+	$(call equivalence_stages,$(call equivalence_folder,$(1))/inputs/stages,$(1),$(call equivalence_folder,$(1))/synthesis,constraints/$(call design_of,$(1)).sdc,$(call rtl_files,$(1))) \
 	  > $(call equivalence_folder,$(1))/stages.log 2>&1 || (tail -20 $(call equivalence_folder,$(1))/stages.log; exit 1)
 	cmp -s $(call equivalence_folder,$(1))/synthesis/synth.v build/$(1)/synth.v \
 	  || (echo "the synthesis run with stages did not give build/$(1)/synth.v"; exit 1)
