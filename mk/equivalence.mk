@@ -38,7 +38,7 @@ equivalence:
 define equivalence_rules
 $(call equivalence_folder,$(1))/inputs/reference.v: designs/$(1).json $(call rtl_files,$(1)) tools/equivalence.mk
 	mkdir -p $$(@D)
-	$(call equivalence_reference,$(1),$$(@D),$(call equivalence_libraries,$(1)),$(call equivalence_boxes,$(1)),$(EQUIVALENCE_REMOVED),$(call rtl_files,$(1))) \
+	$(call equivalence_reference,$(call design_of,$(1)),$$(@D),$(call equivalence_libraries,$(1)),$(call equivalence_boxes,$(1)),$(EQUIVALENCE_REMOVED),$(call rtl_files,$(1))) \
 	  > $(call equivalence_folder,$(1))/reference.log 2>&1 || (tail -20 $(call equivalence_folder,$(1))/reference.log; exit 1)
 
 # the stages guide the first proof; the netlist of this run must be the flow's
@@ -46,14 +46,14 @@ $(call equivalence_folder,$(1))/inputs/stages/ladder.txt: designs/$(1).json $(ca
 	  tools/synth.tcl tools/equivalence_stages.tcl build/$(1)/synth.v
 	rm -rf $(call equivalence_folder,$(1))/inputs/stages $(call equivalence_folder,$(1))/synthesis
 	mkdir -p $(call equivalence_folder,$(1))/inputs
-	$(call equivalence_stages,$(call equivalence_folder,$(1))/inputs/stages,$(1),$(call equivalence_folder,$(1))/synthesis,constraints/$(call design_of,$(1)).sdc,$(call rtl_files,$(1))) \
+	$(call equivalence_stages,$(call equivalence_folder,$(1))/inputs/stages,$(call design_of,$(1)),$(call equivalence_folder,$(1))/synthesis,constraints/$(call design_of,$(1)).sdc,$(call rtl_files,$(1))) \
 	  > $(call equivalence_folder,$(1))/stages.log 2>&1 || (tail -20 $(call equivalence_folder,$(1))/stages.log; exit 1)
 	cmp -s $(call equivalence_folder,$(1))/synthesis/synth.v build/$(1)/synth.v \
 	  || (echo "the synthesis run with stages did not give build/$(1)/synth.v"; exit 1)
 
 $(call equivalence_folder,$(1))/inputs/synthesized.v: build/$(1)/synth.v scripts/netlist_without_ports.tcl
 	mkdir -p $$(@D)
-	tclsh scripts/netlist_without_ports.tcl $$< $$@ $(1) $(EQUIVALENCE_REMOVED)
+	tclsh scripts/netlist_without_ports.tcl $$< $$@ $(call design_of,$(1)) $(EQUIVALENCE_REMOVED)
 
 $(call equivalence_folder,$(1))/layout/%.v: $(call results,$(1))/%.odb scripts/layout_netlist.tcl
 	mkdir -p $$(@D)
@@ -61,7 +61,7 @@ $(call equivalence_folder,$(1))/layout/%.v: $(call results,$(1))/%.odb scripts/l
 
 equivalence-$(1): $(call equivalence_folder,$(1))/inputs/reference.v $(call equivalence_folder,$(1))/inputs/stages/ladder.txt \
 	  $(call equivalence_folder,$(1))/inputs/synthesized.v $(call equivalence_netlist,$(1))
-	@tclsh scripts/netlist_without_ports.tcl $(call equivalence_netlist,$(1)) $(call equivalence_folder,$(1))/inputs/netlist.v $(1) $(EQUIVALENCE_REMOVED)
+	@tclsh scripts/netlist_without_ports.tcl $(call equivalence_netlist,$(1)) $(call equivalence_folder,$(1))/inputs/netlist.v $(call design_of,$(1)) $(EQUIVALENCE_REMOVED)
 	@$(call equivalence_job,designs/$(1).json,$(call equivalence_folder,$(1))/synthesis.yaml,synthesis, \
 	  golden=inputs/reference.v candidate=inputs/synthesized.v boxes=inputs/reference.v.boxes hints=inputs/stages \
 	  "libraries=$(call equivalence_libraries,$(1))" "held=$(EQUIVALENCE_HELD)" golden_x=$(EQUIVALENCE_GOLDEN_X_$(1)))

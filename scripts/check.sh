@@ -48,12 +48,18 @@ step unit make unit
 step bist-resets make bist-resets
 step function-tse_stripe signoff_function tse_stripe
 step function-tse_top signoff_function tse_top
+step eco-model make eco-model-test
+step eco-cases make eco-check-cases
+step function-tse_top_pixel_mask signoff_function tse_top_pixel_mask
 step layout layout_result
 step route scripts/check_route.sh tse_stripe tse_top
+step eco-layout make eco THREADS=8
+step eco-route scripts/check_route.sh tse_top_pixel_mask
 step floorplan make check-floorplan
 step early-tse_stripe signoff_early tse_stripe
 step early-tse_top signoff_early tse_top
 step equivalence make equivalence EQUIVALENCE_STAGE=6_final
+step eco-equivalence make equivalence-tse_top_pixel_mask EQUIVALENCE_STAGE=6_final
 step gatesim make gatesim
 step layout-checks make hold-buffers tm2-spacing flat-timing
 

@@ -1,7 +1,8 @@
 #!/bin/bash
-# Builds both levels to GDS and hand-off views, runs the sign-off command on
-# the partition and then the top, and the project's own checks. It ends with
-# a line of counts, and fails if anything failed.
+# Builds both levels to GDS and hand-off views, and the release 1.1 ECO on
+# the top's routed database, runs the sign-off command on the partition, the
+# top and the ECO's top, and the project's own checks on each. It ends with a
+# line of counts, and fails if anything failed.
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-logs
 passed=0
@@ -23,14 +24,17 @@ step() {
   fi
 }
 
-step layout make route views handoff-views pictures THREADS=8
-# RELEASE=1 holds both levels to the release bars, where nothing may be open
+step layout make route views THREADS=8
+step eco make eco THREADS=8
+step views make handoff-views pictures THREADS=8
+# RELEASE=1 holds every level to the release bars, where nothing may be open
 release=()
 if [ "${RELEASE:-0}" = 1 ]; then
   release=(--release)
 fi
 step signoff-tse_stripe signoff run signoff/tse_stripe.toml -j 8 "${release[@]}"
 step signoff-tse_top signoff run signoff/tse_top.toml -j 8 "${release[@]}"
+step signoff-tse_top_pixel_mask signoff run signoff/tse_top_pixel_mask.toml -j 8 "${release[@]}"
 
 step handoff make handoff
 step equivalence make equivalence EQUIVALENCE_STAGE=6_final
@@ -38,6 +42,8 @@ step gatesim make gatesim
 step floorplan make check-floorplan
 step bist-resets make bist-resets
 step layout-checks make hold-buffers tm2-spacing flat-timing ir-between-levels
+step eco-equivalence make equivalence-tse_top_pixel_mask EQUIVALENCE_STAGE=6_final
+step eco-checks make eco-checks
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${names[*]}"
