@@ -871,10 +871,11 @@ event on is therefore written while the partitions are idle.
 Mask writes and beats in flight
 -------------------------------
 
-A MASK write applies to every beat that the input takes after the response
-word of the next frame reports the write performed (bit 17 set). For a beat
-taken before that and not yet dispatched, each of its events can be
-dispatched with the old entry or with the new one. Beats wait in the input
+A MASK write applies to every beat offered at the input (ev_valid high)
+after the response word of the next frame reports the write performed (bit
+17 set). For a beat offered before that and not yet dispatched when the
+write is performed, each of its events can be dispatched with the old entry
+or with the new one. Beats wait in the input
 FIFO and the dispatcher, so the ports do not show where the change falls
 among them. The testbench therefore checks such events against both
 outcomes, and every other event against the new entry.

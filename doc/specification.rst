@@ -201,9 +201,13 @@ MASK3 in the interface's top registers). A valid event whose x and y match
 an enabled entry is masked, and the dispatcher forms neither its own event
 nor its halo writes. The event still counts as a valid event in both rules
 above, so a masked event whose timestamp differs in bits 14:10 from the
-last time entry still sends a time entry to all four queues. This keeps
-every partition's current time, time base and expiry scrub exactly as they
-would be if the event had not been masked.
+last time entry still sends a time entry to all four queues, and a masked
+first event after a reset or BIST still sends the first time entry. Every
+partition therefore stays within 1,024 us of the stream's time, as a
+partition without events of its own does, and its time base and expiry
+scrub stay correct over a stream of masked events of any length. The
+masked event's own stripe does not take the event's timestamp as its
+current time, since no entry carries it.
 
 Time base and ages
 ------------------

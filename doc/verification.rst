@@ -1089,3 +1089,215 @@ passed. In the testbench on RTL the ring run still fails on the register
 bus assertion when a partition also returns cfg_rvalid for a write, and the
 bist run on the FIFO entry assertion when the top raises the FIFO's BIST
 enable one state early.
+
+Release 1.1: hot-pixel mask
+===========================
+
+The release 1.1 testbench, model and case files are those of release 1.0
+with ``eco/model.patch``, ``eco/tb.patch`` and ``eco/cases.patch`` applied
+to a copy (``make eco-src``). The model holds REVISION and the four MASK
+entries, and a masked event advances the model's time but forms no entry,
+so the true-time ages of the model give the time rule of the
+*hallway-tse specification*, section Partition entry, without a model of
+time entries. ``make eco-bench`` runs the twelve runs of the 1.1 design
+file from the project's root, ``make eco-model-test`` runs the model's
+tests and ``make eco-check-cases`` regenerates the case files and compares
+them with the patched ones.
+
+``+test`` takes a list of cases separated by commas, and each case starts
+from both resets low for 200 ns, as a 1.0 run does. ``+cases`` names the
+case folder (``tests/cases`` by default), and every run of the 1.1 design
+file names the patched copy. Every 1.0 case runs unchanged except ring,
+whose read of the top's address 0x05 now returns REVISION (0x0001).
+
+Runs
+----
+
+.. list-table:: Runs of the 1.1 design file, CPU time in sign-off's bench check
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - +test
+     - Time
+     - Note
+   * - workload
+     - 1.57 s
+     - unchanged, 125.00 Mevent/s in 44,916 cycles as in 1.0
+   * - halo,timebase
+     - 0.39 s
+     - two 1.0 runs in one
+   * - backpressure
+     - 0.47 s
+     -
+   * - toggle
+     - 0.24 s
+     -
+   * - time
+     - 0.55 s
+     -
+   * - bist
+     - 0.53 s
+     -
+   * - handshake
+     - 2.27 s
+     -
+   * - arithmetic
+     - 0.58 s
+     -
+   * - resets
+     - 0.74 s
+     -
+   * - ring,mask_regs
+     - 0.89 s
+     - ring as in 1.0 with REVISION at 0x05
+   * - random
+     - 1.69 s
+     -
+   * - mask_pixels,mask_entries,mask_flow,mask_time,mask_resets
+     - 2.47 s
+     - 149,041 cycles
+   * - all twelve
+     - 12.4 s
+     - the figure rtl_simulation_s of the check
+
+The times are those of one run of the check and follow the machine's load.
+A second run gave 16.8 s for all twelve.
+
+The workload case keeps its 1.0 stimulus and enables no entry, so its rate,
+its share of nonzero taps and its toggles per event are those of the
+Workload run section. The timebase run still checks the latency of the
+specification.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Case
+     - Content
+     - Section
+   * - mask_regs
+     - REVISION reads 0x0001 and ignores a write. MASK0 to MASK3 read 0
+       after reset, and every bit of every entry is written 1 and 0, with
+       bit 14 reading 0. 0x06, 0x07, 0x0C and 0xFF read 0 and ignore
+       writes. Partition registers at 0x08 to 0x0B and top MASK writes do
+       not affect each other. A ring reset keeps the entries and a core
+       reset clears them.
+     - interface, Top registers
+   * - mask_pixels
+     - three groups of four hot pixels, each sent unmasked first and then
+       masked in mid-traffic: inside a stripe and at columns 0, 1, 30 and 31
+       of stripes 0 to 3, with rows 0 and 127. Each hot pixel comes in lane
+       0, in lane 1, alone beside an invalid lane and paired with another
+       hot pixel, between events of its 5x5 neighbourhood on both sides of
+       the stripe edge, which read its pixel and its halo copy. The first
+       group is then masked again at THRESHOLD 3, so a masked event that
+       still counted would move its cell's features.
+     - interface, Hot-pixel mask
+   * - mask_entries
+     - all four entries in use, at pixels where each bit of x and y is 1 in
+       one entry and 0 in another. The 56 pixels one bit away from an entry
+       are not masked, in either lane. The enables are toggled through 0101,
+       1010, 0000 and 1111 with every entry holding its pixel. Two entries
+       with one pixel act as one until both are cleared, pixel (0, 0) is
+       masked by the enable bit alone, and (127, 127) with bit 14 written.
+     - interface, Top registers and Hot-pixel mask
+   * - mask_flow
+     - five MASK writes shifted while beats flow (below)
+     - interface, Mask writes and beats in flight
+   * - mask_time
+     - The first beat after reset holds one masked event, in lane 1, while
+       the invalid lane 0 carries a timestamp that, taken as a time entry,
+       would make every cleared pixel young. A masked event in lane 0 moves
+       time 6,200 us later, and events 12,287 us after the first must leave
+       within the latency and see only expired pixels at DECAY 15. Then
+       158 beats of masked events alone span 36,000 us with no time beat.
+       They have both lanes masked or either lane alone beside an invalid
+       lane, steps within and across timestamp bits 14:10, and three steps
+       of 7,900 us. Events next to pixels written before them must give 0.
+       Then 37 windows of 1,024 us with events in stripe 0 only, in which
+       every change of bits 14:10 comes with a masked event (in lane 0
+       beside an event, in lane 1 beside an invalid lane 0, or in lane 1
+       after an event of the old bits), and events in stripes 1 to 3 next
+       to pixels written before them must give 0.
+     - specification, Partition entry, Time base and ages and Expiry
+       scrub
+   * - mask_resets
+     - the mask set with traffic on its pixels. A ring reset alone in
+       mid-traffic and a BIST keep it, and the first beat after the BIST has
+       lane 0 masked and lane 1 not. A core reset alone, with only masked
+       events in flight, clears it. It is written again, and the first beat
+       after the writes is masked in lane 0 beside an invalid lane 1. Both
+       resets together clear it.
+     - interface, Top registers, Resets and Memory BIST
+
+The hot pixels at columns 0, 1, 30 and 31 of a stripe are x = 32s + 0, 1,
+30 and 31, whose events also make the halo writes of the
+*hallway-tse specification*, section Partition entry. Weights are nonzero
+at every tap except where stated, so a pixel or halo copy that a masked
+event wrote would change a neighbour's sums.
+
+Mask writes in flight
+---------------------
+
+A WRITE record with argument bit 16 set is a MASK write in flight. The
+testbench shifts its frame and then a read of ID, whose response word
+reports the write performed, while playback goes on offering the BEAT
+records that follow. A SYNC record (operation 0x0A) waits until both
+frames have been shifted, so every beat after it is offered after the
+report and must follow the new entry. A frame record, DRAIN, BIST or RESET
+also waits for them first.
+
+For each beat the model takes every mask content that its events can meet:
+the content that the last reported write left when the beat is offered,
+and every content written after it until the design is next known to be
+empty, at a DRAIN, a BIST, a core reset or the end. An event whose outcome
+differs among these is free, as the *hallway-tse interface*, section Mask
+writes and beats in flight, allows, and the record that it makes when not
+masked is optional, marked by bit 74 of its lines in ``expect.hex``. The
+testbench skips an optional record whose first beat differs from the beat
+received, and every other record must arrive in order. The generator
+replays each case with the free events masked in seven ways (none, all, by
+the oldest content, by the newest, and three random choices) and rejects a
+case in which any of them fails that check, so no free outcome changes the
+result of another event. mask_flow keeps that with weight 0 on tap 12 and
+no event near a hot pixel after the first write.
+
+In mask_flow each write is shifted over a burst of 120 beats, mostly for
+stripe 1, which leaves the FIFO holding hot events when the write
+arrives, and then over 80 slower beats. 40 beats after the SYNC follow the
+new entry, and a DRAIN follows them, except between the fourth and fifth
+writes. The writes enable an entry, move it to another pixel, clear its
+enable, enable an entry at a pixel without traffic and enable a second
+entry. In the last run 71 of the 137 optional records arrived, so both
+outcomes occurred. With bit 74 cleared in every line the run fails at the
+first free event that was masked, which shows that the check reads the
+bit.
+
+Mutants in 1.1
+--------------
+
+Sign-off's mutant check on the 1.1 sources with the twelve runs above
+(``--only mutants``) caught 26 of the 30 mutants over all modules and 20 of
+the 20 in control logic, after one was set aside and one proved
+equivalent. The four survivors are mutants 3, 9, 10 and 24 of the
+Survivors table above, with the same changes and reasons. The four mutants
+drawn in the mask logic of u_cfg and u_dispatch were caught, two of them by
+the mask_regs case.
+
+Not checked in 1.1
+------------------
+
+* Where the change falls among the beats taken before the report, which
+  the interface leaves free.
+* Time entries whose only effect is on the scrub's hold, such as a time
+  entry with lane 1's timestamp where lane 0 is masked, or a masked first
+  beat after a clear whose time entry is missing while the next entries
+  set every partition's base. They change when entries wait, not what a
+  feature holds, and the latency checks do not reach them.
+* That a masked event takes the same dispatch cycle as an unmasked one,
+  beyond the rates and latencies of the 1.0 runs, which have no masked
+  event.
+* The mask in test mode.
