@@ -227,3 +227,106 @@ change that removes it.
        the unknown.
      - ``make equivalence``; the partition proved equal to its
        synthesized netlist with no allowance for unknowns in 15 s
+
+Release 1.1: hot-pixel mask
+===========================
+
+The change that adds the hot-pixel mask at the top (specification, Partition
+entry; interface, Hot-pixel mask) had the same review, on the change
+request and the release 1.0 database. The mask is added as an ECO on the
+released routed top, so the review covered the netlist change and the
+layout stage as well as the function.
+
+.. list-table:: Findings on the hot-pixel mask
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The patched read multiplexer and push_valid cones come out of
+       synthesis with new instance names, so importing them into the
+       released database removes start cells and breaks its frozen
+       placement.
+     - high
+     - The netlist change is additive: the mask registers, their decode
+       and compare, one gate ahead of each push_valid register input (the
+       old input, not masked, never on a time entry) and one OR per bit
+       ahead of the ring read-data register input, since the 1.0
+       multiplexer gives 0 at the new addresses. The 1.1 RTL's own
+       netlist is the reference of the equivalence proof.
+     - sign-off's frozen and equiv checks; ``make
+       equivalence-tse_top_pixel_mask``
+   * - E2
+     - No step clocks the 60 new registers. Left on the clk root net they
+       give 61 sinks against a fanout limit of 8, and arrive about 2 ns
+       before the spine's registers, so hold misses by about 1 ns.
+       Rerunning the tree builder would replace every start clock cell.
+     - high
+     - Eight new leaf buffers of at most eight registers each, fed from
+       spine branches that drive fewer than eight leaves, each sized so
+       that its registers' mean arrival lies nearest the middle of the
+       spine's arrival window, with the tree's four-site padding.
+     - sign-off's clocks, slack and electrical checks; run record
+       *Release 1.1 ECO*
+   * - E3
+     - Repair after routing leaves its new cells unrouted.
+     - medium
+     - The stage runs place, clock, chain, repair, route, repair on the
+       extracted routes, route again and fill, in that order.
+     - sign-off's routing check; ``scripts/check_route.sh`` in CI
+   * - E4
+     - The ECO has no targets of its own.
+     - medium
+     - Goals of the ECO's sign-off: no start cell moved or removed, and
+       at most 700 cells added, from an estimate of about 350 logic
+       cells, 100 buffers for their loads and the repairs.
+     - sign-off's goals check
+   * - E5
+     - The boundary at which a mask write takes effect cannot be seen at
+       the ports, because beats wait in the FIFO and the dispatcher.
+     - medium
+     - A write applies to every beat offered after the response word of
+       the next frame reports it performed. For a beat taken earlier and
+       not yet dispatched each event may see the old or the new entry,
+       and the testbench accepts either there (interface, Mask writes and
+       beats in flight).
+     - testbench run with mask writes in traffic
+   * - H1
+     - A masked event whose timestamp differs in bits 14:10 from the last
+       time entry. If the mask dropped the beat's time entry with the
+       event, every partition's time would fall behind, and after 32,768
+       us of masked events stored pixels would alias to young ages.
+     - high
+     - A masked event counts for the time entry rule, and the gate ahead
+       of push_valid never drops a push to all four queues, which only a
+       time entry makes (specification, Partition entry).
+     - run ``mask_time``: 158 masked beats over 36,000 us with no time
+       beat, then unmasked events
+   * - H2
+     - The first beat after a reset or a BIST is masked. If it sent no
+       time entry, the partitions' time base would come from a later
+       entry, and cleared pixels would no longer be expired at the first
+       entry.
+     - high
+     - The masked first event sends the first time entry, as an unmasked
+       one does.
+     - runs ``mask_time`` (lane 1 masked after reset) and
+       ``mask_resets`` (after a BIST and after a core reset)
+   * - H3
+     - A beat with lane 0 masked and lane 1 not, or the reverse. The time
+       entry rule reads the first valid event, and the lane register
+       decides which event the dispatcher reads in each cycle.
+     - medium
+     - The event word is taken as the dispatcher takes it, lane by lane,
+       so only the masked lane is dropped.
+     - runs ``mask_time`` and ``mask_resets``
+   * - H4
+     - A masked event at x mod 32 of 0, 1, 30 or 31 still writes its halo
+       into the neighbouring stripe, which then counts it in a cell.
+     - medium
+     - The gate drops every push of a masked event, own and halo alike.
+     - run ``mask_pixels``
