@@ -52,38 +52,59 @@ tm2-spacing:
 	$(call check_verdict,$(CHECKS)/tm2_spacing.log,tm2 spacing,^TopMetal2|^  )
 
 # Flat timing of both levels in both modes at both corners. Netlists and
-# parasitics come from each level's final DEF; FLAT_VIEWS_LEVEL may name a
-# folder of the same form (layout/final.v, parasitics/CORNER.spef), such as
-# the sign-off run's own.
+# parasitics come from each level's final DEF, extracted as sign-off
+# extracts them, with each corner's capacitance factor from the level's
+# flow settings. FLAT_VIEWS_LEVEL may name a folder of the same form
+# (layout/final.v, parasitics/CORNER.spef), such as the sign-off run's own.
 FLAT_VIEWS_tse_stripe ?= $(CHECKS)/tse_stripe
 FLAT_VIEWS_tse_top ?= $(CHECKS)/tse_top
 FLAT_RUNS = func:slow func:fast shift:slow shift:fast
 
+# The top's port budgets are resolved first on the top alone, with every
+# partition as its timing view of the corner, as the top's sign-off reads
+# it; flat timing then reads them resolved.
+FLAT_PARTITION_VIEWS ?= build/tse_stripe/views
+
 # The final DEF is never a prerequisite here: the flow's own rules would
-# rebuild the layout. Parasitics are extracted again when the DEF is newer.
+# rebuild the layout. A level's parasitics are extracted again when the
+# sha256 of its DEF, LEFs, extraction script or capacitance factors changes,
+# or when its netlist or a corner's SPEF is missing.
+FLAT_SPEFS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 flat-timing:
 	@for level in tse_stripe tse_top; do \
 	  case $$level in \
-	    tse_stripe) def="$(FINAL_DEF_tse_stripe)"; lefs="$(CHECK_LEFS_tse_stripe)"; views="$(FLAT_VIEWS_tse_stripe)";; \
-	    tse_top) def="$(FINAL_DEF_tse_top)"; lefs="$(CHECK_LEFS_tse_top)"; views="$(FLAT_VIEWS_tse_top)";; \
+	    tse_stripe) def="$(FINAL_DEF_tse_stripe)"; lefs="$(CHECK_LEFS_tse_stripe)"; views="$(FLAT_VIEWS_tse_stripe)"; \
+	      factors="$(call corner_capacitance,tse_stripe)";; \
+	    tse_top) def="$(FINAL_DEF_tse_top)"; lefs="$(CHECK_LEFS_tse_top)"; views="$(FLAT_VIEWS_tse_top)"; \
+	      factors="$(call corner_capacitance,tse_top)";; \
 	  esac; \
 	  case $$views in $(CHECKS)/*) ;; *) continue;; esac; \
 	  [ -s $$def ] || { echo "FAIL flat timing: $$def is missing"; exit 1; }; \
-	  spef=$$views/parasitics/slow_1p08V_125C.spef; \
-	  if [ ! -s $$spef ] || [ $$def -nt $$spef ] || [ scripts/level_parasitics.tcl -nt $$spef ]; then \
-	    mkdir -p $$views; rm -f $$spef; \
-	    DEF=$$def LEFS="$$lefs" OUT=$$views $(CHECK_OPENROAD) scripts/level_parasitics.tcl > $$views/parasitics.log 2>&1 && [ -s $$spef ] || \
+	  [ -n "$$factors" ] || { echo "FAIL flat timing: no CORNER_CAPACITANCE for $$level"; exit 1; }; \
+	  stamp=$$views/parasitics/inputs.sha256; mkdir -p $$views/parasitics; \
+	  { sha256sum $$def $$lefs scripts/level_parasitics.tcl && echo "CORNER_CAPACITANCE $$factors"; } > $$stamp.new || exit 1; \
+	  current=1; cmp -s $$stamp.new $$stamp || current=0; \
+	  for file in layout/final.v $(addprefix parasitics/,$(addsuffix .spef,$(FLAT_SPEFS))); do [ -s $$views/$$file ] || current=0; done; \
+	  if [ $$current = 0 ]; then \
+	    rm -f $$stamp $(foreach spef,$(FLAT_SPEFS),$$views/parasitics/$(spef).spef); \
+	    DEF=$$def LEFS="$$lefs" OUT=$$views CORNER_CAPACITANCE="$$factors" \
+	      $(CHECK_OPENROAD) scripts/level_parasitics.tcl > $$views/parasitics.log 2>&1 && \
+	      $(foreach spef,$(FLAT_SPEFS),[ -s $$views/parasitics/$(spef).spef ] &&) mv $$stamp.new $$stamp || \
 	      { tail -20 $$views/parasitics.log; echo "FAIL flat timing: no parasitics of $$level"; exit 1; }; \
 	  fi; \
+	  rm -f $$stamp.new; \
 	done
 	@mkdir -p $(CHECKS)/flat
-	@rm -f $(CHECKS)/flat/*.status
+	@rm -f $(CHECKS)/flat/*.status $(CHECKS)/flat/*.sdc
 	@for run in $(FLAT_RUNS); do \
 	  log=$(CHECKS)/flat/$${run%:*}_$${run#*:}; \
-	  ( MODE=$${run%:*} CORNER=$${run#*:} \
-	    TOP_NETLIST=$(FLAT_VIEWS_tse_top)/layout/final.v TOP_PARASITICS=$(FLAT_VIEWS_tse_top)/parasitics \
-	    PARTITION_NETLIST=$(FLAT_VIEWS_tse_stripe)/layout/final.v PARTITION_PARASITICS=$(FLAT_VIEWS_tse_stripe)/parasitics \
-	    $(CHECK_STA) scripts/flat_timing.tcl > $$log.log 2>&1; echo $$? > $$log.status ) & \
+	  ( export MODE=$${run%:*} CORNER=$${run#*:} \
+	      TOP_NETLIST=$(FLAT_VIEWS_tse_top)/layout/final.v TOP_PARASITICS=$(FLAT_VIEWS_tse_top)/parasitics \
+	      PARTITION_NETLIST=$(FLAT_VIEWS_tse_stripe)/layout/final.v PARTITION_PARASITICS=$(FLAT_VIEWS_tse_stripe)/parasitics \
+	      PARTITION_VIEWS=$(FLAT_PARTITION_VIEWS) BUDGETS=$$log.sdc SDC=$$log.sdc; \
+	    if $(CHECK_STA) scripts/flat_budgets.tcl > $$log.budgets.log 2>&1 && grep -q '^PASS' $$log.budgets.log; then \
+	      $(CHECK_STA) scripts/flat_timing.tcl > $$log.log 2>&1; \
+	    else cp $$log.budgets.log $$log.log; false; fi; echo $$? > $$log.status ) & \
 	done; wait
 	@failed=0; for run in $(FLAT_RUNS); do \
 	  log=$(CHECKS)/flat/$${run%:*}_$${run#*:}; \
@@ -107,10 +128,13 @@ ir-between-levels:
 # run saves its colour scales in IR_SCALE_FILE, and every other label draws
 # on those, so that the two maps of a pair compare; IR_SCALE=own gives a run
 # its own range instead. The layout is the one that the run itself wrote,
-# where it is there, and otherwise the level's final DEF.
+# where it is there, and otherwise the level's final DEF. The release 1.1
+# top draws on the 1.0 top's scales, as in
+# make ir-maps IR_LEVELS=tse_top_pixel_mask IR_LABEL=eco IR_RUN=NAME
 IR_RUN ?=
 IR_RUN_tse_stripe ?= $(IR_RUN)
 IR_RUN_tse_top ?= $(IR_RUN)
+IR_RUN_tse_top_pixel_mask ?= $(IR_RUN)
 IR_LABEL ?= before
 IR_LEVELS ?= tse_stripe tse_top
 IR_RAILS ?= VDD VSS
@@ -119,11 +143,19 @@ IR_SCALE_FILE ?= $(IR_MAPS)/scale.json
 IR_SCALE ?= $(if $(filter before,$(IR_LABEL)),save,saved)
 IR_DIR_tse_stripe ?= build/signoff/tse_stripe/ir
 IR_DIR_tse_top ?= build/signoff/tse_top/ir
+IR_DIR_tse_top_pixel_mask ?= build/signoff/tse_top_pixel_mask/ir
 IR_DEF_tse_stripe ?= $(firstword $(wildcard $(IR_DIR_tse_stripe:%/ir=%/layout/final.def)) $(FINAL_DEF_tse_stripe))
 IR_DEF_tse_top ?= $(firstword $(wildcard $(IR_DIR_tse_top:%/ir=%/layout/final.def)) $(FINAL_DEF_tse_top))
-ir_scale_option = $(if $(filter save,$(IR_SCALE)),--save-scale $(IR_SCALE_FILE),$(if $(filter saved,$(IR_SCALE)),--scale-file $(IR_SCALE_FILE)))
-ir_map_inputs = def="$(IR_DEF_$(1))"; lefs="$(addprefix --lef ,$(CHECK_LEFS_$(1)))"; run="$(IR_RUN_$(1))"; \
-	voltages="$(foreach rail,$(IR_RAILS),$(IR_DIR_$(1))/$(rail).voltage.csv)"
+IR_DEF_tse_top_pixel_mask ?= $(firstword $(wildcard $(IR_DIR_tse_top_pixel_mask:%/ir=%/layout/final.def)) \
+	build/tse_top_pixel_mask/final.def)
+IR_LEFS_tse_stripe ?= $(CHECK_LEFS_tse_stripe)
+IR_LEFS_tse_top ?= $(CHECK_LEFS_tse_top)
+IR_LEFS_tse_top_pixel_mask ?= $(CHECK_LEFS_tse_top)
+IR_SCALE_LEVEL_tse_top_pixel_mask ?= tse_top
+ir_scale_option = $(if $(filter save,$(IR_SCALE)),--save-scale $(IR_SCALE_FILE),$(if $(filter saved,$(IR_SCALE)),--scale-file $(IR_SCALE_FILE) \
+	$${scale_level:+--scale-level $$scale_level}))
+ir_map_inputs = def="$(IR_DEF_$(1))"; lefs="$(addprefix --lef ,$(IR_LEFS_$(1)))"; run="$(IR_RUN_$(1))"; \
+	scale_level="$(IR_SCALE_LEVEL_$(1))"; voltages="$(foreach rail,$(IR_RAILS),$(IR_DIR_$(1))/$(rail).voltage.csv)"
 .PHONY: ir-maps
 ir-maps:
 	@case "$(IR_SCALE)" in save|saved|own) ;; *) echo "FAIL ir maps: IR_SCALE is save, saved or own"; exit 1;; esac
@@ -131,6 +163,7 @@ ir-maps:
 	  case $$level in \
 	    tse_stripe) $(call ir_map_inputs,tse_stripe);; \
 	    tse_top) $(call ir_map_inputs,tse_top);; \
+	    tse_top_pixel_mask) $(call ir_map_inputs,tse_top_pixel_mask);; \
 	    *) echo "FAIL ir maps: no level $$level"; exit 1;; \
 	  esac; \
 	  [ -n "$$run" ] || { echo "FAIL ir maps: name the sign-off run of $$level, as IR_RUN=NAME or IR_RUN_$$level=NAME"; exit 1; }; \

@@ -281,6 +281,7 @@ Records:
 * *Flow timing against sign-off* (the correlation runs corr-stripe-1 to -4 and corr-top-1 to -4 are listed there)
 * *IR hot spots at both levels*
 * *Release 1.0*
+* *Flat timing with each corner's wires* (runs flat-1.0-wires, flat-1.0-corners and flat-eco-corners)
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names; the whole sign-off ran on both.
