@@ -76,14 +76,22 @@ set new_cells {}
 set side [dict create]
 proc net_named {name} {
   regsub {^eco_mask_} $name eco_net_ name
-  set net [$::block findNet $name]
-  if {$net ne "NULL"} {
-    return $net
+  foreach form [list $name [escaped $name]] {
+    set net [$::block findNet $form]
+    if {$net ne "NULL"} {
+      return $net
+    }
   }
   if {![string match eco_net_* $name] && ![string match u_cfg.mask_* $name]} {
     error "no net $name in the start database"
   }
-  return [odb::dbNet_create $::block $name]
+  return [odb::dbNet_create $::block [escaped $name]]
+}
+
+# Brackets in the names of the 1.0 registers and their nets are escaped in
+# the database, as their netlist had them; the new registers follow.
+proc escaped {name} {
+  string map {\[ \\\[ \] \\\]} $name
 }
 
 # one new cell: master, name, the side of the spine it belongs to, then pins and nets
@@ -92,7 +100,7 @@ proc gate {master name where args} {
   if {$cell eq "NULL"} {
     error "no master $master"
   }
-  set inst [odb::dbInst_create $::block $cell $name]
+  set inst [odb::dbInst_create $::block $cell [escaped $name]]
   foreach {pin net} $args {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -542,21 +550,19 @@ repair_timing -hold -hold_margin 0 -skip_buffer_removal
 set_placement_padding -instances [get_cells [clock_drivers]] -left 4 -right 4
 detailed_placement
 
-# The check holds the new leaf buffers to their padding. Start cells are
-# not placed again, and some lie within the padding of 1.0 tree drivers
-# that later repairs placed, so their padding is taken off for the check.
-proc check_new_padding {} {
-  set start_drivers {}
-  foreach name [clock_drivers] {
-    if {[dict exists $::start_names $name]} {
-      lappend start_drivers $name
-    }
+# From here on only the new leaf buffers keep their padding. Start cells
+# are not placed again, and 72 of them lie within the padding of 1.0 tree
+# drivers, where the flow's repairs after the tree placed them. With that
+# padding kept, the placement check fails and the repair on the extracted
+# routes takes back each of its rounds.
+set start_drivers {}
+foreach name [clock_drivers] {
+  if {[dict exists $start_names $name]} {
+    lappend start_drivers $name
   }
-  set_placement_padding -instances [get_cells $start_drivers] -left 0 -right 0
-  check_placement -verbose
-  set_placement_padding -instances [get_cells $start_drivers] -left 4 -right 4
 }
-check_new_padding
+set_placement_padding -instances [get_cells $start_drivers] -left 0 -right 0
+check_placement -verbose
 
 # Routing: the new and changed nets are routed globally from the start
 # database's wires and then in detail; the router keeps every sound wire.
@@ -603,7 +609,7 @@ foreach entry $fill {
 }
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
-check_new_padding
+check_placement -verbose
 note "fill: $restored cells back in place, [llength $removed] removed under new cells"
 set channel [open $::env(ECO_REMOVED_FILL) w]
 puts $channel [join [lsort $removed] \n]
