@@ -157,19 +157,34 @@ include mk/handoff.mk
 # resets of the partition around its BIST, from random start states
 include mk/bist.mk
 
-# a picture of each level's final layout
+# a picture of each level's final layout, and of the release 1.1 top's
 LEFS_tse_stripe = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 LEFS_tse_top = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/tse_stripe/views/tse_stripe.lef
+LEFS_tse_top_pixel_mask = $(LEFS_tse_top)
 PICTURE_WIDTH_tse_stripe = 400
 PICTURE_WIDTH_tse_top = 800
-pictures: $(foreach level,$(LEVELS),runs/$(level)_layout.png) runs/tse_top_gds.png
+PICTURE_WIDTH_tse_top_pixel_mask = 800
+pictures: $(foreach level,$(LEVELS) tse_top_pixel_mask,runs/$(level)_layout.png) runs/tse_top_gds.png \
+	runs/tse_top_pixel_mask_eco_cells.png
 runs/tse_top_gds.png: build/tse_top/final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py $< $@ --width 1200
 runs/%_layout.png: build/%/final.def flow/common/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< LEFS="$(LEFS_$*)" PNG=$@ WIDTH=$(PICTURE_WIDTH_$*) \
 	  openroad -gui -no_init -no_splash flow/common/layout_image.tcl > build/$*/picture.log 2>&1 || (tail -20 build/$*/picture.log; exit 1)
+	test -s $@
+
+# The cells that the ECO added, highlighted, on the spine by the dispatcher.
+# Its 48 cells of the ring access decode, by the configuration block near x
+# 400 to 700 um, lie outside this picture.
+ECO_CELL_PATTERNS = eco_mask_* u_cfg.mask_*
+ECO_CELL_AREA = 1800 0 2600 400
+runs/tse_top_pixel_mask_eco_cells.png: build/tse_top_pixel_mask/final.def scripts/eco_cells_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< LEFS="$(LEFS_tse_top_pixel_mask)" PNG=$@ WIDTH=800 PATTERNS="$(ECO_CELL_PATTERNS)" \
+	  WITHIN="$(ECO_CELL_AREA)" \
+	  openroad -gui -no_init -no_splash scripts/eco_cells_image.tcl > build/tse_top_pixel_mask/eco_cells_picture.log 2>&1 \
+	  || (tail -20 build/tse_top_pixel_mask/eco_cells_picture.log; exit 1)
 	test -s $@
 
 # floorplan and scan targets on the placed design

@@ -90,3 +90,21 @@ $(ECO_DIR)/synth.v: $(ECO_SRC)/.patched constraints/tse_top.sdc tools/synth.tcl 
 
 # equivalence of the ECO's netlist with the 1.1 RTL, as for the levels
 $(eval $(call equivalence_rules,$(ECO)))
+
+# Project checks on the ECO's top
+# The 1.0 checks run on the ECO's layout and netlist, each into folders of
+# its own, and every check runs even after an earlier miss. The top's IR
+# drops come from the ECO's own sign-off run, so ir-between-levels fails
+# until that run has written its report.
+ECO_GATE_BUILD = build/gate-eco
+ECO_CHECKS = build/checks-eco
+.PHONY: eco-checks
+eco-checks: $(ECO_SRC)/.patched
+	@failed=0; \
+	$(MAKE) --no-print-directory -k scan-shift bist-netlist reset-unknown TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  GATE_BUILD=$(ECO_GATE_BUILD) GATE_RTL="$(call rtl_files,$(ECO))" || failed=1; \
+	$(MAKE) --no-print-directory -k hold-buffers tm2-spacing ir-between-levels CHECKS=$(ECO_CHECKS) \
+	  FINAL_DEF_tse_top=$(ECO_DIR)/final.def FINAL_GDS_tse_top=$(ECO_DIR)/final.gds HOLD_LOGS_tse_top=$(ECO_DIR)/eco.log \
+	  IR_TOP_REPORT=build/signoff/$(ECO)/report.json || failed=1; \
+	$(MAKE) --no-print-directory flat-timing CHECKS=$(ECO_CHECKS) FINAL_DEF_tse_top=$(ECO_DIR)/final.def || failed=1; \
+	[ $$failed = 0 ] && echo "PASS eco checks" || echo "FAIL eco checks"; exit $$failed

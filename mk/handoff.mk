@@ -17,13 +17,17 @@ $(2)/$(1).lef: $(2)/$(1)_slow.lib ;
 endef
 $(eval $(call views_rule,tse_stripe,build/tse_stripe/views))
 
-# Hand-off of both levels under build/handoff/LEVEL: GDS, LEF, netlist,
-# parasitics of each corner, constraints and Liberty of each mode, the virus
-# activity and the IR maps. Everything but the activity and the maps is made
-# from the level's final DEF and GDS, which the flow's rules never rebuild
-# from here. HANDOFF_LAYOUT_LEVEL names another folder of the same form, and
-# HANDOFF_SIGNOFF_LEVEL another sign-off run.
+# Hand-off of both levels and of the release 1.1 top under
+# build/handoff/LEVEL: GDS, LEF, netlist, parasitics of each corner,
+# constraints and Liberty of each mode, the virus activity and the IR maps.
+# Everything but the activity and the maps is made from the level's final
+# DEF and GDS, which the flow's rules never rebuild from here.
+# HANDOFF_LAYOUT_LEVEL names another folder of the same form, and
+# HANDOFF_SIGNOFF_LEVEL another sign-off run. The 1.1 top keeps the module
+# name tse_top, so its files take the level's name and its netlist, views
+# and constraints the module's.
 HANDOFF = build/handoff
+HANDOFF_LEVELS = $(LEVELS) tse_top_pixel_mask
 HANDOFF_MODES = func shift
 HANDOFF_RAILS = VDD VSS
 HANDOFF_RUN ?= handoff
@@ -31,6 +35,8 @@ HANDOFF_LAYOUT_tse_stripe ?= build/tse_stripe
 HANDOFF_LAYOUT_tse_top ?= build/tse_top
 HANDOFF_SIGNOFF_tse_stripe ?= build/signoff/tse_stripe
 HANDOFF_SIGNOFF_tse_top ?= build/signoff/tse_top
+HANDOFF_LAYOUT_tse_top_pixel_mask ?= build/tse_top_pixel_mask
+HANDOFF_SIGNOFF_tse_top_pixel_mask ?= build/signoff/tse_top_pixel_mask
 HANDOFF_THREADS = 4
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA ?= sta -no_splash -exit
@@ -40,21 +46,33 @@ handoff_lefs_tse_stripe = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/le
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 handoff_lefs_tse_top = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF)/tse_stripe/tse_stripe.lef
+handoff_lefs_tse_top_pixel_mask = $(handoff_lefs_tse_top)
 
 # macro views of a level at a mode and corner
 handoff_libs_tse_stripe = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(2)).lib
 handoff_libs_tse_top = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call corner_suffix,$(2)).lib \
 	$(HANDOFF)/tse_stripe/tse_stripe_$(1)_$(2).lib
+handoff_libs_tse_top_pixel_mask = $(call handoff_libs_tse_top,$(1),$(2))
 cell_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc $(foreach corner,$(CORNERS),_$(mode)_$(corner).lib)))
 handoff_products = $(addprefix $(HANDOFF)/$(1)/$(1),_virus_activity.tcl _virus_activity.txt \
-	$(foreach rail,$(HANDOFF_RAILS),_$(rail)_before.png _$(rail)_after.png))
+	$(foreach rail,$(HANDOFF_RAILS),$(foreach map,$(HANDOFF_MAPS_$(1)),_$(rail)_$(map).png)))
 
-.PHONY: handoff handoff-views views-vs-flat
-handoff-views: $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
-handoff: handoff-views $(foreach level,$(LEVELS),$(call handoff_products,$(level))) views-vs-flat
+# IR maps of each level, from runs/ir: the 1.0 levels before and after the
+# hot-spot work, the 1.1 top on the 1.0 top's scale
+HANDOFF_MAPS_tse_stripe = before after
+HANDOFF_MAPS_tse_top = before after
+HANDOFF_MAPS_tse_top_pixel_mask = eco
+
+# module name of a level's scripts, where it is not the level's
+handoff_design = $(if $(DESIGN_$(1)),DESIGN=$(DESIGN_$(1)) )
+
+.PHONY: handoff handoff-views views-vs-flat views-vs-flat-tse_top_pixel_mask
+handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+handoff: handoff-views $(foreach level,$(HANDOFF_LEVELS),$(call handoff_products,$(level))) views-vs-flat \
+	views-vs-flat-tse_top_pixel_mask
 
 # A level's stamp holds the sha256 of its final DEF and GDS and changes only
 # with them.
@@ -68,7 +86,7 @@ $(HANDOFF)/stamps/$(1): FORCE
 $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(HANDOFF)/stamps/$(1) \
 		scripts/handoff_parasitics.tcl $(filter $(HANDOFF)/%,$(handoff_lefs_$(1)))
 	mkdir -p $(HANDOFF)/logs
-	LEVEL=$(1) DEF=$(HANDOFF_LAYOUT_$(1))/final.def LEFS="$(handoff_lefs_$(1))" OUT=$(HANDOFF)/$(1) \
+	LEVEL=$(1) $(call handoff_design,$(1))DEF=$(HANDOFF_LAYOUT_$(1))/final.def LEFS="$(handoff_lefs_$(1))" OUT=$(HANDOFF)/$(1) \
 	  $(HANDOFF_OPENROAD) scripts/handoff_parasitics.tcl > $(HANDOFF)/logs/$(1)_parasitics.log 2>&1 \
 	  || (tail -20 $(HANDOFF)/logs/$(1)_parasitics.log; exit 1)
 
@@ -87,8 +105,8 @@ $(HANDOFF)/$(1)/$(1)_virus_activity.tcl $(HANDOFF)/$(1)/$(1)_virus_activity.txt 
 	  --def $(HANDOFF_LAYOUT_$(1))/final.def --activity $(HANDOFF)/$(1)/$(1)_virus_activity.tcl \
 	  --note $(HANDOFF)/$(1)/$(1)_virus_activity.txt
 
-# IR maps before and after the hot-spot work
-$(foreach rail,$(HANDOFF_RAILS),$(foreach stage,before after,$(eval $(call handoff_map_rule,$(1),$(rail)_$(stage)))))
+# IR maps
+$(foreach rail,$(HANDOFF_RAILS),$(foreach stage,$(HANDOFF_MAPS_$(1)),$(eval $(call handoff_map_rule,$(1),$(rail)_$(stage)))))
 endef
 
 define handoff_map_rule
@@ -99,8 +117,9 @@ endef
 
 define handoff_sdc_rule
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef \
-		$(call handoff_libs_$(1),$(2),$(corner))) constraints/$(1)_$(2).sdc constraints/$(1).sdc scripts/handoff_sdc.tcl
-	LEVEL=$(1) MODE=$(2) NETLIST=$(HANDOFF)/$(1)/$(1).v PARASITICS=$(HANDOFF)/$(1) SDC_OUT=$$@.new \
+		$(call handoff_libs_$(1),$(2),$(corner))) constraints/$(call design_of,$(1))_$(2).sdc \
+		constraints/$(call design_of,$(1)).sdc scripts/handoff_sdc.tcl
+	LEVEL=$(1) $(call handoff_design,$(1))MODE=$(2) NETLIST=$(HANDOFF)/$(1)/$(1).v PARASITICS=$(HANDOFF)/$(1) SDC_OUT=$$@.new \
 	  $(foreach corner,$(CORNERS),LIBS_$(corner)="$(call handoff_libs_$(1),$(2),$(corner))") \
 	  $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)_$(2)_sdc.log 2>&1 \
 	  || (tail -20 $(HANDOFF)/logs/$(1)_$(2)_sdc.log; exit 1)
@@ -110,31 +129,34 @@ endef
 define handoff_liberty_rule
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib $(if $(filter func_slow,$(2)_$(3)),$(HANDOFF)/$(1)/$(1).lef) &: $(HANDOFF)/stamps/$(1) \
 		$(HANDOFF)/$(1)/$(1)_$(3).spef $(call handoff_libs_$(1),$(2),$(3)) $(filter $(HANDOFF)/%,$(handoff_lefs_$(1))) \
-		constraints/$(1)_$(2).sdc constraints/$(1).sdc scripts/handoff_liberty.tcl
-	THREADS=$(HANDOFF_THREADS) LEVEL=$(1) MODE=$(2) CORNER=$(3) DEF=$(HANDOFF_LAYOUT_$(1))/final.def \
+		constraints/$(call design_of,$(1))_$(2).sdc constraints/$(call design_of,$(1)).sdc scripts/handoff_liberty.tcl
+	THREADS=$(HANDOFF_THREADS) LEVEL=$(1) $(call handoff_design,$(1))MODE=$(2) CORNER=$(3) DEF=$(HANDOFF_LAYOUT_$(1))/final.def \
 	  LEFS="$(handoff_lefs_$(1))" SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef LIBS="$(call handoff_libs_$(1),$(2),$(3))" \
 	  LIBERTY=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib $(if $(filter func_slow,$(2)_$(3)),LEF=$(HANDOFF)/$(1)/$(1).lef) \
 	  $(call pnr_session,scripts/handoff_liberty.tcl) > $(HANDOFF)/logs/$(1)_$(2)_$(3)_liberty.log 2>&1 \
 	  || (tail -20 $(HANDOFF)/logs/$(1)_$(2)_$(3)_liberty.log; exit 1)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rule,$(level))))
 
-# The partition's GDS as it is. The top's holds the partition merged in by
+# The partition's GDS as it is. Each top's holds the partition merged in by
 # the flow, which must be the partition's present layout.
 $(HANDOFF)/tse_stripe/tse_stripe.gds: $(HANDOFF)/stamps/tse_stripe
 	mkdir -p $(@D) && cp $(HANDOFF_LAYOUT_tse_stripe)/final.gds $@
-$(HANDOFF)/tse_top/tse_top.gds: $(HANDOFF)/stamps/tse_top $(HANDOFF)/stamps/tse_stripe scripts/handoff_gds.py
-	mkdir -p $(@D)
-	$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff_gds.py --top $(HANDOFF_LAYOUT_tse_top)/final.gds \
-	  --block $(HANDOFF_LAYOUT_tse_stripe)/final.gds --cell tse_stripe --out $@
+define handoff_top_gds_rule
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/stamps/$(1) $(HANDOFF)/stamps/tse_stripe scripts/handoff_gds.py
+	mkdir -p $$(@D)
+	$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff_gds.py --top $(HANDOFF_LAYOUT_$(1))/final.gds \
+	  --block $(HANDOFF_LAYOUT_tse_stripe)/final.gds --cell tse_stripe --out $$@
+endef
+$(foreach top,tse_top tse_top_pixel_mask,$(eval $(call handoff_top_gds_rule,$(top))))
 
 # The partition's views against flat timing, at each mode and corner. The
 # views side reads the top's hand-off netlist, parasitics and constraints
 # with the partition's LEF and Liberty. The flat side is the script of make
 # flat-timing on both levels' hand-off netlists and parasitics and the top's
 # hand-off constraints, so that both sides take the same extraction and the
-# same budgets (make flat-timing extracts its own, nominal at both corners);
+# same budgets (make flat-timing extracts its own from the final DEFs);
 # that script times the slow and fast corners only. A run that fails leaves
 # LOG.failed, and the comparison then fails.
 VIEWS_TOLERANCE_NS = 0.05
@@ -144,35 +166,44 @@ FLAT_CORNERS = slow fast
 VIEWS_ONE_SIDED = rst_n:hold:the partition constraints give rst_n no hold check (asynchronous assertion), \
 	so its views carry no removal arc, while flat timing checks removal from the reset synchronizer of the top
 
+# views and flat runs of a mode and corner: mode, corner, top level
 define views_run
-$(HANDOFF)/flat/views_$(1)_$(2).log: scripts/views_vs_flat.tcl $(HANDOFF)/tse_top/tse_top.v $(HANDOFF)/tse_top/tse_top_$(2).spef \
-		$(HANDOFF)/tse_top/tse_top_$(1).sdc $(handoff_lefs_tse_top) $(call handoff_libs_tse_top,$(1),$(2))
+$(handoff_flat_$(3))/views_$(1)_$(2).log: scripts/views_vs_flat.tcl $(HANDOFF)/$(3)/$(3).v $(HANDOFF)/$(3)/$(3)_$(2).spef \
+		$(HANDOFF)/$(3)/$(3)_$(1).sdc $(handoff_lefs_$(3)) $(call handoff_libs_$(3),$(1),$(2))
 	@mkdir -p $$(@D) && rm -f $$@.failed
-	@echo "views timing $(1) $(2)"
-	@SIDE=views MODE=$(1) CORNER=$(2) LEFS="$(handoff_lefs_tse_top)" NETLIST=$(HANDOFF)/tse_top/tse_top.v \
-	  LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(call cell_corner,$(2)).lib $(call handoff_libs_tse_top,$(1),$(2))" \
-	  SPEF=$(HANDOFF)/tse_top/tse_top_$(2).spef SDC=$(HANDOFF)/tse_top/tse_top_$(1).sdc \
+	@echo "views timing $(1) $(2)$(if $(DESIGN_$(3)), of $(3))"
+	@SIDE=views MODE=$(1) CORNER=$(2) LEFS="$(handoff_lefs_$(3))" NETLIST=$(HANDOFF)/$(3)/$(3).v \
+	  LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(call cell_corner,$(2)).lib $(call handoff_libs_$(3),$(1),$(2))" \
+	  SPEF=$(HANDOFF)/$(3)/$(3)_$(2).spef SDC=$(HANDOFF)/$(3)/$(3)_$(1).sdc \
 	  $(HANDOFF_OPENROAD) scripts/views_vs_flat.tcl > $$@.new 2>&1 && mv $$@.new $$@ \
 	  || { mv $$@.new $$@.failed; echo "FAIL views timing $(1) $(2) (log $$@.failed)"; }
 endef
 
 define flat_run
-$(HANDOFF)/flat/flat_$(1)_$(2).log: scripts/views_vs_flat.tcl scripts/flat_timing.tcl $(HANDOFF)/tse_top/tse_top_$(1).sdc \
-		$(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level)_$(2).spef)
-	@mkdir -p $(foreach level,$(LEVELS),$(HANDOFF)/flat/$(level)) && rm -f $$@.failed
-	@$(foreach level,$(LEVELS),ln -sf ../../$(level)/$(level)_$(2).spef $(HANDOFF)/flat/$(level)/$(call cell_corner,$(2)).spef &&) true
-	@echo "flat timing $(1) $(2)"
-	@SIDE=flat MODE=$(1) CORNER=$(2) TOP_NETLIST=$(HANDOFF)/tse_top/tse_top.v TOP_PARASITICS=$(HANDOFF)/flat/tse_top \
-	  PARTITION_NETLIST=$(HANDOFF)/tse_stripe/tse_stripe.v PARTITION_PARASITICS=$(HANDOFF)/flat/tse_stripe \
-	  SDC=$(HANDOFF)/tse_top/tse_top_$(1).sdc $(HANDOFF_STA) scripts/views_vs_flat.tcl > $$@.new 2>&1 && mv $$@.new $$@ \
+$(handoff_flat_$(3))/flat_$(1)_$(2).log: scripts/views_vs_flat.tcl scripts/flat_timing.tcl $(HANDOFF)/$(3)/$(3)_$(1).sdc \
+		$(foreach level,tse_stripe $(3),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level)_$(2).spef)
+	@mkdir -p $(foreach level,tse_stripe $(3),$(handoff_flat_$(3))/$(level)) && rm -f $$@.failed
+	@$(foreach level,tse_stripe $(3),ln -sf ../../$(level)/$(level)_$(2).spef $(handoff_flat_$(3))/$(level)/$(call cell_corner,$(2)).spef &&) true
+	@echo "flat timing $(1) $(2)$(if $(DESIGN_$(3)), of $(3))"
+	@SIDE=flat MODE=$(1) CORNER=$(2) TOP_NETLIST=$(HANDOFF)/$(3)/$(3).v TOP_PARASITICS=$(handoff_flat_$(3))/$(3) \
+	  PARTITION_NETLIST=$(HANDOFF)/tse_stripe/tse_stripe.v PARTITION_PARASITICS=$(handoff_flat_$(3))/tse_stripe \
+	  SDC=$(HANDOFF)/$(3)/$(3)_$(1).sdc $(HANDOFF_STA) scripts/views_vs_flat.tcl > $$@.new 2>&1 && mv $$@.new $$@ \
 	  || { mv $$@.new $$@.failed; echo "FAIL flat timing $(1) $(2) (log $$@.failed)"; }
 endef
 
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_run,$(mode),$(corner)))))
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+# the comparison of one top: target, top level, report
+define views_vs_flat_rule
+$(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(handoff_flat_$(2))/views_$(mode)_$(corner).log) \
+		$(foreach corner,$(FLAT_CORNERS),$(handoff_flat_$(2))/flat_$(mode)_$(corner).log))
+	@python3 scripts/views_vs_flat.py --logs $(handoff_flat_$(2)) --modes $(HANDOFF_MODES) --corners $(CORNERS) --flat-corners $(FLAT_CORNERS) \
+	  --tolerance $(VIEWS_TOLERANCE_NS) --one-sided "$(VIEWS_ONE_SIDED)" --run $(HANDOFF_RUN) --report $(3) \
+	  --layouts $(foreach level,tse_stripe $(2),$(HANDOFF_LAYOUT_$(level))/final.def)
+endef
 
-views-vs-flat: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/flat/views_$(mode)_$(corner).log) \
-		$(foreach corner,$(FLAT_CORNERS),$(HANDOFF)/flat/flat_$(mode)_$(corner).log))
-	@python3 scripts/views_vs_flat.py --logs $(HANDOFF)/flat --modes $(HANDOFF_MODES) --corners $(CORNERS) --flat-corners $(FLAT_CORNERS) \
-	  --tolerance $(VIEWS_TOLERANCE_NS) --one-sided "$(VIEWS_ONE_SIDED)" --run $(HANDOFF_RUN) --report $(HANDOFF)/views_vs_flat.txt \
-	  --layouts $(foreach level,$(LEVELS),$(HANDOFF_LAYOUT_$(level))/final.def)
+# The 1.1 top's runs and report stand beside the 1.0 top's.
+handoff_flat_tse_top = $(HANDOFF)/flat
+handoff_flat_tse_top_pixel_mask = $(HANDOFF)/flat_tse_top_pixel_mask
+$(foreach top,tse_top tse_top_pixel_mask,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_run,$(mode),$(corner),$(top))))))
+$(foreach top,tse_top tse_top_pixel_mask,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner),$(top))))))
+$(eval $(call views_vs_flat_rule,views-vs-flat,tse_top,$(HANDOFF)/views_vs_flat.txt))
+$(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_pixel_mask,tse_top_pixel_mask,$(HANDOFF)/views_vs_flat_tse_top_pixel_mask.txt))

@@ -1,5 +1,9 @@
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set level $env(LEVEL)
+set design $level
+if {[info exists env(DESIGN)]} {
+  set design $env(DESIGN)
+}
 set mode $env(MODE)
 set corner $env(CORNER)
 set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
@@ -38,7 +42,7 @@ if {[llength $unannotated]} {
 # port driver, which would otherwise count into every arc.
 set timing_view 1
 set clock_tree_built 1
-read_sdc constraints/${level}_$mode.sdc
+read_sdc constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_${mode}_$corner $env(LIBERTY)

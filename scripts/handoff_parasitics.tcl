@@ -1,4 +1,8 @@
 set level $env(LEVEL)
+set design $level
+if {[info exists env(DESIGN)]} {
+  set design $env(DESIGN)
+}
 set out $env(OUT)
 set rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
@@ -7,8 +11,8 @@ foreach lef $env(LEFS) {
 }
 read_def $env(DEF)
 set block [ord::get_db_block]
-if {[$block getName] ne $level} {
-  error "$env(DEF) holds [$block getName], not $level"
+if {[$block getName] ne $design} {
+  error "$env(DEF) holds [$block getName], not $design"
 }
 
 # netlist without the cells that have no signal pin (fill)

@@ -1,5 +1,9 @@
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set level $env(LEVEL)
+set design $level
+if {[info exists env(DESIGN)]} {
+  set design $env(DESIGN)
+}
 set mode $env(MODE)
 set suffixes {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
@@ -13,7 +17,7 @@ dict for {corner suffix} $suffixes {
   }
 }
 read_verilog $env(NETLIST)
-link_design $level
+link_design $design
 foreach corner [dict keys $suffixes] {
   read_spef -corner $corner $env(PARASITICS)/${level}_$corner.spef
 }
@@ -21,6 +25,6 @@ foreach corner [dict keys $suffixes] {
 # The mode's constraints as sign-off reads them, with the driver, and with
 # every budget resolved to the built tree.
 set clock_tree_built 1
-read_sdc constraints/${level}_$mode.sdc
+read_sdc constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 4 $env(SDC_OUT)

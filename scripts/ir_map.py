@@ -625,11 +625,12 @@ def colour_scale(arguments, saved, data):
         low, high = parse_range(arguments.range_mv)
         source = "set by --range-mv"
     elif saved is not None:
-        entry = saved.get(arguments.level, {}).get(data["rail"])
+        level = arguments.scale_level or arguments.level
+        entry = saved.get(level, {}).get(data["rail"])
         if entry is None:
-            fail(f"{arguments.scale_file} has no scale for {arguments.level} {data['rail']}")
+            fail(f"{arguments.scale_file} has no scale for {level} {data['rail']}")
         low, high = entry["low_mv"], entry["high_mv"]
-        source = f"shared with the {entry['label']} run {entry['run']}"
+        source = f"shared with the {entry['label']} run {entry['run']}" + (f" of {level}" if level != arguments.level else "")
     else:
         low, high = 0.0, nice_ceiling(data["worst"]["drop"] * 1000)
         source = "this run's own range"
@@ -651,12 +652,15 @@ def main():
     parser.add_argument("--range-mv", help="colour scale as HIGH or LOW:HIGH in mV; default 0 to the worst, rounded up")
     parser.add_argument("--scale-file", type=pathlib.Path, help="JSON of each level's and rail's scale, from --save-scale")
     parser.add_argument("--save-scale", type=pathlib.Path, help="JSON to keep the scales used here")
+    parser.add_argument("--scale-level", help="level whose scales in --scale-file to draw on; default --level")
     parser.add_argument("--square-um", type=float, help="side of the squares; default the die's longer side / 400")
     parser.add_argument("--width", type=int, help="image width in pixels; default 1600 for a wide die, 1000 for a tall one")
     arguments = parser.parse_args()
 
     if arguments.range_mv and arguments.scale_file:
         fail("give --range-mv or --scale-file, not both")
+    if arguments.scale_level and not arguments.scale_file:
+        fail("--scale-level needs --scale-file")
     for path in [arguments.def_path, *arguments.lef, *arguments.voltages] + ([arguments.scale_file] if arguments.scale_file else []):
         if not path.is_file():
             fail(f"{path} is missing")
