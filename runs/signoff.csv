@@ -33,3 +33,20 @@ tse_top,setup_slack_ns,0.258628
 tse_top,synth_cells,11547
 tse_top,timed_endpoints,12356
 tse_top,wire_length_um,1.59111e+06
+tse_top_pixel_mask,bench_cycles,44916
+tse_top_pixel_mask,bench_event_rate_meps,125
+tse_top_pixel_mask,bench_window_start_ns,200096
+tse_top_pixel_mask,bench_window_stop_ns,264096
+tse_top_pixel_mask,cell_area_um2,294976
+tse_top_pixel_mask,core_area_um2,1.15643e+06
+tse_top_pixel_mask,die_area_um2,8.86677e+06
+tse_top_pixel_mask,excepted_endpoints,1274
+tse_top_pixel_mask,exceptions,11
+tse_top_pixel_mask,hold_slack_ns,0.144796
+tse_top_pixel_mask,max_delays_ns,96.4
+tse_top_pixel_mask,period_ns,6.4
+tse_top_pixel_mask,power_mw,191.256
+tse_top_pixel_mask,setup_slack_ns,0.260004
+tse_top_pixel_mask,synth_cells,11894
+tse_top_pixel_mask,timed_endpoints,12716
+tse_top_pixel_mask,wire_length_um,1.70911e+06
