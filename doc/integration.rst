@@ -9,7 +9,9 @@ the lower left corner. Its signals use Metal1 to Metal5 and its pins sit on
 the south and west edges. Supply enters only at twelve TopMetal2 taps on
 the north and east edges, which the chip's ring must meet. ``make handoff``
 writes the GDS, LEF, Liberty (three corners, both modes), netlist, SPEF and
-SDC of the block under ``build/handoff/tse_top/``.
+SDC of the block under ``build/handoff/tse_top/``, and those of release
+1.1, with the hot-pixel mask, under ``build/handoff/tse_top_pixel_mask/``
+(section Release 1.1).
 
 The behaviour at the pins is defined in the *hallway-tse interface*
 document, and the reasons for the floorplan, clocks and grid in the
@@ -781,6 +783,60 @@ tables and the flat RC nets differ, and in shift mode the recovery of
 ``rst_n`` exists flat only, since the partition's constraints give it no
 hold check, and the make file lists it so. The flat script times the slow
 and fast corners only.
+
+Release 1.1
+===========
+
+Release 1.1 adds the hot-pixel mask to ``tse_top`` as an ECO on the
+released layout. The block keeps its ports, pins, pin order, outline,
+supply taps and grid, and every 1.0 cell keeps its place (sign-off's frozen
+check, run mask-signoff-1), so a chip that takes the 1.0 views can take the
+1.1 views in their place. The partition is not changed.
+
+.. list-table:: Views by release
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Folder under ``build/handoff/``
+     - Release
+     - Note
+   * - ``tse_stripe/``
+     - 1.0
+     - used unchanged by both tops
+   * - ``tse_top/``
+     - 1.0
+     - the released top
+   * - ``tse_top_pixel_mask/``
+     - 1.1
+     - the same files as ``tse_top/``, named ``tse_top_pixel_mask*``
+       (the cell stays ``tse_top``); the GDS holds the 1.0 partitions;
+       the IR maps are ``tse_top_pixel_mask_RAIL_eco.png`` on the 1.0
+       top's scales; the LEF equals the 1.0 top's line for line
+
+.. list-table:: Register changes from 1.0 to 1.1 (target 5)
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Address
+     - 1.0
+     - 1.1
+   * - 0x05
+     - unused, reads 0
+     - REVISION, reads 0x0001, so software can tell the releases apart
+   * - 0x08 to 0x0B
+     - unused, read 0, ignore writes
+     - MASK0 to MASK3: x in bits 6:0, y in bits 13:7, enable in bit 15;
+       cleared by a core reset only
+
+The 1.1 top's figures differ little from the 1.0 top's. Setup is +0.260 ns
+and hold +0.145 ns in both modes at the slow, typical and fast corners, and
+power at the virus is 191.26 mW against 190.36 mW (mask-signoff-1). The
+worst static drop at the virus is 4.132 mV on VSS (0.344%) and 3.555 mV on
+VDD, whose worst point moved to the new cells by the dispatcher. Each
+tap's current rose by 0.4 to 0.5%, to 159.39 mA per rail in all against
+158.63 mA, and the largest tap carries 47.44 mA (``scripts/tap_currents.py``
+on mask-signoff-1). The 60 mask registers joined scan chain 13, which now holds 919
+registers, so a test program for 1.1 needs that chain's new length.
 
 Open items
 ==========
