@@ -391,8 +391,11 @@ margin (+0.813 ns hold at the slow corner from scan_in[0]).
 The pixel-mask ECO
 ------------------
 
-Run ``flat-eco-corners`` timed the ECO's top (build/tse_top_pixel_mask,
-sha256 ``cc40196b92fb``) with the 1.0 partition. No corner misses:
+Run ``flat-eco-corners`` timed an early layout of the ECO's top (run
+eco-2 of the record *Release 1.1 ECO*, sha256 ``cc40196b92fb``) with the
+1.0 partition. The released 1.1 layout is eco-3, whose flat run flat-eco-3
+that record gives (func slow setup +0.211 ns, hold +0.313 ns). No corner
+of eco-2 misses:
 
 .. list-table::
    :header-rows: 1

@@ -262,6 +262,37 @@ without fill. Each run's record is named in the last column.
      - 0
      - 284,153
      - IR hot spots
+   * - eco-1
+     - tse_top_pixel_mask
+     - ECO stage to the final report
+     - +0.026 flow
+     - 0
+     - +0.119 flow
+     - not read
+     - 0
+     - 289,602
+     - Release 1.1 ECO
+   * - eco-2
+     - tse_top_pixel_mask
+     - ECO stage to the final report; sign-off's power check stopped on
+       unescaped names
+     - +0.043 flow
+     - 0
+     - +0.119 flow
+     - not read
+     - 0
+     - 289,553
+     - Release 1.1 ECO
+   * - mask-signoff-1
+     - tse_top_pixel_mask
+     - ECO stage eco-3, whole sign-off, PASS
+     - +0.260
+     - 0
+     - +0.145
+     - not read
+     - 0
+     - 294,976
+     - Release 1.1 ECO
 
 Records:
 
@@ -282,9 +313,14 @@ Records:
 * *IR hot spots at both levels*
 * *Release 1.0*
 * *Flat timing with each corner's wires* (runs flat-1.0-wires, flat-1.0-corners and flat-eco-corners)
+* *Release 1.1 ECO: the hot-pixel mask on the released top* (runs eco-1 to eco-3, mask-signoff-1, flat-eco-3)
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
-from the commit that the README names; the whole sign-off ran on both.
+from the commit that the README names, and the release 1.1 top of
+mask-signoff-1, built on top-signoff-5's database; the whole sign-off ran
+on all three. The ECO's incremental global route kept the overflow of the
+released routes in memory and rerouted only the changed nets, so no
+overflow figure of its own was read.
 Sign-off's slacks are at its slow corner with maximum RC; the DRC column
 counts the sign-off deck's markers where a whole sign-off ran, and the
 router's otherwise.
