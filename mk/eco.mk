@@ -18,6 +18,7 @@ $(ECO_SRC)/.patched: $(ECO_DIR)/stamps/src
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 eco-src: $(ECO_SRC)/.patched
+$(call rtl_files,$(ECO)) $(ECO_SRC)/tb/tse_top_tb.sv: $(ECO_SRC)/.patched ;
 
 # testbench runs of the 1.1 sources at RTL, from the project's root as
 # sign-off runs them; the design file gives each run's plusargs
@@ -47,7 +48,8 @@ eco-check-cases: $(ECO_SRC)/.patched
 
 # The ECO stage, on the released top's routed database. Its result is the
 # final database of a run of its own, which the flow's last steps then
-# report, extract and stream out as they do the 1.0 levels.
+# report, extract and stream out as they do the 1.0 levels. make eco also
+# makes the 1.1 sources and their netlist, which its sign-off reads.
 ECO_RESULTS = $(call results,$(ECO))
 eco_inputs = $(call results,tse_top)/6_final.odb $(call results,tse_top)/6_final.sdc \
 	flow/$(ECO)/eco.tcl flow/$(ECO)/config.mk $(call settings,tse_top) constraints/tse_top.sdc \
@@ -56,7 +58,7 @@ eco_inputs = $(call results,tse_top)/6_final.odb $(call results,tse_top)/6_final
 $(eval $(call stamp_rule,$(ECO),eco,$(eco_inputs)))
 
 .PHONY: eco eco-layout
-eco: $(ECO_DIR)/final.gds
+eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
 eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/stamps/eco
