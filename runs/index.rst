@@ -314,6 +314,7 @@ Records:
 * *Release 1.0*
 * *Flat timing with each corner's wires* (runs flat-1.0-wires, flat-1.0-corners and flat-eco-corners)
 * *Release 1.1 ECO: the hot-pixel mask on the released top* (runs eco-1 to eco-3, mask-signoff-1, flat-eco-3)
+* *Release 1.1*
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names, and the release 1.1 top of
