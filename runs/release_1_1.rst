@@ -51,3 +51,6 @@ CI (``make check``) passed on commit 0cb53fd, whose build differs from
 cff122e only in what ``make eco`` makes besides the layout, from a fresh
 clone with an empty HOME: 20 passed, 0 failed, in 25 minutes 51 seconds
 while the first release run shared the machine.
+CI passed again on the release commit cff122e itself, from a fresh clone
+with an empty HOME and the machine otherwise idle: 20 passed, 0 failed, in
+28 minutes 41 seconds.
