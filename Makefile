@@ -274,3 +274,4 @@ unit:
 	  [ "$$verdict" = "UNIT PASS" ] || failed=1; \
 	done; exit $$failed
 include mk/eco.mk
+include mk/spares.mk

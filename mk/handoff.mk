@@ -1,19 +1,20 @@
 # Views of the partition for the top's flow and sign-off, from its routed
-# database: Liberty at each corner in a session of its own, and the LEF
+# database (of release 1.0 or 1.2): Liberty at each corner in a session of its own, and the LEF
 # abstract, each corner with its own wire capacitance as the level's flow
 # settings give it
 view_libs_tse_stripe = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(1)).lib
 corner_capacitance = $(shell sed -n 's/^export CORNER_CAPACITANCE = //p' flow/$(1)/config.mk)
 define views_rule
 $(foreach corner,$(CORNERS),$(eval $(call stamp_rule,$(1),views_$(corner),$(call results,$(1))/6_final.odb \
-	$(call results,$(1))/6_final.spef constraints/$(1).sdc flow/common/abstract.tcl flow/$(1)/config.mk $(call view_libs_$(1),$(corner)))))
-$(2)/$(1)_%.lib: build/$(1)/stamps/views_%
+	$(call results,$(1))/6_final.spef constraints/$(call design_of,$(1)).sdc flow/common/abstract.tcl flow/$(1)/config.mk \
+	$(call view_libs_$(call design_of,$(1)),$(corner)))))
+$(2)/$(call design_of,$(1))_%.lib: build/$(1)/stamps/views_%
 	mkdir -p $(2)
-	LEVEL=$(1) CORNER=$$* ODB=$(call results,$(1))/6_final.odb SPEF=$(call results,$(1))/6_final.spef SDC=constraints/$(1).sdc \
-	  CORNER_CAPACITANCE="$(call corner_capacitance,$(1))" \
-	  LIBS="$$(call view_libs_$(1),$$*)" VIEWS=$(2) \
+	LEVEL=$(call design_of,$(1)) CORNER=$$* ODB=$(call results,$(1))/6_final.odb SPEF=$(call results,$(1))/6_final.spef \
+	  SDC=constraints/$(call design_of,$(1)).sdc CORNER_CAPACITANCE="$(call corner_capacitance,$(call design_of,$(1)))" \
+	  LIBS="$$(call view_libs_$(call design_of,$(1)),$$*)" VIEWS=$(2) \
 	  $(call pnr_session,flow/common/abstract.tcl) > build/$(1)/views_$$*.log 2>&1 || (tail -20 build/$(1)/views_$$*.log; exit 1)
-$(2)/$(1).lef: $(2)/$(1)_slow.lib ;
+$(2)/$(call design_of,$(1)).lef: $(2)/$(call design_of,$(1))_slow.lib ;
 endef
 $(eval $(call views_rule,tse_stripe,build/tse_stripe/views))
 

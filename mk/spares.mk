@@ -1,0 +1,60 @@
+# Release 1.2: spare-cell clusters at both levels, each an ECO on a routed
+# database, the 1.0 partition's and the 1.1 top's. The start levels' builds
+# stay as they are; the top's clusters go on after the partition's, on its
+# 1.2 views.
+SPARE_LEVELS = tse_stripe_spares tse_top_spares
+DESIGN_tse_stripe_spares = tse_stripe
+DESIGN_tse_top_spares = tse_top
+SPARE_START_tse_stripe_spares = tse_stripe
+SPARE_START_tse_top_spares = tse_top_pixel_mask
+SPARE_VIEWS = build/tse_stripe_spares/views
+spare_stripe_views = $(SPARE_VIEWS)/tse_stripe.lef $(foreach corner,$(CORNERS),$(SPARE_VIEWS)/tse_stripe_$(corner).lib)
+
+spare_inputs = $(call results,$(SPARE_START_$(1)))/6_final.odb $(call results,$(SPARE_START_$(1)))/6_final.sdc \
+	flow/common/spares.tcl flow/$(1)/config.mk $(call settings,$(call design_of,$(1))) constraints/$(call design_of,$(1)).sdc \
+	tools/routed_repair.tcl flow/common/final_extraction.tcl flow/common/report_stage.tcl flow/common/clock_report.tcl \
+	flow/common/write_def.tcl $(if $(filter tse_top_spares,$(1)),build/tse_stripe_spares/final.gds $(spare_stripe_views))
+$(foreach level,$(SPARE_LEVELS),$(eval $(call stamp_rule,$(level),spares,$(call spare_inputs,$(level)))))
+
+.PHONY: spares spares-layout $(addprefix spares-,$(SPARE_LEVELS))
+spares: $(foreach level,$(SPARE_LEVELS),spares-$(level))
+spares-layout: $(foreach level,$(SPARE_LEVELS),$(call results,$(level))/6_1_fill.odb)
+spares-tse_stripe_spares: build/tse_stripe_spares/final.gds $(spare_stripe_views) build/tse_stripe/synth.v
+spares-tse_top_spares: build/tse_top_spares/final.gds $(ECO_DIR)/synth.v
+
+# the stage on the start's routed database, then the flow's final report,
+# extraction and GDS, as for the levels; the start netlist is the level's
+# synthesis netlist
+define spares_rule
+$(call results,$(1))/6_1_fill.odb: build/$(1)/stamps/spares
+	rm -rf $(call results,$(1)) build/$(1)/final.*
+	mkdir -p $(call results,$(1))
+	cp $(call results,$(SPARE_START_$(1)))/6_final.odb $(call results,$(1))/spares_start.odb
+	cp $(call results,$(SPARE_START_$(1)))/6_final.sdc $(call results,$(1))/spares_start.sdc
+	$(call orfs,$(1)) run RUN_SCRIPT=flow/common/spares.tcl > build/$(1)/eco.log 2>&1 || (tail -30 build/$(1)/eco.log; exit 1)
+	cat build/$(1)/spares.txt
+	grep -E 'DRT-0199' build/$(1)/eco.log > build/$(1)/route.log
+	cp $(call results,$(1))/spares_start.sdc $(call results,$(1))/6_1_fill.sdc
+
+build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc &: $(call results,$(1))/6_1_fill.odb
+	rm -f $(call results,$(1))/6_final.* build/$(1)/final.*
+	cp $(call results,$(1))/6_1_fill.sdc $(call results,$(1))/6_final.sdc
+	$(call orfs,$(1)) do-6_report do-gds > build/$(1)/finish.log 2>&1 || (tail -20 build/$(1)/finish.log; exit 1)
+	ODB=$(call results,$(1))/6_final.odb DEF=build/$(1)/final.def $(call pnr_session,flow/common/write_def.tcl) > /dev/null
+	cp $(call results,$(1))/6_final.v build/$(1)/final.v
+	cp $(call results,$(1))/6_final.spef build/$(1)/final.spef
+	cp $(call results,$(1))/6_final.sdc build/$(1)/final.sdc
+	$(call report_stage,$(1),6_final,$(call results,$(1))/6_final.spef,build/$(1)/final_timing.rpt)
+	$(call clock_report,$(1),6_final,$(call results,$(1))/6_final.spef,build/$(1)/final_clock.rpt)
+	head -6 build/$(1)/final_timing.rpt
+	cp $(call results,$(1))/6_final.gds build/$(1)/final.gds
+
+# the start's synthesis netlist, which the equivalence proof of the level
+# starts from
+build/$(1)/synth.v: build/$(SPARE_START_$(1))/synth.v
+	mkdir -p $$(@D) && cp $$< $$@
+endef
+$(foreach level,$(SPARE_LEVELS),$(eval $(call spares_rule,$(level))))
+
+# the 1.2 partition's views for the 1.2 top
+$(eval $(call views_rule,tse_stripe_spares,$(SPARE_VIEWS)))
