@@ -472,10 +472,14 @@ note "placed: [llength $spares] cells in [dict size $cluster_flops] clusters"
 # registers. Where none does, they get a leaf buffer of their own, sized to
 # that window, on the nearest branch with spare fanout. That buffer is
 # placed by the branch's own loads, so that the branch takes one more pin
-# and little wire, and the long wire hangs on the spare leaf alone. A
-# branch takes one spare leaf at most, and only from a strong driver with
-# six loads or fewer: two spare leaves on a weak branch driver delayed its
-# leaves by 24 ps and cost a scan path 35 ps of hold.
+# and little wire, and the long wire hangs on the spare leaf alone. Only
+# the last level of branches is used, with a strong driver and six loads
+# or fewer, and one spare leaf each; once they are taken, a cluster shares
+# the nearest spare leaf with room. Spare leaves on six branches of one
+# path through the tree delayed its registers by 24 ps, and two on one
+# branch cost a path 33 ps of setup. A spare leaf is a buf_2 or buf_4,
+# whichever brings its registers nearer the window, since the 8 fF input
+# of a buf_8 delayed a branch by 8 ps.
 proc location {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -501,7 +505,22 @@ set window [list [lindex $arrivals [expr {[llength $arrivals] / 20}]] [lindex $a
 set target [expr {([lindex $window 0] + [lindex $window 1]) / 2}]
 note [format "registers' clock arrival on placement estimates: 5%% %.3f ns, 95%% %.3f ns" {*}$window]
 
-# leaves: only register clock pins; branches: only inputs of the tree's cells
+# Leaves drive only register clock pins. Branches here are the last level
+# above the leaves, whose loads all drive leaves, so that no two spare
+# leaves load one path through the tree.
+proc leaf_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {[[$load getMTerm] getName] ne "CLK" || ![register [$load getInst]]} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
 set leaves {}
 set branches {}
 foreach net [$block getNets] {
@@ -516,7 +535,7 @@ foreach net [$block getNets] {
       set driver $inst
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && [register $inst]} {
       incr registers
-    } elseif {![[$inst getMaster] isBlock] && ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    } elseif {![[$inst getMaster] isBlock] && ![string match sg13g2_*df* [[$inst getMaster] getName]] && [leaf_driver $inst]} {
       lappend points [location $inst]
     } else {
       incr other
@@ -589,7 +608,25 @@ foreach cluster [dict keys $cluster_flops] {
     }
   }
   if {$best < 0} {
-    error "no branch of the clock tree has a spare load for cluster $cluster"
+    set shared ""
+    foreach leaf $new_leaves {
+      set net [[$leaf findITerm X] getNet]
+      if {[llength [$net getITerms]] - 1 + [llength $flops] > 8} continue
+      lassign [location $leaf] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$shared eq "" || $distance < $best_distance} {
+        set shared $leaf
+        set best_distance $distance
+      }
+    }
+    if {$shared eq ""} {
+      error "no branch of the clock tree and no spare leaf has room for cluster $cluster"
+    }
+    foreach flop $flops {
+      [$flop findITerm CLK] connect [[$shared findITerm X] getNet]
+    }
+    note [format "cluster %s: registers on the spare leaf %s, %.0f um away" $cluster [$shared getName] [um $best_distance]]
+    continue
   }
   lassign [lindex $branches $best] branch room
   lset branches $best 1 [expr {$room - 1}]
@@ -608,7 +645,7 @@ foreach cluster [dict keys $cluster_flops] {
   lappend new_leaves $leaf
   note [format "cluster %s: leaf buffer on %s, %.0f um from the registers" $cluster [$branch getName] [um $best_distance]]
 }
-note "clock: [expr {[dict size $cluster_flops] - [llength $new_leaves]}] clusters on existing leaves, [llength $new_leaves] leaf buffers"
+note "clock: [llength $new_leaves] leaf buffers for [dict size $cluster_flops] clusters"
 
 if {[llength $new_leaves]} {
   set_placement_padding -instances [get_cells [clock_drivers]] -left 4 -right 4
@@ -620,7 +657,7 @@ if {[llength $new_leaves]} {
       string cat [[$iterm getInst] getName]/CLK
     }]
     set best ""
-    foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    foreach master {sg13g2_buf_2 sg13g2_buf_4} {
       $leaf swapMaster [$db findMaster $master]
       estimate_parasitics -placement
       set sum 0.0
