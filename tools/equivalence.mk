@@ -4,6 +4,8 @@ EQUIVALENCE_BUDGET ?= 1200
 EQUIVALENCE_GOLDEN_X_tse_stripe = free
 EQUIVALENCE_GOLDEN_X_tse_top = free
 EQUIVALENCE_GOLDEN_X_tse_top_pixel_mask = free
+EQUIVALENCE_GOLDEN_X_tse_stripe_spares = free
+EQUIVALENCE_GOLDEN_X_tse_top_spares = free
 
 # reference of one level, with its findings: top, folder, libraries, black
 # boxes, outputs taken off, RTL files
