@@ -8,7 +8,16 @@ results = build/$(1)/results/ihp-sg13g2/$(call design_of,$(1))/base
 # the design that a level's build holds: the ECO's build holds the top
 design_of = $(or $(DESIGN_$(1)),$(1))
 DESIGN_tse_top_pixel_mask = tse_top
-rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+DESIGN_tse_stripe_spares = tse_stripe
+DESIGN_tse_top_spares = tse_top
+# the release 1.2 levels, with spare cells
+SPARE_LEVELS = tse_stripe_spares tse_top_spares
+# the design description of a level: the 1.2 levels keep those of their
+# start, since their RTL does not change
+design_file = designs/$(or $(DESIGN_FILE_$(1)),$(1)).json
+DESIGN_FILE_tse_stripe_spares = tse_stripe
+DESIGN_FILE_tse_top_spares = tse_top_pixel_mask
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(call design_file,$(1))"))["files"]))')
 corner_suffix = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m55C))
 stripe_views = build/tse_stripe/views/tse_stripe.lef $(foreach corner,$(CORNERS),build/tse_stripe/views/tse_stripe_$(corner).lib)
 
@@ -157,17 +166,21 @@ include mk/handoff.mk
 # resets of the partition around its BIST, from random start states
 include mk/bist.mk
 
-# a picture of each level's final layout, and of the release 1.1 top's
+# a picture of each level's final layout, of the release 1.1 top's, and of
+# each release 1.2 level's with its spare clusters
 LEFS_tse_stripe = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 LEFS_tse_top = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/tse_stripe/views/tse_stripe.lef
 LEFS_tse_top_pixel_mask = $(LEFS_tse_top)
+LEFS_tse_stripe_spares = $(LEFS_tse_stripe)
+LEFS_tse_top_spares = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/tse_stripe_spares/views/tse_stripe.lef
 PICTURE_WIDTH_tse_stripe = 400
 PICTURE_WIDTH_tse_top = 800
 PICTURE_WIDTH_tse_top_pixel_mask = 800
 pictures: $(foreach level,$(LEVELS) tse_top_pixel_mask,runs/$(level)_layout.png) runs/tse_top_gds.png \
-	runs/tse_top_pixel_mask_eco_cells.png
+	runs/tse_top_pixel_mask_eco_cells.png $(foreach level,$(SPARE_LEVELS),runs/$(level)_clusters.png)
 runs/tse_top_gds.png: build/tse_top/final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py $< $@ --width 1200
 runs/%_layout.png: build/%/final.def flow/common/layout_image.tcl
@@ -185,6 +198,15 @@ runs/tse_top_pixel_mask_eco_cells.png: build/tse_top_pixel_mask/final.def script
 	  WITHIN="$(ECO_CELL_AREA)" \
 	  openroad -gui -no_init -no_splash scripts/eco_cells_image.tcl > build/tse_top_pixel_mask/eco_cells_picture.log 2>&1 \
 	  || (tail -20 build/tse_top_pixel_mask/eco_cells_picture.log; exit 1)
+	test -s $@
+
+# the spare clusters highlighted on the whole of each 1.2 level
+PICTURE_WIDTH_tse_stripe_spares = 500
+PICTURE_WIDTH_tse_top_spares = 1200
+runs/%_clusters.png: build/%/final.def scripts/eco_cells_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< LEFS="$(LEFS_$*)" PNG=$@ WIDTH=$(PICTURE_WIDTH_$*) PATTERNS="spare_*" MARGIN=5000 \
+	  openroad -gui -no_init -no_splash scripts/eco_cells_image.tcl > build/$*/clusters_picture.log 2>&1 \
+	  || (tail -20 build/$*/clusters_picture.log; exit 1)
 	test -s $@
 
 # floorplan and scan targets on the placed design
@@ -275,3 +297,4 @@ unit:
 	done; exit $$failed
 include mk/eco.mk
 include mk/spares.mk
+include mk/spare_checks.mk

@@ -69,6 +69,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/stamps/eco
 	$(call orfs,$(ECO)) run RUN_SCRIPT=flow/$(ECO)/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -30 $(ECO_DIR)/eco.log; exit 1)
 	cat $(ECO_DIR)/eco.txt
 	grep -E 'DRT-0199' $(ECO_DIR)/eco.log > $(ECO_DIR)/route.log
+	grep -E 'GRT-(0752|9010|1276|1279)' $(ECO_DIR)/eco.log > $(ECO_DIR)/global_route.log || true
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_DIR)/final.sdc &: $(ECO_RESULTS)/6_1_fill.odb

@@ -3,14 +3,15 @@ include tools/equivalence.mk
 # Each level's last netlist is proved equal to its RTL in two steps: the RTL
 # against the synthesized netlist, then that netlist against the last one,
 # register by register. Scan is held in functional mode and the scan outputs
-# are taken off both sides. The checker refuses paths through a symbolic
-# link, so it works in the real build folder, with its inputs one folder down.
+# are taken off both sides, as are spare cells (named spare_), which serve
+# no function. The checker refuses paths through a symbolic link, so it
+# works in the real build folder, with its inputs one folder down.
 EQUIVALENCE_ROOT := $(shell realpath -m build)/equiv
 EQUIVALENCE_HELD = scan_en=0 test_mode=0
 EQUIVALENCE_REMOVED = scan_out
 
 equivalence_folder = $(EQUIVALENCE_ROOT)/$(1)
-equivalence_macros = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["macros"]))')
+equivalence_macros = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_file,$(1))"))["macros"]))')
 equivalence_libraries = $(realpath $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(filter RM_%,$(call equivalence_macros,$(1))),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib))
 equivalence_boxes = $(filter-out RM_%,$(call equivalence_macros,$(1)))
@@ -36,13 +37,13 @@ equivalence:
 	done; exit $$failed
 
 define equivalence_rules
-$(call equivalence_folder,$(1))/inputs/reference.v: designs/$(1).json $(call rtl_files,$(1)) tools/equivalence.mk
+$(call equivalence_folder,$(1))/inputs/reference.v: $(call design_file,$(1)) $(call rtl_files,$(1)) tools/equivalence.mk
 	mkdir -p $$(@D)
 	$(call equivalence_reference,$(call design_of,$(1)),$$(@D),$(call equivalence_libraries,$(1)),$(call equivalence_boxes,$(1)),$(EQUIVALENCE_REMOVED),$(call rtl_files,$(1))) \
 	  > $(call equivalence_folder,$(1))/reference.log 2>&1 || (tail -20 $(call equivalence_folder,$(1))/reference.log; exit 1)
 
 # the stages guide the first proof; the netlist of this run must be the flow's
-$(call equivalence_folder,$(1))/inputs/stages/ladder.txt: designs/$(1).json $(call rtl_files,$(1)) constraints/$(call design_of,$(1)).sdc \
+$(call equivalence_folder,$(1))/inputs/stages/ladder.txt: $(call design_file,$(1)) $(call rtl_files,$(1)) constraints/$(call design_of,$(1)).sdc \
 	  tools/synth.tcl tools/equivalence_stages.tcl build/$(1)/synth.v
 	rm -rf $(call equivalence_folder,$(1))/inputs/stages $(call equivalence_folder,$(1))/synthesis
 	mkdir -p $(call equivalence_folder,$(1))/inputs
@@ -62,10 +63,10 @@ $(call equivalence_folder,$(1))/layout/%.v: $(call results,$(1))/%.odb scripts/l
 equivalence-$(1): $(call equivalence_folder,$(1))/inputs/reference.v $(call equivalence_folder,$(1))/inputs/stages/ladder.txt \
 	  $(call equivalence_folder,$(1))/inputs/synthesized.v $(call equivalence_netlist,$(1))
 	@tclsh scripts/netlist_without_ports.tcl $(call equivalence_netlist,$(1)) $(call equivalence_folder,$(1))/inputs/netlist.v $(call design_of,$(1)) $(EQUIVALENCE_REMOVED)
-	@$(call equivalence_job,designs/$(1).json,$(call equivalence_folder,$(1))/synthesis.yaml,synthesis, \
+	@$(call equivalence_job,$(call design_file,$(1)),$(call equivalence_folder,$(1))/synthesis.yaml,synthesis, \
 	  golden=inputs/reference.v candidate=inputs/synthesized.v boxes=inputs/reference.v.boxes hints=inputs/stages \
 	  "libraries=$(call equivalence_libraries,$(1))" "held=$(EQUIVALENCE_HELD)" golden_x=$(EQUIVALENCE_GOLDEN_X_$(1)))
-	@$(call equivalence_job,designs/$(1).json,$(call equivalence_folder,$(1))/layout.yaml,layout, \
+	@$(call equivalence_job,$(call design_file,$(1)),$(call equivalence_folder,$(1))/layout.yaml,layout, \
 	  golden=inputs/synthesized.v candidate=inputs/netlist.v boxes=inputs/reference.v.boxes \
 	  "libraries=$(call equivalence_libraries,$(1))" "held=$(EQUIVALENCE_HELD)")
 	@failed=0; \

@@ -18,17 +18,18 @@ $(2)/$(call design_of,$(1)).lef: $(2)/$(call design_of,$(1))_slow.lib ;
 endef
 $(eval $(call views_rule,tse_stripe,build/tse_stripe/views))
 
-# Hand-off of both levels and of the release 1.1 top under
-# build/handoff/LEVEL: GDS, LEF, netlist, parasitics of each corner,
-# constraints and Liberty of each mode, the virus activity and the IR maps.
+# Hand-off of both levels, of the release 1.1 top and of both release 1.2
+# levels under build/handoff/LEVEL: GDS, LEF, netlist, parasitics of each
+# corner, constraints and Liberty of each mode, the virus activity, the IR
+# maps and, for 1.2, the spare map.
 # Everything but the activity and the maps is made from the level's final
 # DEF and GDS, which the flow's rules never rebuild from here.
 # HANDOFF_LAYOUT_LEVEL names another folder of the same form, and
-# HANDOFF_SIGNOFF_LEVEL another sign-off run. The 1.1 top keeps the module
-# name tse_top, so its files take the level's name and its netlist, views
-# and constraints the module's.
+# HANDOFF_SIGNOFF_LEVEL another sign-off run. The 1.1 and 1.2 levels keep
+# their module names, so their files take the level's name and their
+# netlists, views and constraints the module's.
 HANDOFF = build/handoff
-HANDOFF_LEVELS = $(LEVELS) tse_top_pixel_mask
+HANDOFF_LEVELS = $(LEVELS) tse_top_pixel_mask tse_stripe_spares tse_top_spares
 HANDOFF_MODES = func shift
 HANDOFF_RAILS = VDD VSS
 HANDOFF_RUN ?= handoff
@@ -38,6 +39,15 @@ HANDOFF_SIGNOFF_tse_stripe ?= build/signoff/tse_stripe
 HANDOFF_SIGNOFF_tse_top ?= build/signoff/tse_top
 HANDOFF_LAYOUT_tse_top_pixel_mask ?= build/tse_top_pixel_mask
 HANDOFF_SIGNOFF_tse_top_pixel_mask ?= build/signoff/tse_top_pixel_mask
+HANDOFF_LAYOUT_tse_stripe_spares ?= build/tse_stripe_spares
+HANDOFF_SIGNOFF_tse_stripe_spares ?= build/signoff/tse_stripe_spares
+HANDOFF_LAYOUT_tse_top_spares ?= build/tse_top_spares
+HANDOFF_SIGNOFF_tse_top_spares ?= build/signoff/tse_top_spares
+
+# the partition level that each top places
+handoff_block_tse_top = tse_stripe
+handoff_block_tse_top_pixel_mask = tse_stripe
+handoff_block_tse_top_spares = tse_stripe_spares
 HANDOFF_THREADS = 4
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA ?= sta -no_splash -exit
@@ -48,32 +58,41 @@ handoff_lefs_tse_stripe = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/le
 handoff_lefs_tse_top = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF)/tse_stripe/tse_stripe.lef
 handoff_lefs_tse_top_pixel_mask = $(handoff_lefs_tse_top)
+handoff_lefs_tse_stripe_spares = $(handoff_lefs_tse_stripe)
+handoff_lefs_tse_top_spares = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF)/tse_stripe_spares/tse_stripe_spares.lef
 
 # macro views of a level at a mode and corner
 handoff_libs_tse_stripe = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(2)).lib
 handoff_libs_tse_top = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call corner_suffix,$(2)).lib \
 	$(HANDOFF)/tse_stripe/tse_stripe_$(1)_$(2).lib
 handoff_libs_tse_top_pixel_mask = $(call handoff_libs_tse_top,$(1),$(2))
+handoff_libs_tse_stripe_spares = $(call handoff_libs_tse_stripe,$(1),$(2))
+handoff_libs_tse_top_spares = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call corner_suffix,$(2)).lib \
+	$(HANDOFF)/tse_stripe_spares/tse_stripe_spares_$(1)_$(2).lib
 cell_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc $(foreach corner,$(CORNERS),_$(mode)_$(corner).lib)))
 handoff_products = $(addprefix $(HANDOFF)/$(1)/$(1),_virus_activity.tcl _virus_activity.txt \
-	$(foreach rail,$(HANDOFF_RAILS),$(foreach map,$(HANDOFF_MAPS_$(1)),_$(rail)_$(map).png)))
+	$(foreach rail,$(HANDOFF_RAILS),$(foreach map,$(HANDOFF_MAPS_$(1)),_$(rail)_$(map).png)) \
+	$(if $(filter $(SPARE_LEVELS),$(1)),_spare_map.csv _spare_clusters.csv))
 
 # IR maps of each level, from runs/ir: the 1.0 levels before and after the
-# hot-spot work, the 1.1 top on the 1.0 top's scale
+# hot-spot work, the 1.1 top and the 1.2 levels on the 1.0 levels' scales
 HANDOFF_MAPS_tse_stripe = before after
 HANDOFF_MAPS_tse_top = before after
 HANDOFF_MAPS_tse_top_pixel_mask = eco
+HANDOFF_MAPS_tse_stripe_spares = spares
+HANDOFF_MAPS_tse_top_spares = spares
 
 # module name of a level's scripts, where it is not the level's
 handoff_design = $(if $(DESIGN_$(1)),DESIGN=$(DESIGN_$(1)) )
 
-.PHONY: handoff handoff-views views-vs-flat views-vs-flat-tse_top_pixel_mask
+.PHONY: handoff handoff-views views-vs-flat views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares
 handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 handoff: handoff-views $(foreach level,$(HANDOFF_LEVELS),$(call handoff_products,$(level))) views-vs-flat \
-	views-vs-flat-tse_top_pixel_mask
+	views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares
 
 # A level's stamp holds the sha256 of its final DEF and GDS and changes only
 # with them.
@@ -108,6 +127,13 @@ $(HANDOFF)/$(1)/$(1)_virus_activity.tcl $(HANDOFF)/$(1)/$(1)_virus_activity.txt 
 
 # IR maps
 $(foreach rail,$(HANDOFF_RAILS),$(foreach stage,$(HANDOFF_MAPS_$(1)),$(eval $(call handoff_map_rule,$(1),$(rail)_$(stage)))))
+
+# spare map: each cluster's place, and each spare cell's name, master and place
+$(HANDOFF)/$(1)/$(1)_spare_map.csv $(HANDOFF)/$(1)/$(1)_spare_clusters.csv &: $(HANDOFF)/stamps/$(1) scripts/spare_map.py \
+		$(filter-out $(HANDOFF)/%,$(handoff_lefs_$(1)))
+	mkdir -p $(HANDOFF)/$(1)
+	python3 scripts/spare_map.py --def $(HANDOFF_LAYOUT_$(1))/final.def $(addprefix --lef ,$(filter-out $(HANDOFF)/%,$(handoff_lefs_$(1)))) \
+	  --cells $(HANDOFF)/$(1)/$(1)_spare_map.csv --clusters $(HANDOFF)/$(1)/$(1)_spare_clusters.csv
 endef
 
 define handoff_map_rule
@@ -142,15 +168,15 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rule,$(level))))
 
 # The partition's GDS as it is. Each top's holds the partition merged in by
 # the flow, which must be the partition's present layout.
-$(HANDOFF)/tse_stripe/tse_stripe.gds: $(HANDOFF)/stamps/tse_stripe
-	mkdir -p $(@D) && cp $(HANDOFF_LAYOUT_tse_stripe)/final.gds $@
+$(foreach block,tse_stripe tse_stripe_spares,$(eval $(HANDOFF)/$(block)/$(block).gds: $(HANDOFF)/stamps/$(block) ; \
+	mkdir -p $$(@D) && cp $(HANDOFF_LAYOUT_$(block))/final.gds $$@))
 define handoff_top_gds_rule
-$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/stamps/$(1) $(HANDOFF)/stamps/tse_stripe scripts/handoff_gds.py
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/stamps/$(1) $(HANDOFF)/stamps/$(handoff_block_$(1)) scripts/handoff_gds.py
 	mkdir -p $$(@D)
 	$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff_gds.py --top $(HANDOFF_LAYOUT_$(1))/final.gds \
-	  --block $(HANDOFF_LAYOUT_tse_stripe)/final.gds --cell tse_stripe --out $$@
+	  --block $(HANDOFF_LAYOUT_$(handoff_block_$(1)))/final.gds --cell tse_stripe --out $$@
 endef
-$(foreach top,tse_top tse_top_pixel_mask,$(eval $(call handoff_top_gds_rule,$(top))))
+$(foreach top,tse_top tse_top_pixel_mask tse_top_spares,$(eval $(call handoff_top_gds_rule,$(top))))
 
 # The partition's views against flat timing, at each mode and corner. The
 # views side reads the top's hand-off netlist, parasitics and constraints
@@ -182,12 +208,12 @@ endef
 
 define flat_run
 $(handoff_flat_$(3))/flat_$(1)_$(2).log: scripts/views_vs_flat.tcl scripts/flat_timing.tcl $(HANDOFF)/$(3)/$(3)_$(1).sdc \
-		$(foreach level,tse_stripe $(3),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level)_$(2).spef)
-	@mkdir -p $(foreach level,tse_stripe $(3),$(handoff_flat_$(3))/$(level)) && rm -f $$@.failed
-	@$(foreach level,tse_stripe $(3),ln -sf ../../$(level)/$(level)_$(2).spef $(handoff_flat_$(3))/$(level)/$(call cell_corner,$(2)).spef &&) true
+		$(foreach level,$(handoff_block_$(3)) $(3),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level)_$(2).spef)
+	@mkdir -p $(foreach level,$(handoff_block_$(3)) $(3),$(handoff_flat_$(3))/$(level)) && rm -f $$@.failed
+	@$(foreach level,$(handoff_block_$(3)) $(3),ln -sf ../../$(level)/$(level)_$(2).spef $(handoff_flat_$(3))/$(level)/$(call cell_corner,$(2)).spef &&) true
 	@echo "flat timing $(1) $(2)$(if $(DESIGN_$(3)), of $(3))"
 	@SIDE=flat MODE=$(1) CORNER=$(2) TOP_NETLIST=$(HANDOFF)/$(3)/$(3).v TOP_PARASITICS=$(handoff_flat_$(3))/$(3) \
-	  PARTITION_NETLIST=$(HANDOFF)/tse_stripe/tse_stripe.v PARTITION_PARASITICS=$(handoff_flat_$(3))/tse_stripe \
+	  PARTITION_NETLIST=$(HANDOFF)/$(handoff_block_$(3))/$(handoff_block_$(3)).v PARTITION_PARASITICS=$(handoff_flat_$(3))/$(handoff_block_$(3)) \
 	  SDC=$(HANDOFF)/$(3)/$(3)_$(1).sdc $(HANDOFF_STA) scripts/views_vs_flat.tcl > $$@.new 2>&1 && mv $$@.new $$@ \
 	  || { mv $$@.new $$@.failed; echo "FAIL flat timing $(1) $(2) (log $$@.failed)"; }
 endef
@@ -198,13 +224,16 @@ $(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(handoff_flat
 		$(foreach corner,$(FLAT_CORNERS),$(handoff_flat_$(2))/flat_$(mode)_$(corner).log))
 	@python3 scripts/views_vs_flat.py --logs $(handoff_flat_$(2)) --modes $(HANDOFF_MODES) --corners $(CORNERS) --flat-corners $(FLAT_CORNERS) \
 	  --tolerance $(VIEWS_TOLERANCE_NS) --one-sided "$(VIEWS_ONE_SIDED)" --run $(HANDOFF_RUN) --report $(3) \
-	  --layouts $(foreach level,tse_stripe $(2),$(HANDOFF_LAYOUT_$(level))/final.def)
+	  --layouts $(foreach level,$(handoff_block_$(2)) $(2),$(HANDOFF_LAYOUT_$(level))/final.def)
 endef
 
-# The 1.1 top's runs and report stand beside the 1.0 top's.
+# The 1.1 and 1.2 tops' runs and reports stand beside the 1.0 top's.
+HANDOFF_TOPS = tse_top tse_top_pixel_mask tse_top_spares
 handoff_flat_tse_top = $(HANDOFF)/flat
 handoff_flat_tse_top_pixel_mask = $(HANDOFF)/flat_tse_top_pixel_mask
-$(foreach top,tse_top tse_top_pixel_mask,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_run,$(mode),$(corner),$(top))))))
-$(foreach top,tse_top tse_top_pixel_mask,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner),$(top))))))
+handoff_flat_tse_top_spares = $(HANDOFF)/flat_tse_top_spares
+$(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_run,$(mode),$(corner),$(top))))))
+$(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner),$(top))))))
 $(eval $(call views_vs_flat_rule,views-vs-flat,tse_top,$(HANDOFF)/views_vs_flat.txt))
 $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_pixel_mask,tse_top_pixel_mask,$(HANDOFF)/views_vs_flat_tse_top_pixel_mask.txt))
+$(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_spares,tse_top_spares,$(HANDOFF)/views_vs_flat_tse_top_spares.txt))

@@ -40,7 +40,7 @@ hold-buffers:
 	    tse_top) def="$(FINAL_DEF_tse_top)"; lefs="$(CHECK_LEFS_tse_top)"; logs="$(HOLD_LOGS_tse_top)";; \
 	  esac; \
 	  ( LEVEL=$$level DEF=$$def LEFS="$$lefs" LOGS="$$logs" $(CHECK_OPENROAD) scripts/hold_buffers.tcl > $(CHECKS)/hold_buffers_$$level.log 2>&1; \
-	    $(call check_verdict,$(CHECKS)/hold_buffers_$$level.log,hold buffers $$level,^hold buffers|^flow logs|^  ) ) || failed=1; \
+	    $(call check_verdict,$(CHECKS)/hold_buffers_$$level.log,hold buffers $$level,^hold buffers|^flow logs|^spare cells|^  ) ) || failed=1; \
 	done; exit $$failed
 
 # TopMetal2 spacing (the kit's TM2.bR) on the top's GDS, or on its DEF

@@ -2,9 +2,6 @@
 # database, the 1.0 partition's and the 1.1 top's. The start levels' builds
 # stay as they are; the top's clusters go on after the partition's, on its
 # 1.2 views.
-SPARE_LEVELS = tse_stripe_spares tse_top_spares
-DESIGN_tse_stripe_spares = tse_stripe
-DESIGN_tse_top_spares = tse_top
 SPARE_START_tse_stripe_spares = tse_stripe
 SPARE_START_tse_top_spares = tse_top_pixel_mask
 SPARE_VIEWS = build/tse_stripe_spares/views
@@ -34,6 +31,7 @@ $(call results,$(1))/6_1_fill.odb: build/$(1)/stamps/spares
 	$(call orfs,$(1)) run RUN_SCRIPT=flow/common/spares.tcl > build/$(1)/eco.log 2>&1 || (tail -30 build/$(1)/eco.log; exit 1)
 	cat build/$(1)/spares.txt
 	grep -E 'DRT-0199' build/$(1)/eco.log > build/$(1)/route.log
+	grep -E 'GRT-(0752|9010|1276|1279)' build/$(1)/eco.log > build/$(1)/global_route.log || true
 	cp $(call results,$(1))/spares_start.sdc $(call results,$(1))/6_1_fill.sdc
 
 build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc &: $(call results,$(1))/6_1_fill.odb
@@ -58,3 +56,6 @@ $(foreach level,$(SPARE_LEVELS),$(eval $(call spares_rule,$(level))))
 
 # the 1.2 partition's views for the 1.2 top
 $(eval $(call views_rule,tse_stripe_spares,$(SPARE_VIEWS)))
+
+# equivalence of each 1.2 netlist with its level's RTL, as for the levels
+$(foreach level,$(SPARE_LEVELS),$(eval $(call equivalence_rules,$(level))))

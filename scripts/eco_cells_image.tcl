@@ -1,4 +1,4 @@
-# A picture of the release 1.1 cells in the top's layout (DEF, LEFS), WIDTH
+# A picture of a level's ECO cells in its layout (DEF, LEFS), WIDTH
 # pixels wide, written to PNG: the area that holds every cell whose name
 # matches one of PATTERNS and that lies within WITHIN (x1 y1 x2 y2 in um,
 # default the die), with MARGIN um around it, and those cells highlighted.

@@ -19,15 +19,24 @@ set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # Standard cells without fill and decap (LEF class CORE SPACER) or taps, and
-# among them the buffers that the flow's hold repair named hold<N>
+# among them the buffers that the flow's hold repair named hold<N>. Spare
+# cells (spare_<cluster>_<cell>) serve no function until a metal change
+# uses them, so they are taken out of the area that the share counts from.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 set hold_masters [dict create]
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
   set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
 
@@ -73,6 +82,8 @@ if {[info exists env(LOGS)] && [string trim $env(LOGS)] ne ""} {
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]
+puts [format "spare cells: %d, %.1f um2, taken out of the standard-cell area as they serve no function" \
+  $spare_count $spare_area]
 foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $hold_masters] {
   puts [format "  %-24s %6d" $name $count]
 }

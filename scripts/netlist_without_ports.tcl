@@ -28,6 +28,11 @@ foreach port $ports {
   }
 }
 
+# Spare cells (spare_<cluster>_<cell>) have open outputs and tied inputs
+# and serve no function, so they are taken out and counted here.
+set spares [regsub -all {\n[ \t]*[A-Za-z_][A-Za-z0-9_]*[ \t]+spare_[0-9]+_[A-Za-z0-9_]+[ \t]*\([^;]*\);} $text "" text]
+puts "$output: $spares spare cells taken out, which serve no function"
+
 set file [open $output w]
 puts -nonewline $file $text
 close $file

@@ -10,6 +10,7 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
 OTHER_FLOP = re.compile(r"^sg13g2_(df|dl[hl])\w+$")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 class Module:
@@ -163,16 +164,29 @@ class Tracer:
         self.sinks[module.name] = sinks
         return sinks
 
+    # flip-flops of a block and its blocks: functional, then spare
     def flop_count(self, module):
         if module.name not in self.flops:
-            total = 0
-            for cell, _, _ in module.instances:
+            functional = spare = 0
+            for cell, name, _ in module.instances:
                 if cell in self.modules:
-                    total += self.flop_count(self.modules[cell])
+                    inner = self.flop_count(self.modules[cell])
+                    functional += inner[0]
+                    spare += inner[1]
                 elif SCAN_FLOP.match(cell) or OTHER_FLOP.match(cell):
-                    total += 1
-            self.flops[module.name] = total
+                    if SPARE.match(name):
+                        spare += 1
+                    else:
+                        functional += 1
+            self.flops[module.name] = (functional, spare)
         return self.flops[module.name]
+
+    def flop_names(self, module, path=""):
+        for cell, name, _ in module.instances:
+            if cell in self.modules:
+                yield from self.flop_names(self.modules[cell], f"{path}{name}/")
+            elif SCAN_FLOP.match(cell) or OTHER_FLOP.match(cell):
+                yield path + name
 
     # scan flip-flops, scan inputs of blocks and scan outputs that a net reaches
     # through buffers and inverters, each with its polarity
@@ -234,6 +248,15 @@ class Tracer:
             node = pins[base][inner.bits(base).index(output)]
 
 
+def is_spare(path):
+    return bool(SPARE.match(path.rsplit("/", 1)[-1]))
+
+
+def scan_inputs(module):
+    return sorted((port for port in module.inputs if port.startswith("scan_in[")),
+                  key=lambda port: int(port[8:-1]))
+
+
 def stop_name(stop):
     kind, target, _ = stop
     if kind == "out":
@@ -255,8 +278,7 @@ def main():
         raise SystemExit(f"no module {arguments.top} in {' '.join(arguments.netlists)}")
     top = modules[arguments.top]
     tracer = Tracer(modules)
-    inputs = sorted((port for port in top.inputs if port.startswith("scan_in[")),
-                    key=lambda port: int(port[8:-1]))
+    inputs = scan_inputs(top)
     if not inputs:
         raise SystemExit(f"{top.name} has no scan inputs")
 
@@ -278,10 +300,18 @@ def main():
         chained.update(flops)
         plusargs += [f"+length{chain}={len(flops)}", f"+invert{chain}={int(polarity)}"]
 
-    total = tracer.flop_count(top)
-    print(f"{len(chained)} of {total} flip-flops on {len(inputs)} chains")
-    if len(chained) != total:
-        print(f"FAIL {total - len(chained)} flip-flops on no chain")
+    # Spare registers are in no chain by design: their scan inputs are tied
+    # low, so they are counted apart and may not turn up on a chain.
+    total, spares = tracer.flop_count(top)
+    chained_spares = sorted(flop for flop in chained if is_spare(flop))
+    functional = len(chained) - len(chained_spares)
+    print(f"{functional} of {total} flip-flops on {len(inputs)} chains")
+    print(f"{spares} spare flip-flops (spare_ cells) taken out of the count, as they belong to no chain")
+    if chained_spares:
+        print(f"FAIL {len(chained_spares)} spare flip-flops on a chain, first {chained_spares[0]}")
+        failures += 1
+    if functional != total:
+        print(f"FAIL {total - functional} flip-flops on no chain")
         failures += 1
     if arguments.plusargs:
         with open(arguments.plusargs, "w") as output:
