@@ -27,9 +27,11 @@ signoff_function() {
   signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants --out "build/check/signoff-$1" -j 4
 }
 
+# a stage of the layout job, once that job has ended
 layout_result() {
-  wait "$layout" && return 0
-  tail -30 build/check/layout.log
+  wait "$layout"
+  [ "$(cat "build/check/$1.status" 2>/dev/null)" = 0 ] && return 0
+  tail -30 "build/check/$1.log"
   return 1
 }
 
@@ -37,9 +39,21 @@ signoff_early() {
   signoff run "signoff/$1.toml" --early "build/$1/placed.def" --out "build/check/early-$1" -j 4
 }
 
-# the layout runs beside the function checks, on eight threads of its own
+# The layout runs beside the function checks, on eight threads of its own:
+# both levels, then the release 1.1 ECO on the top and the release 1.2
+# spare cells on the 1.0 partition and the 1.1 top. A stage that fails
+# leaves the later ones unbuilt, and each fails its step.
+layout_job() {
+  local stage
+  for stage in "layout:route views" "eco-layout:eco" "spares-layout:spares"; do
+    make ${stage#*:} THREADS=8 > "build/check/${stage%%:*}.log" 2>&1
+    echo $? > "build/check/${stage%%:*}.status"
+    [ "$(cat "build/check/${stage%%:*}.status")" = 0 ] || return 1
+  done
+}
 mkdir -p build/check
-make route views THREADS=8 > build/check/layout.log 2>&1 &
+rm -f build/check/*.status
+layout_job &
 layout=$!
 
 step model make model-test
@@ -51,15 +65,19 @@ step function-tse_top signoff_function tse_top
 step eco-model make eco-model-test
 step eco-cases make eco-check-cases
 step function-tse_top_pixel_mask signoff_function tse_top_pixel_mask
-step layout layout_result
+step layout layout_result layout
 step route scripts/check_route.sh tse_stripe tse_top
-step eco-layout make eco THREADS=8
+step eco-layout layout_result eco-layout
 step eco-route scripts/check_route.sh tse_top_pixel_mask
+step spares-layout layout_result spares-layout
+step spares-route scripts/check_route.sh tse_stripe_spares tse_top_spares
 step floorplan make check-floorplan
 step early-tse_stripe signoff_early tse_stripe
 step early-tse_top signoff_early tse_top
 step equivalence make equivalence EQUIVALENCE_STAGE=6_final
 step eco-equivalence make equivalence-tse_top_pixel_mask EQUIVALENCE_STAGE=6_final
+step spares-equivalence make equivalence-tse_stripe_spares equivalence-tse_top_spares EQUIVALENCE_STAGE=6_final
+step spare-check make spare-check
 step gatesim make gatesim
 step layout-checks make hold-buffers tm2-spacing flat-timing
 

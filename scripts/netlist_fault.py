@@ -57,7 +57,7 @@ def undrive(text, port):
 def main():
     parser = argparse.ArgumentParser(
         description="a copy of a netlist with one fault, to see the gate-level checks fail",
-        epilog="scan-enable: the first scan flip-flop's SCE low, so it captures while the chain "
+        epilog="scan-enable: the first scan flip-flop's SCE low (spare ones aside), so it captures while the chain "
                "shifts; chain-link: its SCD low, which cuts its chain; memory-bit: A_BIST_DIN[5] "
                "of the first single-port SRAM low; undriven: the output PORT without a driver")
     parser.add_argument("netlist")
@@ -69,9 +69,9 @@ def main():
     with open(arguments.netlist) as source:
         text = source.read()
     if arguments.fault == "scan-enable":
-        text = tie(text, r"^\s*sg13g2_sdfrbpq_\d+\s+\S+", "SCE", "1'b0")
+        text = tie(text, r"^\s*sg13g2_sdfrbpq_\d+\s+(?!spare_)\S+", "SCE", "1'b0")
     elif arguments.fault == "chain-link":
-        text = tie(text, r"^\s*sg13g2_sdfrbpq_\d+\s+\S+", "SCD", "1'b0")
+        text = tie(text, r"^\s*sg13g2_sdfrbpq_\d+\s+(?!spare_)\S+", "SCD", "1'b0")
     elif arguments.fault == "memory-bit":
         text = tie(text, r"^\s*RM_IHPSG13_1P_\w+\s+\S+", "A_BIST_DIN", "1'b0", bit=5)
     else:

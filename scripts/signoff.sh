@@ -1,8 +1,9 @@
 #!/bin/bash
-# Builds both levels to GDS and hand-off views, and the release 1.1 ECO on
-# the top's routed database, runs the sign-off command on the partition, the
-# top and the ECO's top, and the project's own checks on each. It ends with a
-# line of counts, and fails if anything failed.
+# Builds both levels to GDS and hand-off views, the release 1.1 ECO on the
+# top's routed database and the release 1.2 spare cells on the 1.0
+# partition's and the 1.1 top's, runs the sign-off command on all five, and
+# the project's own checks on each. It ends with a line of counts, and fails
+# if anything failed.
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-logs
 passed=0
@@ -26,7 +27,8 @@ step() {
 
 step layout make route views THREADS=8
 step eco make eco THREADS=8
-step views make handoff-views pictures THREADS=8
+step spares make spares THREADS=8
+step views make -j 3 handoff-views pictures THREADS=4
 # RELEASE=1 holds every level to the release bars, where nothing may be open
 release=()
 if [ "${RELEASE:-0}" = 1 ]; then
@@ -35,8 +37,10 @@ fi
 step signoff-tse_stripe signoff run signoff/tse_stripe.toml -j 8 "${release[@]}"
 step signoff-tse_top signoff run signoff/tse_top.toml -j 8 "${release[@]}"
 step signoff-tse_top_pixel_mask signoff run signoff/tse_top_pixel_mask.toml -j 8 "${release[@]}"
+step signoff-tse_stripe_spares signoff run signoff/tse_stripe_spares.toml -j 8 "${release[@]}"
+step signoff-tse_top_spares signoff run signoff/tse_top_spares.toml -j 8 "${release[@]}"
 
-step handoff make handoff
+step handoff make -j 3 handoff
 step equivalence make equivalence EQUIVALENCE_STAGE=6_final
 step gatesim make gatesim
 step floorplan make check-floorplan
@@ -44,6 +48,8 @@ step bist-resets make bist-resets
 step layout-checks make hold-buffers tm2-spacing flat-timing ir-between-levels
 step eco-equivalence make equivalence-tse_top_pixel_mask EQUIVALENCE_STAGE=6_final
 step eco-checks make eco-checks
+step spares-equivalence make equivalence-tse_stripe_spares equivalence-tse_top_spares EQUIVALENCE_STAGE=6_final
+step spares-checks make spares-checks
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${names[*]}"

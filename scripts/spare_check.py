@@ -99,8 +99,8 @@ def main():
             if cell != TIE_MASTER:
                 report.fail("master", f"{name} is {cell}, not {TIE_MASTER}")
         elif kind == "clock":
-            if index != 0 or not CLOCK_MASTER.match(cell):
-                report.fail("master", f"{name} ({cell}) is not the cluster's one leaf buffer")
+            if not CLOCK_MASTER.match(cell):
+                report.fail("master", f"{name} ({cell}) is no buffer of the cluster's clock")
         else:
             report.fail("name", f"{name} ({cell}) is no cell of a cluster")
         spare_cells.append((cell, name, pins, kind))
@@ -110,6 +110,9 @@ def main():
                    if f"{kind}_{index}" not in members]
         if missing:
             report.fail("cluster", f"cluster {cluster} lacks {' '.join(missing)}")
+        buffers = sorted(int(member[6:]) for member in members if member.startswith("clock_"))
+        if buffers != list(range(len(buffers))):
+            report.fail("name", f"cluster {cluster} has clock buffers {buffers}, not numbered from 0 in a row")
 
     # every gate input and every register's D, SCD, SCE and RESET_B on a tie cell
     tied = inputs = 0

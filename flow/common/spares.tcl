@@ -353,7 +353,7 @@ proc add_cluster {candidate reason} {
   set tie_count [expr {([llength $inputs] + 7) / 8}]
   for {set tie 0} {$tie < $tie_count} {incr tie} {
     set inst [odb::dbInst_create $::block $::tie_master spare_${cluster}_tie_$tie]
-    set net [odb::dbNet_create $::block spare_${cluster}_tie_$tie]
+    set net [odb::dbNet_create $::block spare_net_${cluster}_tie_$tie]
     [$inst findITerm L_LO] connect $net
     foreach iterm [lrange $inputs [expr {8 * $tie}] [expr {8 * $tie + 7}]] {
       $iterm connect $net
@@ -469,17 +469,21 @@ note "placed: [llength $spares] cells in [dict size $cluster_flops] clusters"
 # Clock. Each cluster's two registers go on the nearest leaf of the level's
 # clock within reach that a buffer drives, that has room for them under the
 # fanout limit of eight and whose arrival lies in the window of the level's
-# registers. Where none does, they get a leaf buffer of their own, sized to
-# that window, on the nearest branch with spare fanout. That buffer is
-# placed by the branch's own loads, so that the branch takes one more pin
-# and little wire, and the long wire hangs on the spare leaf alone. Only
-# the last level of branches is used, with a strong driver and six loads
-# or fewer, and one spare leaf each; once they are taken, a cluster shares
-# the nearest spare leaf with room. Spare leaves on six branches of one
-# path through the tree delayed its registers by 24 ps, and two on one
-# branch cost a path 33 ps of setup. A spare leaf is a buf_2 or buf_4,
-# whichever brings its registers nearer the window, since the 8 fF input
-# of a buf_8 delayed a branch by 8 ps.
+# registers. Where none does, they get a leaf buffer of their own, placed
+# at the nearest tap within reach: a pin of the last level of branches
+# (strong driver, six loads or fewer, one spare leaf each, two with five
+# loads or fewer), or else a pin of a buffered leaf with room, whose spare
+# leaf then comes a buffer late. Where none lies within reach, the nearest
+# within four reaches takes a buffer each reach on the way, and then a
+# higher branch, whose spare leaf comes early, or a spare leaf with room.
+# No two taps lie on one path through the tree.
+# The tree takes one more pin there and little wire, and the spare leaf's
+# wire to its registers stays within the reach. Spare leaves on six
+# branches of one path through the tree delayed its registers by 24 ps,
+# two on one branch cost a path 33 ps of setup, and spare registers 400 um
+# from their leaf saw 924 ps of clock slew against 150. A spare leaf is a
+# buf_2 or buf_4, whichever brings its registers nearer the window, since
+# the 8 fF input of a buf_8 delayed a branch by 8 ps.
 proc location {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -523,6 +527,51 @@ proc leaf_driver {inst} {
 }
 set leaves {}
 set branches {}
+set leaf_taps {}
+set upper {}
+set parent [dict create]
+set inverting [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || ![register_clock $net]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set input [[$iterm getInst] findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      dict set parent [$net getName] [[$input getNet] getName]
+    }
+    dict set inverting [$net getName] [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]
+  }
+}
+proc ancestors {name} {
+  set result {}
+  while {[dict exists $::parent $name] && [llength $result] < 64} {
+    set name [dict get $::parent $name]
+    lappend result $name
+  }
+  return $result
+}
+proc positive {name} {
+  set inversions 0
+  foreach net [list $name {*}[ancestors $name]] {
+    if {[dict exists $::inverting $net]} {
+      incr inversions [dict get $::inverting $net]
+    }
+  }
+  expr {$inversions % 2 == 0}
+}
+set tapped [dict create]
+set above_taps [dict create]
+proc blocked {name} {
+  if {[dict exists $::above_taps $name] && ![dict exists $::tapped $name]} {
+    return 1
+  }
+  foreach net [ancestors $name] {
+    if {[dict exists $::tapped $net]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || ![register_clock $net]} continue
   set driver ""
@@ -542,6 +591,15 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || $other} continue
+  if {$registers && ![llength $points] && $registers <= 7} {
+    set register_points [list [location $driver]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend register_points [location [$iterm getInst]]
+      }
+    }
+    lappend leaf_taps [list $net 1 $register_points]
+  }
   if {$registers && ![llength $points] && $registers <= 6} {
     set sum 0.0
     foreach iterm [$net getITerms] {
@@ -551,12 +609,34 @@ foreach net [$block getNets] {
     }
     lappend leaves [list $net $registers {*}[location $driver] [expr {$sum / $registers}]]
   } elseif {!$registers && [llength $points] && [llength $points] <= 6 && [[$driver getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
-    lappend branches [list $net 1 [list [location $driver] {*}$points]]
+    lappend branches [list $net [expr {[llength $points] <= 5 ? 2 : 1}] [list [location $driver] {*}$points]]
   }
 }
-note "clock: [llength $leaves] leaves with room for two registers, [llength $branches] branches with spare fanout"
+
+# higher branches: buffered, of the clock's own polarity, with room
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || ![register_clock $net]} continue
+  set driver ""
+  set points {}
+  set fit 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$inst getMaster] isBlock] || [register $inst] || [leaf_driver $inst] || [[$inst getMaster] getName] ni {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+      set fit 0
+    } else {
+      lappend points [location $inst]
+    }
+  }
+  if {!$fit || $driver eq "" || [llength $points] > 7 || [[$driver getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} continue
+  if {![positive [$net getName]]} continue
+  lappend upper [list $net 1 [list [location $driver] {*}$points]]
+}
+note "clock: [llength $leaves] leaves with room for two registers; room for a spare leaf on [llength $branches] last branches, [llength $leaf_taps] leaves and [llength $upper] higher branches"
 
 set leaf_reach [expr {$::env(SPARE_LEAF_REACH) * $micron}]
+set tap_reach [expr {$::env(SPARE_TAP_REACH) * $micron}]
 set new_leaves {}
 foreach cluster [dict keys $cluster_flops] {
   set flops [dict get $cluster_flops $cluster]
@@ -593,59 +673,89 @@ foreach cluster [dict keys $cluster_flops] {
     continue
   }
 
-  set best -1
-  for {set index 0} {$index < [llength $branches]} {incr index} {
-    lassign [lindex $branches $index] net room points
-    if {$room < 1} continue
-    foreach point $points {
-      lassign $point point_x point_y
-      set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
-      if {$best < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-        set best_point $point
+  # the nearest tap within reach, a last branch first, then a leaf, then
+  # either within four reaches with a buffer each reach on the way, and
+  # only then a higher branch, since its taps bar every path below it
+  set best ""
+  foreach {kinds limit} [list {branches} $tap_reach {leaf_taps} $tap_reach {branches leaf_taps} [expr {4 * $tap_reach}] \
+      {upper} $tap_reach {upper} [expr {4 * $tap_reach}]] {
+    foreach kind $kinds {
+      set taps [set $kind]
+      for {set index 0} {$index < [llength $taps]} {incr index} {
+        lassign [lindex $taps $index] net room points
+        if {$room < 1 || [blocked [$net getName]]} continue
+        foreach point $points {
+          lassign $point point_x point_y
+          set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+          if {$distance > $limit} continue
+          if {$best eq "" || $distance < $best_distance} {
+            set best [list $kind $index]
+            set best_distance $distance
+            set best_point $point
+          }
+        }
       }
     }
+    if {$best ne ""} break
   }
-  if {$best < 0} {
+  if {$best eq ""} {
     set shared ""
     foreach leaf $new_leaves {
       set net [[$leaf findITerm X] getNet]
       if {[llength [$net getITerms]] - 1 + [llength $flops] > 8} continue
-      lassign [location $leaf] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$shared eq "" || $distance < $best_distance} {
-        set shared $leaf
-        set best_distance $distance
+      foreach iterm [$net getITerms] {
+        lassign [location [$iterm getInst]] point_x point_y
+        set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        if {$distance > $tap_reach} continue
+        if {$shared eq "" || $distance < $best_distance} {
+          set shared $net
+          set best_distance $distance
+        }
       }
     }
     if {$shared eq ""} {
-      error "no branch of the clock tree and no spare leaf has room for cluster $cluster"
+      error "no branch or leaf of the clock tree within reach has room for cluster $cluster"
     }
     foreach flop $flops {
-      [$flop findITerm CLK] connect [[$shared findITerm X] getNet]
+      [$flop findITerm CLK] connect $shared
     }
-    note [format "cluster %s: registers on the spare leaf %s, %.0f um away" $cluster [$shared getName] [um $best_distance]]
+    note [format "cluster %s: registers on the spare leaf net %s, %.0f um away" $cluster [$shared getName] [um $best_distance]]
     continue
   }
-  lassign [lindex $branches $best] branch room
-  lset branches $best 1 [expr {$room - 1}]
-  set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] spare_${cluster}_clock_0]
-  set net [odb::dbNet_create $block spare_${cluster}_clock]
-  $net setSigType CLOCK
-  [$leaf findITerm A] connect $branch
-  [$leaf findITerm X] connect $net
+  lassign $best kind index
+  set taps [set $kind]
+  lassign [lindex $taps $index] branch room
+  lset taps $index 1 [expr {$room - 1}]
+  set $kind $taps
+  dict set tapped [$branch getName] 1
+  foreach net [list [$branch getName] {*}[ancestors [$branch getName]]] {
+    dict set above_taps $net 1
+  }
+
+  lassign $best_point point_x point_y
+  set stages [expr {max(1, int(ceil(double($best_distance) / $tap_reach)))}]
+  set input $branch
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] spare_${cluster}_clock_$stage]
+    set name [expr {$stage == $stages - 1 ? "spare_net_${cluster}_clock" : "spare_net_${cluster}_clock_$stage"}]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $input
+    [$leaf findITerm X] connect $net
+    set share [expr {double($stage) / $stages}]
+    $leaf setLocation [expr {round($point_x + $share * ($x - $point_x))}] [expr {round($point_y + $share * ($y - $point_y))}]
+    $leaf setPlacementStatus PLACED
+    lappend spares $leaf
+    set input $net
+  }
   foreach flop $flops {
     [$flop findITerm CLK] connect $net
   }
-  lassign $best_point point_x point_y
-  $leaf setLocation [expr {round($point_x)}] [expr {round($point_y)}]
-  $leaf setPlacementStatus PLACED
-  lappend spares $leaf
   lappend new_leaves $leaf
-  note [format "cluster %s: leaf buffer on %s, %.0f um from the registers" $cluster [$branch getName] [um $best_distance]]
+  note [format "cluster %s: leaf buffer on %s %s, %.0f um from the registers, %d buffers" $cluster \
+    [dict get {branches branch leaf_taps leaf upper "higher branch"} $kind] [$branch getName] [um $best_distance] $stages]
 }
-note "clock: [llength $new_leaves] leaf buffers for [dict size $cluster_flops] clusters"
+note "clock: [llength $new_leaves] spare leaves for [dict size $cluster_flops] clusters"
 
 if {[llength $new_leaves]} {
   set_placement_padding -instances [get_cells [clock_drivers]] -left 4 -right 4
