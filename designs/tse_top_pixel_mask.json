@@ -72,7 +72,7 @@
       "+test=resets +cases=build/tse_top_pixel_mask/src/tests/cases",
       "+test=ring,mask_regs +cases=build/tse_top_pixel_mask/src/tests/cases",
       "+test=random +cases=build/tse_top_pixel_mask/src/tests/cases",
-      "+test=mask_pixels,mask_entries,mask_flow,mask_time,mask_resets +cases=build/tse_top_pixel_mask/src/tests/cases"
+      "+test=mask_pixels,mask_entries,mask_flow,mask_time,mask_resets,mask_test_mode +cases=build/tse_top_pixel_mask/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

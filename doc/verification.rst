@@ -1099,10 +1099,12 @@ to a copy (``make eco-src``). The model holds REVISION and the four MASK
 entries, and a masked event advances the model's time but forms no entry,
 so the true-time ages of the model give the time rule of the
 *hallway-tse specification*, section Partition entry, without a model of
-time entries. ``make eco-bench`` runs the twelve runs of the 1.1 design
-file from the project's root, ``make eco-model-test`` runs the model's
-tests and ``make eco-check-cases`` regenerates the case files and compares
-them with the patched ones.
+time entries. The time entries and the dispatch cycles reach no port, and
+the dispatch check below judges them. ``make eco-bench`` runs the twelve
+runs of the 1.1 design file from the project's root,
+``make eco-model-test`` runs the model's tests and
+``make eco-check-cases`` regenerates the case files and compares them with
+the patched ones.
 
 ``+test`` takes a list of cases separated by commas, and each case starts
 from both resets low for 200 ns, as a 1.0 run does. ``+cases`` names the
@@ -1121,47 +1123,48 @@ Runs
      - Time
      - Note
    * - workload
-     - 1.57 s
+     - 1.88 s
      - unchanged, 125.00 Mevent/s in 44,916 cycles as in 1.0
    * - halo,timebase
-     - 0.39 s
+     - 0.57 s
      - two 1.0 runs in one
    * - backpressure
-     - 0.47 s
+     - 0.45 s
      -
    * - toggle
-     - 0.24 s
+     - 0.26 s
      -
    * - time
-     - 0.55 s
+     - 0.90 s
      -
    * - bist
-     - 0.53 s
+     - 0.38 s
      -
    * - handshake
-     - 2.27 s
+     - 2.20 s
      -
    * - arithmetic
-     - 0.58 s
+     - 0.99 s
      -
    * - resets
-     - 0.74 s
+     - 1.20 s
      -
    * - ring,mask_regs
-     - 0.89 s
+     - 1.28 s
      - ring as in 1.0 with REVISION at 0x05
    * - random
-     - 1.69 s
+     - 1.68 s
      -
-   * - mask_pixels,mask_entries,mask_flow,mask_time,mask_resets
-     - 2.47 s
-     - 149,041 cycles
+   * - mask_pixels,mask_entries,mask_flow,mask_time,mask_resets,mask_test_mode
+     - 3.21 s
+     - 179,229 cycles
    * - all twelve
-     - 12.4 s
+     - 15.0 s
      - the figure rtl_simulation_s of the check
 
 The times are those of one run of the check and follow the machine's load.
-A second run gave 16.8 s for all twelve.
+Two runs before the mask_test_mode case was added gave 12.4 s and 16.8 s
+for all twelve.
 
 The workload case keeps its 1.0 stimulus and enables no entry, so its rate,
 its share of nonzero taps and its toggles per event are those of the
@@ -1232,6 +1235,16 @@ Cases
        after the writes is masked in lane 0 beside an invalid lane 1. Both
        resets together clear it.
      - interface, Top registers, Resets and Memory BIST
+   * - mask_test_mode
+     - four entries set in func mode with traffic on their pixels, then
+       test mode (test_mode 1, scan_en 0). The entries read back unchanged
+       on entering it, after a broadcast DECAY write and after a ring
+       reset, and a MASK write sent at once after that ring reset reads
+       back. A core reset clears all four, and two are written again, one
+       with its enable bit clear. Back in func mode every weight and setting
+       is written again, and the traffic on the five pixels must follow the
+       entries written in test mode.
+     - interface, Top registers, Hot-pixel mask and Resets
 
 The hot pixels at columns 0, 1, 30 and 31 of a stripe are x = 32s + 0, 1,
 30 and 31, whose events also make the halo writes of the
@@ -1276,6 +1289,107 @@ outcomes occurred. With bit 74 cleared in every line the run fails at the
 first free event that was masked, which shows that the check reads the
 bit.
 
+Test mode
+---------
+
+A MODE record (operation 0x0B) sets test_mode to argument bit 0 at the
+next falling edge of clk. Functional operation is specified with test_mode
+low, so the generator offers no beat in test mode, and the model refuses
+one. The open clock gates of test mode let every WEIGHT register follow
+the register bus, so the model takes each weight as unknown from the MODE
+record on and refuses an event or a WEIGHT read until the weight has been
+written again in func mode. The mask in test mode is therefore checked by
+its read data there and by the features that follow in func mode.
+
+Dispatch check
+--------------
+
+``tb/tse_dispatch_check.sv`` is bound into ``tse_dispatch`` and judges
+every push to the four queues against the *hallway-tse specification*,
+section Partition entry, and the *hallway-tse interface*, section
+Hot-pixel mask. Only ``tb/files.f`` lists it, so the check is built into
+the bench of ``make eco-bench`` and not into sign-off's. Sign-off's bench
+may not reach inside the design, and its gate-level and mutant runs hold
+no tse_dispatch. Every case prints the beats, entries and masked events
+that the check judged, or that the check is not in the build.
+
+For each beat at the dispatcher's input the check forms the steps: a time
+entry when the rule asks for one, then each valid event in lane order. The
+time entry carries lane 0's timestamp in a time beat, and otherwise the
+timestamp of the beat's first valid event, masked or not. It goes to all
+four queues. An unmasked event goes to its own queue and to its halo queue
+with the entry fields of the specification. An event that an enabled entry
+at the dispatcher's mask inputs matches goes to no queue. Each step takes
+one cycle, and in_pop comes with the last step of a beat.
+
+A step is never taken in the cycle of the step before it, and it must be
+taken in the first cycle in which every queue that it fills, or would fill
+unmasked, holds at most one entry, counting a push on its way. The
+specification gives no queue depth, so that is the check's reading of
+room. A masked lane 0 ahead of a valid lane 1 pushes nothing, so lane 1
+must come at least two cycles after the step before lane 0, and exactly
+two where both found room. In the last run of the mask cases on the 1.1
+RTL, 544 of the 857 masked events had their cycle fixed in this way.
+
+Each fault below was put into a copy of the 1.1 RTL, and the bench built
+from ``tb/files.f`` ran every run of the 1.1 design file, each with all
+its cases. No other run failed.
+
+.. list-table:: Faults in the 1.1 RTL
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Fault
+     - Failing cases
+     - First message
+   * - time entry with lane 1's timestamp where lane 0 is masked
+     - mask_time
+     - ``dispatch: time entry t16387 of beat a0020a08a0019428: queue 0 took
+       kind 0 t16388``
+   * - time entry with lane 1's timestamp wherever lane 1 is valid
+     - halo, resets, random, mask_time
+     - ``dispatch: time entry t24058 of beat ef00d430eefd0272: queue 0 took
+       kind 0 t24065`` (random)
+   * - masked first beat after a clear marked as sent, with no time entry
+       pushed
+     - mask_entries, mask_time, mask_resets, mask_test_mode
+     - ``dispatch: time entry t5000 of beat 89c4155489c41555 not taken in a
+       cycle with room in its queues``
+   * - masked lane 0 skipped in the cycle of the step before it
+     - every case of the mask run
+     - ``dispatch: masked event x45 y20 t1663 of beat 833f8a2c833fca2d took
+       no cycle, the next event was taken in the cycle after the step
+       before it``
+   * - masked event taking two cycles
+     - every case of the mask run
+     - ``dispatch: masked event x45 y20 t1663 of beat 833f8a2c833fca2d took
+       more than one cycle, the next event waited with room in its queues``
+   * - MASK write ignored in test mode
+     - mask_test_mode
+     - ``read target 5 address 0a data 0000: read 8060, expected a021``,
+       then feature beats
+   * - entries loaded from the ring data in every cycle of test mode
+     - mask_test_mode
+     - ``read target 5 address 08 data 0000: read 0000, expected 8f14``
+   * - entries cleared by a ring reset in test mode
+     - mask_test_mode
+     - ``read target 5 address 08 data 0000: read 0000, expected 8f14``
+   * - entries kept by a core reset in test mode
+     - mask_test_mode
+     - ``read target 5 address 08 data 0000: read 8f14, expected 0000``,
+       then feature beats
+   * - masked event taken without room in its queues
+     - none
+     -
+   * - dispatcher ignoring the mask while test_mode is high
+     - none
+     -
+
+With the testbench and cases as they were before these checks, every fault
+of the table passed every run, except the time entry with lane 1's
+timestamp wherever lane 1 is valid, which left halo,timebase not idle at a
+DRAIN and stopped resets on the watchdog.
+
 Mutants in 1.1
 --------------
 
@@ -1285,19 +1399,23 @@ the 20 in control logic, after one was set aside and one proved
 equivalent. The four survivors are mutants 3, 9, 10 and 24 of the
 Survivors table above, with the same changes and reasons. The four mutants
 drawn in the mask logic of u_cfg and u_dispatch were caught, two of them by
-the mask_regs case.
+the mask_regs case. With the mask_test_mode case added the check gave the
+same figures and survivors. Its mutants are simulated in a netlist, where
+the dispatch check is not bound.
 
 Not checked in 1.1
 ------------------
 
 * Where the change falls among the beats taken before the report, which
   the interface leaves free.
-* Time entries whose only effect is on the scrub's hold, such as a time
-  entry with lane 1's timestamp where lane 0 is masked, or a masked first
-  beat after a clear whose time entry is missing while the next entries
-  set every partition's base. They change when entries wait, not what a
-  feature holds, and the latency checks do not reach them.
-* That a masked event takes the same dispatch cycle as an unmasked one,
-  beyond the rates and latencies of the 1.0 runs, which have no masked
-  event.
-* The mask in test mode.
+* That a masked event waits for room in the queues that it would fill
+  unmasked. The dispatch check gives only the cycle by which a step must be
+  taken, and with that wait removed every run passes.
+* The mask on events in test mode, where the specification leaves
+  functional operation open. With the dispatcher ignoring the mask while
+  test_mode is high, every run passes.
+* The time entries and dispatch cycles in sign-off's bench check, its
+  gate-level runs and its mutants, which have no dispatch check and see the
+  ports alone. ``make eco-bench`` runs the dispatch check, in CI and in
+  ``make signoff``.
+

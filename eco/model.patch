@@ -1,12 +1,14 @@
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-24 21:28:36.572764356 +0000
-+++ b/model/make_cases.py	2026-12-24 21:58:55.930533097 +0000
-@@ -7,7 +7,8 @@
+--- a/model/make_cases.py	2026-12-25 04:09:26.282570724 +0000
++++ b/model/make_cases.py	2026-12-25 04:09:26.297060875 +0000
+@@ -6,8 +6,9 @@
+ import sys
  
  import tse_model
- from tse_model import (OP_BEAT, OP_BIST, OP_DRAIN, OP_END, OP_MARK, OP_READ, OP_READY,
+-from tse_model import (OP_BEAT, OP_BIST, OP_DRAIN, OP_END, OP_MARK, OP_READ, OP_READY,
 -                       OP_RESET, OP_WAIT, OP_WRITE, END_BEAT, MAXIMUM_STEP, Model)
-+                       OP_RESET, OP_SYNC, OP_WAIT, OP_WRITE, END_BEAT, MAXIMUM_STEP,
++from tse_model import (OP_BEAT, OP_BIST, OP_DRAIN, OP_END, OP_MARK, OP_MODE, OP_READ,
++                       OP_READY, OP_RESET, OP_SYNC, OP_WAIT, OP_WRITE, END_BEAT, MAXIMUM_STEP,
 +                       WRITE_IN_FLIGHT, Model, expect_line, mask_entry)
  
  ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -80,15 +82,24 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          # queued entries wait for up to two scrub passes (2,500 cycles each) per
          # 12,288 us of stream time that a partition has to catch up
          span = 0
-@@ -202,6 +234,7 @@
+@@ -201,7 +233,16 @@
+         self.ready_mode = mode
          self.ready_count = count
  
++    def mode(self, test):
++        """test_mode for the records that follow, which hold no beat until it is low again."""
++        self.check_ring_free()
++        if self.undrained:
++            self.drain()
++        self.close_segment()
++        self.add(OP_MODE, 0, int(test))
++
      def bist(self, early=None):
 +        self.check_ring_free()
          self.close_segment()
          if early is None:
              self.add(OP_BIST)
-@@ -214,6 +247,7 @@
+@@ -214,6 +255,7 @@
          self.totals["cycles"] += MARCH_CYCLES + 3 * RING_CYCLES_PER_FRAME * CLK_PER_RING_CYCLE
  
      def reset(self, resets, length=RESET_LENGTH):
@@ -96,7 +107,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          # events lost in a core reset must owe no feature, or the expected beats would depend on timing
          if resets & RESET_CORE and self.undrained and self.features_undrained:
              raise ValueError(f"{self.name}: core reset with features in flight")
-@@ -247,11 +281,17 @@
+@@ -247,11 +289,17 @@
          self.segment = {"input": 0, "events": [0] * 4, "output": 0}
  
      def save(self, folder):
@@ -115,7 +126,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          (path / "expect.hex").write_text(HEADER + "".join(beats) + f"{END_BEAT:020x}\n")
  
      def summary(self):
-@@ -788,6 +828,375 @@
+@@ -788,6 +836,419 @@
      return case
  
  
@@ -488,10 +499,54 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    return case
 +
 +
++def mask_test_mode():
++    case = Case("mask_test_mode", seed=19, start=9000)
++    generator = case.random
++    weights = random_weights(generator)
++    case.load_weights(0, weights)
++    case.settings(sum_shift=3, threshold=1)
++    hot = ((20, 30), (63, 77), (96, 0), (110, 127))
++    moved = (33, 64)
++    case.set_mask(mask_all(hot))
++    hot_traffic(case, hot, rounds=1)
++
++    # In test mode the entries stay through the bus traffic of a partition write, which the
++    # open clock gates let every WEIGHT register follow, and through a ring reset. A write as
++    # the first frame after the ring reset is performed, and a core reset clears the entries.
++    case.mode(test=True)
++    for entry in range(4):
++        case.read(TOP, MASK0 + entry)
++    case.write(BROADCAST, DECAY, 9)
++    case.read(1, DECAY)
++    for entry in range(4):
++        case.read(TOP, MASK0 + entry)
++    case.reset(RESET_RING)
++    case.write(TOP, MASK0 + 2, mask_entry(*moved))
++    for entry in range(4):
++        case.read(TOP, MASK0 + entry)
++    case.reset(RESET_CORE)
++    for entry in range(4):
++        case.read(TOP, MASK0 + entry)
++    case.write(TOP, MASK0 + 1, mask_entry(*hot[1]))
++    case.write(TOP, MASK0 + 3, mask_entry(*hot[3], False))
++    for entry in range(4):
++        case.read(TOP, MASK0 + entry)
++
++    # back in func mode every weight and setting is written again, and the entries written in
++    # test mode act on the events
++    case.mode(test=False)
++    for kernel in range(case.kernels):
++        case.load_weights(kernel, weights if kernel == 0 else [0] * 25)
++    case.settings(sum_shift=3, threshold=1)
++    hot_traffic(case, hot + (moved,), rounds=1)
++    case.end()
++    return case
++
++
  RUNS = {
      "workload": workload,
      "halo": halo,
-@@ -801,6 +1210,12 @@
+@@ -801,6 +1262,13 @@
      "ring": ring,
      "random": random_run,
      "timebase": timebase,
@@ -501,13 +556,14 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    "mask_flow": mask_flow,
 +    "mask_time": mask_time,
 +    "mask_resets": mask_resets,
++    "mask_test_mode": mask_test_mode,
  }
  
  
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-24 21:28:36.572908847 +0000
-+++ b/model/test_model.py	2026-12-24 21:52:33.999341750 +0000
-@@ -244,6 +244,84 @@
+--- a/model/test_model.py	2026-12-25 04:09:26.282919408 +0000
++++ b/model/test_model.py	2026-12-25 04:09:26.296718804 +0000
+@@ -244,6 +244,120 @@
      assert tse.ring_read(3, 6) == 0 and tse.ring_read(1, 0x83) == 2
  
  
@@ -565,6 +621,42 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    assert sums_of(tse.beat(lane(11, 10, 1, 22000)))[2][0] == 0
 +
 +
++def refused(action):
++    try:
++        action()
++    except model.StreamError:
++        return True
++    return False
++
++
++def read(tse, target, address):
++    return tse.apply(model.OP_READ, 0, target | address << 8, 0)[1] & 0xFFFF
++
++
++def test_test_mode():
++    # a ring reset keeps the mask and the settings, and a beat or a WEIGHT read is refused
++    tse = small_model()
++    tse.ring_write(5, 0x08, model.mask_entry(40, 40))
++    tse.apply(model.OP_MODE, 0, 1, 0)
++    tse.apply(model.OP_RESET, 3, 2, 0)
++    assert read(tse, 5, 0x08) == model.mask_entry(40, 40) and read(tse, 1, 0x80) == 5
++    assert refused(lambda: tse.apply(model.OP_BEAT, 0, 0, lane(41, 40, 1, 10)))
++    assert refused(lambda: read(tse, 1, 0x00))
++
++    # back in func mode the mask acts, and an event needs every weight written again
++    tse.apply(model.OP_MODE, 0, 0, 0)
++    assert tse.beat(lane(40, 40, 1, 10)) == []
++    assert refused(lambda: tse.beat(lane(41, 40, 1, 10)))
++    for address in range(0x40):
++        tse.ring_write(4, address, 0x1111)
++    assert len(tse.beat(lane(41, 40, 1, 11))) == 2
++
++    # a core reset in test mode clears the mask
++    tse.apply(model.OP_MODE, 0, 1, 0)
++    tse.apply(model.OP_RESET, 3, 1, 0)
++    assert read(tse, 5, 0x08) == 0
++
++
 +def in_flight_records(near):
 +    """A MASK write in flight over hot events, with a later event next to the hot pixel or not."""
 +    write = model.OP_WRITE << 120 | (5 | 0x08 << 8 | model.WRITE_IN_FLIGHT) << 64 | model.mask_entry(40, 40)
@@ -593,8 +685,8 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      tse = model.Model(kernels=8)
      records = [model.OP_WRITE << 120 | (4 | 0x83 << 8) << 64 | 1,
 diff -ruN a/model/tse_model.py b/model/tse_model.py
---- a/model/tse_model.py	2026-12-24 21:28:36.573295782 +0000
-+++ b/model/tse_model.py	2026-12-24 21:52:26.997829068 +0000
+--- a/model/tse_model.py	2026-12-25 04:09:26.283017602 +0000
++++ b/model/tse_model.py	2026-12-25 04:09:26.296951841 +0000
 @@ -1,6 +1,7 @@
  #!/usr/bin/env python3
  import argparse
@@ -617,11 +709,12 @@ diff -ruN a/model/tse_model.py b/model/tse_model.py
  
  OP_BEAT = 0x01
  OP_WRITE = 0x02
-@@ -43,10 +51,17 @@
+@@ -43,10 +51,18 @@
  OP_BIST = 0x07
  OP_RESET = 0x08
  OP_MARK = 0x09
 +OP_SYNC = 0x0A
++OP_MODE = 0x0B
  OP_END = 0xFF
  
 +# a WRITE with this argument bit is shifted while the following beats flow, up to a SYNC
@@ -635,7 +728,7 @@ diff -ruN a/model/tse_model.py b/model/tse_model.py
  
  class StreamError(ValueError):
      pass
-@@ -114,6 +129,15 @@
+@@ -114,6 +130,15 @@
      return (y // 4) * 32 + x // 4
  
  
@@ -651,7 +744,32 @@ diff -ruN a/model/tse_model.py b/model/tse_model.py
  def pack_record(index, timestamp, sums):
      record = index | timestamp << 10
      for kernel, value in enumerate(sums):
-@@ -314,6 +338,12 @@
+@@ -240,7 +265,14 @@
+                 values.append(signed_value(stored_polarity, polarity, value))
+         return values
+ 
++    def forget_weights(self):
++        # the open clock gates of test mode let every WEIGHT register follow the register bus
++        self.weights = [[None] * TAPS for _ in range(self.kernels)]
++
+     def tree_sums(self, taps):
++        if any(None in weights for weights in self.weights):
++            raise StreamError(f"partition {self.index}: an event before every weight was written "
++                              "again after test mode")
+         sums = []
+         for weights in self.weights:
+             total = sum(weight * value for weight, value in zip(weights, taps))
+@@ -292,6 +324,9 @@
+             for nibble in range(4):
+                 tap = 4 * word + nibble
+                 if tap < TAPS:
++                    if self.weights[kernel][tap] is None:
++                        raise StreamError(f"partition {self.index}: a WEIGHT read after test mode "
++                                          "before the register was written again")
+                     data |= (self.weights[kernel][tap] & 0xF) << 4 * nibble
+             return data
+ 
+@@ -314,6 +349,13 @@
          self.kernels = read_kernels() if kernels is None else kernels
          self.beats_per_record = record_beats(self.kernels)
          self.partitions = [Partition(index, self.kernels) for index in range(STRIPES)]
@@ -661,10 +779,11 @@ diff -ruN a/model/tse_model.py b/model/tse_model.py
 +        self.free = False
 +        self.free_beats = []
 +        self.free_events = 0
++        self.test_mode = False
          self.reset()
  
      def reset(self):
-@@ -321,6 +351,7 @@
+@@ -321,6 +363,7 @@
              partition.reset()
          self.signature = 0
          self.bist_done = False
@@ -672,7 +791,7 @@ diff -ruN a/model/tse_model.py b/model/tse_model.py
          self.restart_time()
  
      def restart_time(self):
-@@ -343,6 +374,8 @@
+@@ -343,6 +386,8 @@
          """Feature beats (stripe, last, data) that one input beat causes."""
          lanes = [data & MASK32, data >> 32 & MASK32]
          events = [lane for lane in lanes if lane >> 31 & 1]
@@ -681,7 +800,7 @@ diff -ruN a/model/tse_model.py b/model/tse_model.py
          if not events:
              self.advance(lanes[0] >> 15 & 0x7FFF)
              return []
-@@ -352,11 +385,26 @@
+@@ -352,11 +397,26 @@
              y = lane >> 7 & 0x7F
              polarity = lane >> 14 & 1
              timestamp = lane >> 15 & 0x7FFF
@@ -709,7 +828,7 @@ diff -ruN a/model/tse_model.py b/model/tse_model.py
          sums = None
          for queue, column, kind in dispatch(x):
              partition = self.partitions[queue]
-@@ -380,6 +428,8 @@
+@@ -380,6 +440,8 @@
                  partition.write(address, data)
          elif target == 5 and address == 0x00 and data & 1:
              raise ValueError("the BIST is started by a BIST record")
@@ -718,7 +837,7 @@ diff -ruN a/model/tse_model.py b/model/tse_model.py
  
      def ring_read(self, target, address):
          if target < STRIPES:
-@@ -392,7 +442,10 @@
+@@ -392,7 +454,10 @@
                  0x02: self.signature & 0xFFFF,
                  0x03: self.signature >> 16,
                  0x04: ID_CODE << 4 | self.kernels,
@@ -729,16 +848,34 @@ diff -ruN a/model/tse_model.py b/model/tse_model.py
              return registers.get(address, 0)
          return 0
  
-@@ -423,7 +476,7 @@
+@@ -410,6 +475,17 @@
+ 
+     def apply(self, operation, count, argument, data):
+         """Applies one stimulus record; returns (beats, data the record checks)."""
++        if operation == OP_MODE:
++            self.test_mode = bool(argument & 1)
++        if self.test_mode and operation == OP_BEAT:
++            raise StreamError("a beat in test mode, where functional operation is not specified")
++        result = self.apply_record(operation, count, argument, data)
++        if self.test_mode:
++            for partition in self.partitions:
++                partition.forget_weights()
++        return result
++
++    def apply_record(self, operation, count, argument, data):
+         if operation == OP_BEAT:
+             return self.beat(data), None
+         if operation == OP_WRITE:
+@@ -423,7 +499,7 @@
              if argument & 1:
                  self.reset()
              return [], None
 -        if operation in (OP_WAIT, OP_DRAIN, OP_READY, OP_MARK, OP_END):
-+        if operation in (OP_WAIT, OP_DRAIN, OP_READY, OP_MARK, OP_SYNC, OP_END):
++        if operation in (OP_WAIT, OP_DRAIN, OP_READY, OP_MARK, OP_SYNC, OP_MODE, OP_END):
              return [], None
          raise ValueError(f"unknown operation {operation:#x}")
  
-@@ -441,24 +494,147 @@
+@@ -441,24 +517,147 @@
      return record >> 120 & 0xFF, record >> 96 & 0xFFFFFF, record >> 64 & MASK32, record & MASK64
  
  

@@ -22,7 +22,7 @@ $(call rtl_files,$(ECO)) $(ECO_SRC)/tb/tse_top_tb.sv: $(ECO_SRC)/.patched ;
 
 # testbench runs of the 1.1 sources at RTL, from the project's root as
 # sign-off runs them; the design file gives each run's plusargs
-ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(p.split()) for p in json.load(open("designs/$(ECO).json"))["bench"]["plusargs"]))')
+ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join("@".join(p.split()) for p in json.load(open("designs/$(ECO).json"))["bench"]["plusargs"]))')
 $(ECO_DIR)/bench/obj/tse_top_tb: $(ECO_SRC)/.patched
 	mkdir -p $(ECO_DIR)/bench
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|; s|^tb/|$(ECO_SRC)/tb/|' $(ECO_SRC)/tb/files.f > $(ECO_DIR)/bench/files.f
@@ -32,7 +32,7 @@ $(ECO_DIR)/bench/obj/tse_top_tb: $(ECO_SRC)/.patched
 eco-bench: $(ECO_DIR)/bench/obj/tse_top_tb
 	@failed=0; for run in $(ECO_BENCH_RUNS); do \
 	  log=$(ECO_DIR)/bench/$$(echo $$run | tr -c 'a-zA-Z0-9_\n' _).log; \
-	  $(ECO_DIR)/bench/obj/tse_top_tb $$(echo $$run | tr , ' ') +period_ns=6.4 > $$log 2>&1; \
+	  $(ECO_DIR)/bench/obj/tse_top_tb $$(echo $$run | tr @ ' ') +period_ns=6.4 > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  echo "$$run: $${verdict:-BENCH FAIL no verdict}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \

@@ -65,6 +65,7 @@ step function-tse_top signoff_function tse_top
 step eco-model make eco-model-test
 step eco-cases make eco-check-cases
 step function-tse_top_pixel_mask signoff_function tse_top_pixel_mask
+step eco-bench make eco-bench
 step layout layout_result layout
 step route scripts/check_route.sh tse_stripe tse_top
 step eco-layout layout_result eco-layout

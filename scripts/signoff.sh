@@ -47,6 +47,7 @@ step floorplan make check-floorplan
 step bist-resets make bist-resets
 step layout-checks make hold-buffers tm2-spacing flat-timing ir-between-levels
 step eco-equivalence make equivalence-tse_top_pixel_mask EQUIVALENCE_STAGE=6_final
+step eco-bench make eco-bench
 step eco-checks make eco-checks
 step spares-equivalence make equivalence-tse_stripe_spares equivalence-tse_top_spares EQUIVALENCE_STAGE=6_final
 step spares-checks make spares-checks
