@@ -120,10 +120,10 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call handof
 # virus activity of the sign-off run on this layout, with a note of its run
 # and window
 $(HANDOFF)/$(1)/$(1)_virus_activity.tcl $(HANDOFF)/$(1)/$(1)_virus_activity.txt &: $(HANDOFF)/stamps/$(1) \
-		scripts/handoff_activity.py $(wildcard $(addprefix $(HANDOFF_SIGNOFF_$(1))/,report.json activity/activity.tcl))
+		scripts/handoff_activity.py $(call design_file,$(1)) $(wildcard $(addprefix $(HANDOFF_SIGNOFF_$(1))/,report.json activity/activity.tcl))
 	python3 scripts/handoff_activity.py --level $(1) --signoff $(HANDOFF_SIGNOFF_$(1)) \
 	  --def $(HANDOFF_LAYOUT_$(1))/final.def --activity $(HANDOFF)/$(1)/$(1)_virus_activity.tcl \
-	  --note $(HANDOFF)/$(1)/$(1)_virus_activity.txt
+	  --note $(HANDOFF)/$(1)/$(1)_virus_activity.txt --design $(call design_file,$(1))
 
 # IR maps
 $(foreach rail,$(HANDOFF_RAILS),$(foreach stage,$(HANDOFF_MAPS_$(1)),$(eval $(call handoff_map_rule,$(1),$(rail)_$(stage)))))

@@ -19,6 +19,7 @@ parser.add_argument("--signoff", required=True, help="the sign-off run's folder"
 parser.add_argument("--def", dest="layout", required=True, help="the final DEF of the hand-off")
 parser.add_argument("--activity", required=True)
 parser.add_argument("--note", required=True)
+parser.add_argument("--design", help="the level's design description, designs/LEVEL.json by default")
 arguments = parser.parse_args()
 
 folder = pathlib.Path(arguments.signoff)
@@ -54,7 +55,8 @@ pins = len(re.findall(r"^set \"::so::activity\(", activity_path.read_text(), re.
 if not pins:
     fail(f"{activity_path} sets no activity")
 ran = datetime.datetime.fromtimestamp(report_path.stat().st_mtime, datetime.timezone.utc)
-instance = json.loads(pathlib.Path(f"designs/{arguments.level}.json").read_text())["bench"].get("instance")
+design = arguments.design or f"designs/{arguments.level}.json"
+instance = json.loads(pathlib.Path(design).read_text())["bench"].get("instance")
 
 # The window is read off the run itself, since its configuration may have
 # changed since: its length is either the rate window's or the whole run's.
