@@ -16,6 +16,23 @@ tse_stripe,setup_slack_ns,0.210908
 tse_stripe,synth_cells,35277
 tse_stripe,timed_endpoints,20255
 tse_stripe,wire_length_um,2.51011e+06
+tse_stripe_spares,bench_cycles,44916
+tse_stripe_spares,bench_event_rate_meps,125
+tse_stripe_spares,bench_window_start_ns,200096
+tse_stripe_spares,bench_window_stop_ns,264096
+tse_stripe_spares,cell_area_um2,624440
+tse_stripe_spares,core_area_um2,1.81298e+06
+tse_stripe_spares,die_area_um2,1.82926e+06
+tse_stripe_spares,excepted_endpoints,1556
+tse_stripe_spares,exceptions,5
+tse_stripe_spares,hold_slack_ns,0.13613
+tse_stripe_spares,max_delays_ns,46.4
+tse_stripe_spares,period_ns,6.4
+tse_stripe_spares,power_mw,41.3856
+tse_stripe_spares,setup_slack_ns,0.196521
+tse_stripe_spares,synth_cells,35277
+tse_stripe_spares,timed_endpoints,20255
+tse_stripe_spares,wire_length_um,2.53013e+06
 tse_top,bench_cycles,44916
 tse_top,bench_event_rate_meps,125
 tse_top,bench_window_start_ns,200096
@@ -50,3 +67,20 @@ tse_top_pixel_mask,setup_slack_ns,0.260004
 tse_top_pixel_mask,synth_cells,11894
 tse_top_pixel_mask,timed_endpoints,12716
 tse_top_pixel_mask,wire_length_um,1.70911e+06
+tse_top_spares,bench_cycles,44916
+tse_top_spares,bench_event_rate_meps,125
+tse_top_spares,bench_window_start_ns,200096
+tse_top_spares,bench_window_stop_ns,264096
+tse_top_spares,cell_area_um2,306577
+tse_top_spares,core_area_um2,1.15643e+06
+tse_top_spares,die_area_um2,8.86677e+06
+tse_top_spares,excepted_endpoints,1274
+tse_top_spares,exceptions,11
+tse_top_spares,hold_slack_ns,0.142672
+tse_top_spares,max_delays_ns,96.4
+tse_top_spares,period_ns,6.4
+tse_top_spares,power_mw,197.667
+tse_top_spares,setup_slack_ns,0.251475
+tse_top_spares,synth_cells,11894
+tse_top_spares,timed_endpoints,12716
+tse_top_spares,wire_length_um,1.71957e+06
