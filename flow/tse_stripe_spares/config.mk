@@ -11,3 +11,4 @@ export SPARE_REACH = 200
 export SPARE_UNITS = u_in u_feat_out
 export SPARE_CLOCK = clk
 export SPARE_LEAF_REACH = 50
+export SPARE_TAP_REACH = 150

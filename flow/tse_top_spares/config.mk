@@ -13,6 +13,7 @@ export SPARE_REACH = 200
 export SPARE_UNITS = u_cfg u_ring u_dispatch u_feat_merge u_bist
 export SPARE_CLOCK = clk
 export SPARE_LEAF_REACH = 50
+export SPARE_TAP_REACH = 150
 
 # as in release 1.1, since the extraction in the repair reads the read-data
 # paths better than the final one
