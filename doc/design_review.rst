@@ -330,3 +330,67 @@ layout stage as well as the function.
      - medium
      - The gate drops every push of a masked event, own and halo alike.
      - run ``mask_pixels``
+
+Release 1.2: spare cells
+========================
+
+The plan that adds spare cells to both levels for later metal-only changes
+(specification, Spare cells) had the same review. It changes no function,
+so the review covered the clusters, their clocking, the goals of the two
+sign-off configurations and the order of the runs.
+
+.. list-table:: Findings on the spare cells
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare registers with CLK tied low are unclocked, and sign-off's
+       constrained check allows no unclocked register in either mode, so
+       neither 1.2 level could pass, and the top's levels check needs the
+       partition's pass.
+     - high
+     - Spare registers are clocked from the tree: an existing buffered
+       leaf with room whose arrival lies in the level's window, or a spare
+       leaf buffer of their own on the tree. D, SCD, SCE and RESET_B are
+       tied low.
+     - sign-off of both 1.2 levels (constrained, clocks, slack,
+       electrical); ``make spare-check``
+   * - S2
+     - Twenty to 25 clusters cannot reach every cell of the spine within
+       200 um. The spine is 4,211 um long with cell rows near both of its
+       edges, so the two rows alone need at least 22 clusters.
+     - high
+     - Clusters are laid out from each level's geometry by a cover of its
+       placed cells, with one more beside each control unit; the stage
+       prints the planned count and the largest distance before it places
+       anything, and adds a cluster where legalization leaves a cell out
+       of reach.
+     - ``make spare-coverage`` in the release run
+   * - S3
+     - cells_added has no room for tie cells or repair. Thirty-six tied
+       inputs per cluster need five tie cells at a fanout of eight, and
+       one repair or antenna cell more fails the goal.
+     - medium
+     - cells_added is at most 40 clusters of 15 spares, 5 tie cells and a
+       clock buffer, plus 60 for repair and antenna cells; the stage
+       reports spares, tie cells, clock buffers and repair cells apart.
+     - sign-off goals of both 1.2 configurations; the run record
+   * - S4
+     - The top's levels check would read the 1.0 partition's sign-off run,
+       which is not on the GDS that the 1.2 top places, and would fail
+       when the top runs before the partition's 1.2 run has ended.
+     - medium
+     - The top's tse_stripe macro names the report of the 1.2 partition's
+       run, and ``make signoff`` runs the 1.2 partition before the 1.2
+       top.
+     - sign-off of ``tse_top_spares`` (levels) in the release run
+
+These were checked and found to hold: the tie cells' load and slew lie
+well inside their limits; spare registers outside every chain disturb
+neither scan shift nor test mode; the partition's LEF keeps its pins and
+blockages, because its abstract marks the occupied layers in full.

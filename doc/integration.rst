@@ -9,9 +9,12 @@ the lower left corner. Its signals use Metal1 to Metal5 and its pins sit on
 the south and west edges. Supply enters only at twelve TopMetal2 taps on
 the north and east edges, which the chip's ring must meet. ``make handoff``
 writes the GDS, LEF, Liberty (three corners, both modes), netlist, SPEF and
-SDC of the block under ``build/handoff/tse_top/``, and those of release
-1.1, with the hot-pixel mask, under ``build/handoff/tse_top_pixel_mask/``
-(section Release 1.1).
+SDC of the block under ``build/handoff/tse_top/``, those of release 1.1,
+with the hot-pixel mask, under ``build/handoff/tse_top_pixel_mask/``
+(section Release 1.1), and those of release 1.2, with spare cells at both
+levels, under ``build/handoff/tse_top_spares/`` and
+``build/handoff/tse_stripe_spares/`` (section Release 1.2). Release 1.2 is
+the one to take.
 
 The behaviour at the pins is defined in the *hallway-tse interface*
 document, and the reasons for the floorplan, clocks and grid in the
@@ -691,7 +694,11 @@ the same form, and ``HANDOFF_RUN`` names the run in the comparison's report.
      - switching activity of the power-virus workload on the final netlist,
        and a note of the run and window that gave it
    * - ``LEVEL_RAIL_before.png`` and ``_after.png``
-     - IR maps of ``VDD`` and ``VSS`` before and after the hot-spot work
+     - IR maps of ``VDD`` and ``VSS`` before and after the hot-spot work;
+       ``_eco.png`` for the 1.1 top and ``_spares.png`` for the 1.2
+       levels, on the 1.0 levels' scales
+   * - ``LEVEL_spare_map.csv`` and ``LEVEL_spare_clusters.csv``
+     - the 1.2 levels' spare cells and clusters (section Release 1.2)
    * - ``views_vs_flat.txt``
      - the partition's views against flat timing
 
@@ -837,6 +844,72 @@ tap's current rose by 0.4 to 0.5%, to 159.39 mA per rail in all against
 158.63 mA, and the largest tap carries 47.44 mA (``scripts/tap_currents.py``
 on mask-signoff-1). The 60 mask registers joined scan chain 13, which now holds 919
 registers, so a test program for 1.1 needs that chain's new length.
+
+Release 1.2
+===========
+
+Release 1.2 adds spare-cell clusters to both levels, each as an ECO on
+its routed database (specification, Spare cells), and changes no
+function: REVISION still reads 0x0001 and no register, port or cycle
+changes. Both levels keep their ports, pins, pin order, outline, supply
+taps and grid, and every start cell keeps its master and place (sign-off's
+frozen check, runs stripe-spares-signoff-1 and top-spares-signoff-1), so a
+chip that takes the 1.1 views can take the 1.2 views in their place.
+
+.. list-table:: Views by release
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Folder under ``build/handoff/``
+     - Release
+     - Note
+   * - ``tse_stripe_spares/``
+     - 1.2
+     - the partition with 40 clusters, files named ``tse_stripe_spares*``
+       (the cell stays ``tse_stripe``); the LEF equals the 1.0 partition's
+       but for one antenna figure of pin ev_data[23] on Metal5 (726.58 to
+       727.56), whose net the router moved
+   * - ``tse_top_spares/``
+     - 1.2
+     - the 1.1 top with 36 clusters, named ``tse_top_spares*`` (the cell
+       stays ``tse_top``); its GDS holds the 1.2 partitions and its
+       Liberty takes the 1.2 partition's views
+   * - ``LEVEL/LEVEL_spare_map.csv``
+     - 1.2
+     - every spare cell: cluster, instance, master, place and orientation
+   * - ``LEVEL/LEVEL_spare_clusters.csv``
+     - 1.2
+     - every cluster: the centre and size of its box (clock buffers
+       aside), its cell count and the clock net of its two registers
+
+.. list-table:: Spare cells by level (``make spare-coverage``)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells (logic, tie, clock buffers)
+     - Share of placed cells
+     - Largest distance to a cluster
+   * - tse_stripe (each of four)
+     - 40
+     - 882 (600, 200, 82)
+     - 2.08%
+     - 196.0 um
+   * - tse_top
+     - 36
+     - 755 (540, 180, 35)
+     - 4.38%
+     - 195.9 um
+
+The spare registers are clocked and held in reset, and are in no scan
+chain, so the chain lengths of 1.1 stand: a test program for 1.1 serves
+1.2. Their clock pins and the spare clock buffers draw clock power, which
+puts 1.39 mW on each partition at the virus (41.39 mW against 39.99 mW,
+runs stripe-spares-signoff-1 and stripe-signoff-6): 0.52 mW in the 80
+spare registers and 0.81 mW in the 82 clock buffers and their wires. Each
+rail's taps carry 164.73 mA in all against 159.39 mA in 1.1 (3.4% more),
+and the largest tap 49.04 mA against 47.44 mA (``scripts/tap_currents.py``
+on top-spares-signoff-1).
 
 Open items
 ==========

@@ -972,3 +972,72 @@ floorplan and the chains are stitched by location after global placement.
 Clock gates use the test enable of sg13g2_slgcp_1, driven by test_mode or
 scan_en. Stage registers of the tap lanes, adder trees and state update are
 clock-gated by their valid bits.
+
+Spare cells
+===========
+
+From release 1.2 on, a functional change is made in metal alone, on spare
+cells that stand in both levels' base layers. A cluster holds 15 spare
+cells and the tie cells for their inputs, about 310 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - sg13g2_inv_2, sg13g2_nand2_2, sg13g2_nor2_2
+     - 2 each
+   * - sg13g2_and2_2, sg13g2_or2_2, sg13g2_xor2_1, sg13g2_mux2_2,
+       sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_buf_4
+     - 1 each
+   * - sg13g2_sdfrbpq_1
+     - 2
+   * - sg13g2_tielo
+     - 5, for 34 inputs at a fanout of eight
+
+Every gate input is tied low, so a spare gate never switches, and every
+output is open. The spare registers are clocked, so that sign-off times
+them with every other register and a change needs no new clock wiring.
+Their D, SCD, SCE and RESET_B are tied low, so they hold 0, and they are
+in no scan chain. A spare register takes its CLK from a buffered leaf of
+the level's clk tree with room for two more loads, where one with an
+arrival inside the level's window lies within 50 um. Otherwise it takes it
+from a spare clock buffer on a tap of the tree within 150 um, on the last
+level of branches, on a leaf or on a higher branch, with one more buffer
+for every 150 um where the nearest tap lies farther off. No two taps lie
+on one path through the tree. Each instance is named
+``spare_<cluster>_<cell>`` (``spare_07_nand2_1``, ``spare_07_tie_3``,
+``spare_07_clock_0``), so that a change and the project's checks find
+them by name, and the hand-off gives a map of each level's clusters.
+
+Every placed standard cell has a cluster within 200 um (Manhattan
+distance to the centre of the cluster's cells, clock buffers aside).
+The clusters are laid out from each level's geometry by a cover of its
+placed cells, outside the macro halos and the clock drivers' padding,
+with one more cluster beside each control unit: the top's u_cfg, u_ring,
+u_dispatch, u_feat_merge and u_bist, and each partition's slot scheduler
+(u_in) and feature output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells, ties and clock buffers
+     - Share of placed cells
+     - Largest distance
+   * - tse_stripe
+     - 40
+     - 600, 200 and 82
+     - 2.08% (1.42% without ties and clock buffers)
+     - 196.0 um
+   * - tse_top
+     - 36
+     - 540, 180 and 35
+     - 4.38% (3.13%)
+     - 195.9 um
+
+The partition's cells lie in narrow channels between SRAM columns, which
+take more clusters than an open area of the same size: 37 planned, and 3
+more where legalization left a cell beyond 200 um. REVISION stays 0x0001
+in release 1.2, since no register, port or cycle changes.

@@ -289,10 +289,61 @@ without fill. Each run's record is named in the last column.
      - +0.260
      - 0
      - +0.145
-     - not read
+     - 115 (0), 597 nets rerouted
      - 0
      - 294,976
      - Release 1.1 ECO
+   * - spares-1
+     - tse_stripe_spares
+     - spare stage to the final report; spare leaves at the clusters
+       loaded the branches, hold -0.148 before repair
+     - --
+     - --
+     - repaired, 111 cells
+     - 0
+     - --
+     - --
+     - Release 1.2 spares
+   * - spares-3
+     - tse_stripe_spares
+     - spare stage; two spare leaves on a weak branch
+     - +0.210 flow
+     - 0
+     - +0.115 flow
+     - 0
+     - --
+     - --
+     - Release 1.2 spares
+   * - spares-7
+     - tse_stripe_spares
+     - spare stage and whole sign-off, FAIL on clock slew (924 ps)
+     - +0.188
+     - 0
+     - +0.136
+     - 0
+     - --
+     - 623,722
+     - Release 1.2 spares
+   * - stripe-spares-signoff-1
+     - tse_stripe_spares
+     - spare stage run 9, whole sign-off, PASS
+     - +0.197
+     - 0
+     - +0.136
+     - 0, 617 nets rerouted
+     - 0
+     - 624,440
+     - Release 1.2 spares
+   * - top-spares-signoff-1
+     - tse_top_spares
+     - spare stage run 9, whole sign-off, PASS
+     - +0.251
+     - 0
+     - +0.143
+     - 11 (0), 379 nets rerouted
+     - 0
+     - 306,580
+     - Release 1.2 spares
 
 Records:
 
@@ -315,13 +366,23 @@ Records:
 * *Flat timing with each corner's wires* (runs flat-1.0-wires, flat-1.0-corners and flat-eco-corners)
 * *Release 1.1 ECO: the hot-pixel mask on the released top* (runs eco-1 to eco-3, mask-signoff-1, flat-eco-3)
 * *Release 1.1*
+* *Release 1.2: spare cells at both levels* (runs spares-1 to spares-9,
+  stripe-spares-signoff-1, top-spares-signoff-1)
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
-from the commit that the README names, and the release 1.1 top of
-mask-signoff-1, built on top-signoff-5's database; the whole sign-off ran
-on all three. The ECO's incremental global route kept the overflow of the
-released routes in memory and rerouted only the changed nets, so no
-overflow figure of its own was read.
+from the commit that the README names, the release 1.1 top of
+mask-signoff-1, built on top-signoff-5's database, and the release 1.2
+levels of stripe-spares-signoff-1 and top-spares-signoff-1, built on
+stripe-signoff-6's and mask-signoff-1's databases; the whole sign-off ran
+on all five. An ECO's overflow is that of its incremental global route
+(GRT-9010 in the stage's log, tracks over the adjusted capacities with the
+edges short of tracks in brackets), after the router has rerouted the
+changed nets and their neighbours. In mask-signoff-1 the repair on the
+extracted routes ran a second incremental session, which read the released
+routes back from their detailed wires as 3,802 tracks over (GRT-1276)
+and left 3,728 over on 2,183 edges, none short. The
+partition's spare stage stored no congestion marker at all (GRT-1279),
+which stands as 0.
 Sign-off's slacks are at its slow corner with maximum RC; the DRC column
 counts the sign-off deck's markers where a whole sign-off ran, and the
 router's otherwise.
