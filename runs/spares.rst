@@ -41,6 +41,19 @@ that reaches the most cells left beyond 200 um.
    planned: 34 clusters (5 by control units), largest distance 195 um (max_cap6844)
    placed: 720 cells in 36 clusters
 
+.. image:: tse_stripe_spares_clusters.png
+   :width: 300
+   :alt: the partition with its 40 spare clusters highlighted in the channels between SRAM columns and over the south logic
+
+.. image:: tse_top_spares_clusters.png
+   :width: 600
+   :alt: the top with its 36 spare clusters highlighted along the spine and beside the FIFO macros
+
+The partition's clusters (``make pictures``) stand in the three channels
+between its SRAM columns and over the logic to the south and east of the
+state banks; the top's run along both rows of the spine and beside the
+FIFO macros. Spare clock buffers by their taps show as single cells.
+
 The tie and clock nets, and the start nets that the router moves to make
 way, are routed incrementally from the start database's wires. The worst
 setup and hold slack on the extracted routes are read before and after;
