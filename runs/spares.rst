@@ -49,7 +49,7 @@ that reaches the most cells left beyond 200 um.
    :width: 600
    :alt: the top with its 36 spare clusters highlighted along the spine and beside the FIFO macros
 
-The partition's clusters (``make pictures``) stand in the three channels
+The partition's clusters (``make pictures``) stand in the channels beside and
 between its SRAM columns and over the logic to the south and east of the
 state banks; the top's run along both rows of the spine and beside the
 FIFO macros. Spare clock buffers by their taps show as single cells.
