@@ -379,6 +379,8 @@ sign-off configurations and the order of the runs.
      - cells_added is at most 40 clusters of 15 spares, 5 tie cells and a
        clock buffer, plus 60 for repair and antenna cells; the stage
        reports spares, tie cells, clock buffers and repair cells apart.
+       The partition's spare clocks came to 82 buffers, not 40, so they
+       took 42 of the 60, and the goal was not raised after the run.
      - sign-off goals of both 1.2 configurations; the run record
    * - S4
      - The top's levels check would read the 1.0 partition's sign-off run,

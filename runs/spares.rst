@@ -203,6 +203,11 @@ wires gives func slow +0.197 ns setup and +0.311 ns hold, and func fast
 +2.110 ns and +0.136 ns, against +0.211, +0.313, +2.109 and +0.138 ns on
 the 1.1 layouts.
 
+The goal of at most 900 cells added counts one clock buffer a cluster.
+The partition's spare clocks took 82 buffers, 42 more, so of the 60 cells
+allowed for repair and antenna cells 18 were left; none was needed. The
+goal was left as it was set before the run.
+
 Not measured: the spare registers' own clock arrival against the window,
 which the stage prints only on placement estimates; noise and crosstalk,
 as for every level.
