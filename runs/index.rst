@@ -368,6 +368,7 @@ Records:
 * *Release 1.1*
 * *Release 1.2: spare cells at both levels* (runs spares-1 to spares-9,
   stripe-spares-signoff-1, top-spares-signoff-1)
+* *Release 1.2*
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names, the release 1.1 top of
