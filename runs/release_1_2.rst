@@ -58,7 +58,8 @@ cells (2.08%) and 196.0 um for the partition and 36 clusters, 755 cells
 passed (every figure and the worst ports within 0.05 ns); 99 of 1,232 port
 checks at func slow lay beyond the tolerance, the largest 0.125 ns on
 u_stripe2/ev_data[19] setup, against 98 for the 1.1 top. The hand-off, now
-run with three jobs, took 19 of the 105 minutes.
+run with three jobs, took 23 of the 105 minutes, where release 1.1's took
+about 50 for three levels.
 
 CI (``make check``) passed on the release commit 74ee00a from a fresh
 clone with an empty HOME: 25 passed, 0 failed, in 31 minutes 25 seconds,
