@@ -929,7 +929,12 @@ points of the *hallway-tse interface* and the sections above.
        its density rules, so density over the die is unchecked.
    * - Current density of the grid
      - Sign-off does not judge electromigration, and it was not checked.
-       The largest tap carries 47.2 mA into a 12 um TopMetal2 strap.
+       The largest tap carries 47.2 mA into a 12 um TopMetal2 strap, 49.04
+       mA in release 1.2.
+   * - Spare registers' clocks (1.2)
+     - Spare registers behind extra clock buffers or on higher branches
+       arrive outside the level's window, which a change that uses them
+       must time. Their clock pins and buffers draw 1.3 mW a partition.
    * - Metal5 at the top
      - The router's Metal5 track loss at the top was not checked. Global
        routing of the present layout left an overflow of 117 tracks on
