@@ -189,6 +189,45 @@ spares-checks`` on the same layouts.
      - 115 (0)
      - 11 (0)
 
+.. list-table:: Sign-off slack by mode and corner, setup / hold (ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - partition 1.0
+     - partition 1.2
+     - top 1.1
+     - top 1.2
+   * - func slow
+     - 0.211 / 0.304
+     - 0.197 / 0.301
+     - 0.260 / 0.322
+     - 0.251 / 0.315
+   * - func typical
+     - 1.964 / 0.203
+     - 1.963 / 0.204
+     - 1.596 / 0.244
+     - 1.597 / 0.235
+   * - func fast
+     - 2.360 / 0.138
+     - 2.359 / 0.136
+     - 2.108 / 0.145
+     - 2.109 / 0.143
+   * - shift slow
+     - 18.050 / 0.304
+     - 18.047 / 0.301
+     - 17.495 / 0.322
+     - 17.497 / 0.315
+   * - shift typical
+     - 18.764 / 0.203
+     - 18.762 / 0.204
+     - 18.395 / 0.244
+     - 18.397 / 0.235
+   * - shift fast
+     - 19.160 / 0.138
+     - 19.159 / 0.136
+     - 18.908 / 0.145
+     - 18.909 / 0.143
+
 The partition's worst setup path is the same as 1.0's, u_taps lane
 ``expired``, 14 ps worse. Its launch clock is 12 ps later: a spare leaf on
 clknet_10_2__f_clk, a buf_8 branch of 22 fF, added 10 fF (+6 ps), and the
