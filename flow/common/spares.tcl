@@ -1,7 +1,3 @@
-# Spare-cell clusters on a level's routed database, for later changes in
-# metal alone. Start cells keep master, place and pins; fill is taken out
-# only where a cluster lands.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design spares_start.odb spares_start.sdc
 source $::env(PRE_FLOORPLAN_TCL)
