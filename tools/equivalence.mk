@@ -6,6 +6,7 @@ EQUIVALENCE_GOLDEN_X_tse_top = free
 EQUIVALENCE_GOLDEN_X_tse_top_pixel_mask = free
 EQUIVALENCE_GOLDEN_X_tse_stripe_spares = free
 EQUIVALENCE_GOLDEN_X_tse_top_spares = free
+EQUIVALENCE_GOLDEN_X_tse_top_stall_flag = free
 
 # reference of one level, with its findings: top, folder, libraries, black
 # boxes, outputs taken off, RTL files
