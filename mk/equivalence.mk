@@ -4,8 +4,12 @@ include tools/equivalence.mk
 # against the synthesized netlist, then that netlist against the last one,
 # register by register. Scan is held in functional mode and the scan outputs
 # are taken off both sides, as are spare cells (named spare_), which serve
-# no function. The checker refuses paths through a symbolic link, so it
-# works in the real build folder, with its inputs one folder down.
+# no function. Where a metal-only change uses spares, its connection table
+# SPARE_USED_<level> keeps the used ones, and each used register takes the
+# name of its RTL register in the synthesized netlist, so that the second
+# step pairs the two that the table names. The checker refuses paths through
+# a symbolic link, so it works in the real build folder, with its inputs one
+# folder down.
 EQUIVALENCE_ROOT := $(shell realpath -m build)/equiv
 EQUIVALENCE_HELD = scan_en=0 test_mode=0
 EQUIVALENCE_REMOVED = scan_out
@@ -62,7 +66,8 @@ $(call equivalence_folder,$(1))/layout/%.v: $(call results,$(1))/%.odb scripts/l
 
 equivalence-$(1): $(call equivalence_folder,$(1))/inputs/reference.v $(call equivalence_folder,$(1))/inputs/stages/ladder.txt \
 	  $(call equivalence_folder,$(1))/inputs/synthesized.v $(call equivalence_netlist,$(1))
-	@tclsh scripts/netlist_without_ports.tcl $(call equivalence_netlist,$(1)) $(call equivalence_folder,$(1))/inputs/netlist.v $(call design_of,$(1)) $(EQUIVALENCE_REMOVED)
+	@tclsh scripts/netlist_without_ports.tcl $$(if $$(SPARE_USED_$(1)),--used $$(SPARE_USED_$(1)) --golden $(call equivalence_folder,$(1))/inputs/synthesized.v) \
+	  $(call equivalence_netlist,$(1)) $(call equivalence_folder,$(1))/inputs/netlist.v $(call design_of,$(1)) $(EQUIVALENCE_REMOVED)
 	@$(call equivalence_job,$(call design_file,$(1)),$(call equivalence_folder,$(1))/synthesis.yaml,synthesis, \
 	  golden=inputs/reference.v candidate=inputs/synthesized.v boxes=inputs/reference.v.boxes hints=inputs/stages \
 	  "libraries=$(call equivalence_libraries,$(1))" "held=$(EQUIVALENCE_HELD)" golden_x=$(EQUIVALENCE_GOLDEN_X_$(1)))

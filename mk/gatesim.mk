@@ -2,6 +2,9 @@
 # four partitions bound to the partition's netlist
 STRIPE_NETLIST ?= build/tse_stripe/results/ihp-sg13g2/tse_stripe/base/6_final.v
 TOP_NETLIST ?= build/tse_top/results/ihp-sg13g2/tse_top/base/6_final.v
+# connection tables of the spares that a metal-only change uses in each netlist
+STRIPE_USED ?=
+TOP_USED ?=
 GATE_BUILD = build/gate
 GATE_TIMEOUT ?= 300
 GATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tse_top.json"))["files"]))')
@@ -32,12 +35,12 @@ scan-shift:
 	@mkdir -p $(GATE_BUILD)/scan
 	@$(call netlists_present,$(STRIPE_NETLIST) $(TOP_NETLIST))
 	@python3 scripts/scan_chains.py --top tse_stripe --plusargs $(GATE_BUILD)/scan/stripe_chains.f \
-	  $(STRIPE_NETLIST) > $(GATE_BUILD)/scan/stripe_chains.txt 2>&1; status=$$?; cat $(GATE_BUILD)/scan/stripe_chains.txt; \
+	  $(if $(STRIPE_USED),--used $(STRIPE_USED)) $(STRIPE_NETLIST) > $(GATE_BUILD)/scan/stripe_chains.txt 2>&1; status=$$?; cat $(GATE_BUILD)/scan/stripe_chains.txt; \
 	[ $$status -eq 0 ] || { echo "scan-shift tse_stripe: FAIL chain trace"; exit 1; }
 	@$(call gate_run,$(call simulate_netlist,$(STRIPE_NETLIST) tests/gate/stripe_scan_tb.sv \
 	  -f $(GATE_BUILD)/scan/stripe_chains.f,stripe_scan_tb),$(GATE_BUILD)/scan/stripe.log,scan-shift tse_stripe)
 	@python3 scripts/scan_chains.py --top tse_top --plusargs $(GATE_BUILD)/scan/top_chains.f \
-	  $(TOP_NETLIST) $(STRIPE_NETLIST) > $(GATE_BUILD)/scan/top_chains.txt 2>&1; status=$$?; cat $(GATE_BUILD)/scan/top_chains.txt; \
+	  $(if $(TOP_USED),--used $(TOP_USED)) $(TOP_NETLIST) $(STRIPE_NETLIST) > $(GATE_BUILD)/scan/top_chains.txt 2>&1; status=$$?; cat $(GATE_BUILD)/scan/top_chains.txt; \
 	[ $$status -eq 0 ] || { echo "scan-shift tse_top: FAIL chain trace"; exit 1; }
 	@$(call gate_run,$(call simulate_netlist,$(TOP_NETLIST) $(STRIPE_NETLIST) tests/gate/top_scan_tb.sv \
 	  -f $(GATE_BUILD)/scan/top_chains.f,top_scan_tb),$(GATE_BUILD)/scan/top.log,scan-shift tse_top)

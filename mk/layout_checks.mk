@@ -29,17 +29,21 @@ endef
 layout-checks: hold-buffers tm2-spacing flat-timing ir-between-levels
 
 # hold buffers under 2% of each level's standard-cell area; the flow's logs
-# confirm how its repair names them
+# confirm how its repair names them, and a metal-only change's connection
+# table, where the level has one, names the spares it uses
+HOLD_USED_tse_stripe ?=
+HOLD_USED_tse_top ?=
 HOLD_LOGS_tse_stripe ?= $(wildcard $(addprefix build/tse_stripe/,cts.log grt.log route.log finish.log))
 HOLD_LOGS_tse_top ?= $(wildcard $(addprefix build/tse_top/,cts.log grt.log route.log finish.log))
 hold-buffers:
 	@mkdir -p $(CHECKS)
 	@failed=0; for level in tse_stripe tse_top; do \
 	  case $$level in \
-	    tse_stripe) def="$(FINAL_DEF_tse_stripe)"; lefs="$(CHECK_LEFS_tse_stripe)"; logs="$(HOLD_LOGS_tse_stripe)";; \
-	    tse_top) def="$(FINAL_DEF_tse_top)"; lefs="$(CHECK_LEFS_tse_top)"; logs="$(HOLD_LOGS_tse_top)";; \
+	    tse_stripe) def="$(FINAL_DEF_tse_stripe)"; lefs="$(CHECK_LEFS_tse_stripe)"; logs="$(HOLD_LOGS_tse_stripe)"; \
+	      used="$(HOLD_USED_tse_stripe)";; \
+	    tse_top) def="$(FINAL_DEF_tse_top)"; lefs="$(CHECK_LEFS_tse_top)"; logs="$(HOLD_LOGS_tse_top)"; used="$(HOLD_USED_tse_top)";; \
 	  esac; \
-	  ( LEVEL=$$level DEF=$$def LEFS="$$lefs" LOGS="$$logs" $(CHECK_OPENROAD) scripts/hold_buffers.tcl > $(CHECKS)/hold_buffers_$$level.log 2>&1; \
+	  ( LEVEL=$$level DEF=$$def LEFS="$$lefs" LOGS="$$logs" USED="$$used" $(CHECK_OPENROAD) scripts/hold_buffers.tcl > $(CHECKS)/hold_buffers_$$level.log 2>&1; \
 	    $(call check_verdict,$(CHECKS)/hold_buffers_$$level.log,hold buffers $$level,^hold buffers|^flow logs|^spare cells|^  ) ) || failed=1; \
 	done; exit $$failed
 

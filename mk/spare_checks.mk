@@ -20,21 +20,37 @@ SPARE_HOLD_LOGS_tse_top_spares ?= $(HOLD_LOGS_tse_top) $(ECO_DIR)/eco.log build/
 SPARE_PLAN_tse_stripe_spares ?= build/tse_stripe_spares/spares.txt
 SPARE_PLAN_tse_top_spares ?= build/tse_top_spares/spares.txt
 
+# Release 1.3 changes the 1.2 top in metal alone, on its spares, so it
+# keeps their clusters and the 1.2 partition. Its connection table lists
+# the spares that it uses; the 1.2 levels have none.
+SPARE_NETLIST_tse_top_stall_flag ?= build/tse_top_stall_flag/results/ihp-sg13g2/tse_top/base/6_final.v
+SPARE_DEF_tse_top_stall_flag ?= build/tse_top_stall_flag/final.def
+SPARE_GDS_tse_top_stall_flag ?= build/tse_top_stall_flag/final.gds
+SPARE_LEFS_tse_top_stall_flag ?= $(SPARE_LEFS_tse_top_spares)
+SPARE_HOLD_LOGS_tse_top_stall_flag ?= $(SPARE_HOLD_LOGS_tse_top_spares)
+SPARE_PLAN_tse_top_stall_flag ?= $(SPARE_PLAN_tse_top_spares)
+SPARE_USED_tse_top_stall_flag ?= flow/tse_top_stall_flag/connections.csv
+
 .PHONY: spare-check spare-coverage spares-checks
 
 # Spare gate and register inputs on tie cells, spare registers' clocks on
 # the tree, and every other register on a scan chain. The top's chains
-# run through the partition's netlist.
+# run through the partition's netlist. Where a level has a connection
+# table, the pins that it lists must be on its nets, and its used registers
+# on a chain.
 spare-check:
 	@mkdir -p $(SPARE_CHECKS)
 	@failed=0; for level in $(SPARE_CHECK_LEVELS); do \
 	  case $$level in \
-	    tse_stripe_spares) arguments="--top tse_stripe $(SPARE_NETLIST_tse_stripe_spares)";; \
-	    tse_top_spares) arguments="--top tse_top $(SPARE_NETLIST_tse_top_spares) $(SPARE_NETLIST_tse_stripe_spares)";; \
+	    tse_stripe_spares) arguments="--top tse_stripe $(SPARE_NETLIST_tse_stripe_spares)"; used="$(SPARE_USED_tse_stripe_spares)";; \
+	    tse_top_spares) arguments="--top tse_top $(SPARE_NETLIST_tse_top_spares) $(SPARE_NETLIST_tse_stripe_spares)"; \
+	      used="$(SPARE_USED_tse_top_spares)";; \
+	    tse_top_stall_flag) arguments="--top tse_top $(SPARE_NETLIST_tse_top_stall_flag) $(SPARE_NETLIST_tse_stripe_spares)"; \
+	      used="$(SPARE_USED_tse_top_stall_flag)";; \
 	    *) echo "FAIL spare check: no level $$level"; exit 1;; \
 	  esac; \
-	  ( python3 scripts/spare_check.py --level $$level $$arguments > $(SPARE_CHECKS)/spare_check_$$level.log 2>&1; \
-	    $(call check_verdict,$(SPARE_CHECKS)/spare_check_$$level.log,spare check $$level,^spare cells|^tied inputs|^spare registers|^chains) ) \
+	  ( python3 scripts/spare_check.py --level $$level $${used:+--used $$used} $$arguments > $(SPARE_CHECKS)/spare_check_$$level.log 2>&1; \
+	    $(call check_verdict,$(SPARE_CHECKS)/spare_check_$$level.log,spare check $$level,^spare cells|^used spares|^tied inputs|^spare registers|^chains) ) \
 	    || failed=1; \
 	done; exit $$failed
 
@@ -44,11 +60,15 @@ spare-coverage:
 	@mkdir -p $(SPARE_CHECKS)
 	@failed=0; for level in $(SPARE_CHECK_LEVELS); do \
 	  case $$level in \
-	    tse_stripe_spares) def="$(SPARE_DEF_tse_stripe_spares)"; lefs="$(SPARE_LEFS_tse_stripe_spares)"; plan="$(SPARE_PLAN_tse_stripe_spares)";; \
-	    tse_top_spares) def="$(SPARE_DEF_tse_top_spares)"; lefs="$(SPARE_LEFS_tse_top_spares)"; plan="$(SPARE_PLAN_tse_top_spares)";; \
+	    tse_stripe_spares) def="$(SPARE_DEF_tse_stripe_spares)"; lefs="$(SPARE_LEFS_tse_stripe_spares)"; plan="$(SPARE_PLAN_tse_stripe_spares)"; \
+	      used="$(SPARE_USED_tse_stripe_spares)";; \
+	    tse_top_spares) def="$(SPARE_DEF_tse_top_spares)"; lefs="$(SPARE_LEFS_tse_top_spares)"; plan="$(SPARE_PLAN_tse_top_spares)"; \
+	      used="$(SPARE_USED_tse_top_spares)";; \
+	    tse_top_stall_flag) def="$(SPARE_DEF_tse_top_stall_flag)"; lefs="$(SPARE_LEFS_tse_top_stall_flag)"; \
+	      plan="$(SPARE_PLAN_tse_top_stall_flag)"; used="$(SPARE_USED_tse_top_stall_flag)";; \
 	    *) echo "FAIL spare coverage: no level $$level"; exit 1;; \
 	  esac; \
-	  ( LEVEL=$$level DEF=$$def LEFS="$$lefs" PLAN=$$plan $(CHECK_OPENROAD) scripts/spare_coverage.tcl \
+	  ( LEVEL=$$level DEF=$$def LEFS="$$lefs" PLAN=$$plan USED="$$used" $(CHECK_OPENROAD) scripts/spare_coverage.tcl \
 	      > $(SPARE_CHECKS)/spare_coverage_$$level.log 2>&1; \
 	    $(call check_verdict,$(SPARE_CHECKS)/spare_coverage_$$level.log,spare coverage $$level,^spare coverage|^stage report|^FIGURE|^largest) ) \
 	    || failed=1; \

@@ -18,27 +18,59 @@ read_def $env(DEF)
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
+# the spares that a metal-only change uses, from its connection table
+set uses [dict create]
+set table [expr {[info exists env(USED)] && [string trim $env(USED)] ne ""}]
+if {$table} {
+  source [file join [file dirname [info script]] spare_table.tcl]
+  set used [read_spare_table $env(USED)]
+  foreach error [dict get $used errors] {
+    puts "FAIL hold buffers $level: $error"
+  }
+  if {[llength [dict get $used errors]]} {
+    exit 1
+  }
+  set uses [dict get $used uses]
+  dict for {name use} $uses {
+    if {[$block findInst $name] eq "NULL"} {
+      puts "FAIL hold buffers $level: $name of $env(USED) is not in $env(DEF)"
+      exit 1
+    }
+  }
+}
+
 # Standard cells without fill and decap (LEF class CORE SPACER) or taps, and
 # among them the buffers that the flow's hold repair named hold<N>. Spare
 # cells (spare_<cluster>_<cell>) serve no function until a metal change
 # uses them, so they are taken out of the area that the share counts from.
+# A used spare counts as a functional cell, and as a hold buffer where the
+# change uses it as a hold delay.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 set hold_masters [dict create]
 set spare_area 0.0
 set spare_count 0
+set used_count 0
+set used_hold 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
   set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
-  if {[string match spare_* [$inst getName]]} {
+  set name [$inst getName]
+  set use [expr {[dict exists $uses $name] ? [dict get $uses $name] : ""}]
+  if {[string match spare_* $name] && $use eq ""} {
     set spare_area [expr {$spare_area + $area}]
     incr spare_count
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
+  if {$use ne ""} {
+    incr used_count
+  }
+  if {$use eq "hold"} {
+    incr used_hold
+  } elseif {![regexp {(^|/)hold[0-9]+$} $name]} continue
 
   # a hold buffer has one signal input and one signal output
   set inputs 0
@@ -74,16 +106,23 @@ if {[info exists env(LOGS)] && [string trim $env(LOGS)] ne ""} {
     }
     close $log
   }
-  puts "flow logs: $inserted hold buffers inserted, $hold_count named so in the layout"
-  if {$inserted > 0 && $hold_count == 0} {
+  puts "flow logs: $inserted hold buffers inserted, [expr {$hold_count - $used_hold}] named so in the layout"
+  if {$inserted > 0 && $hold_count == $used_hold} {
     puts "FAIL hold buffers $level: the logs report $inserted hold buffers, but no cell is named hold<N>"
     exit 1
   }
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts [format "spare cells: %d, %.1f um2, taken out of the standard-cell area as they serve no function" \
-  $spare_count $spare_area]
+if {$table} {
+  puts [format "spare cells: %d unused, %.1f um2, taken out of the standard-cell area as they serve no function" \
+    $spare_count $spare_area]
+  puts [format "spare cells: %d used (%s) counted as functional cells, %d of them hold delays counted as hold buffers" \
+    $used_count $env(USED) $used_hold]
+} else {
+  puts [format "spare cells: %d, %.1f um2, taken out of the standard-cell area as they serve no function" \
+    $spare_count $spare_area]
+}
 foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $hold_masters] {
   puts [format "  %-24s %6d" $name $count]
 }

@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+from spare_table import read_table
+
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S",
                    re.S)
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate4sd\d)_\d+$")
@@ -164,9 +166,11 @@ class Tracer:
         self.sinks[module.name] = sinks
         return sinks
 
-    # flip-flops of a block and its blocks: functional, then spare
-    def flop_count(self, module):
-        if module.name not in self.flops:
+    # flip-flops of a block and its blocks: functional, then spare; used
+    # spares of the level itself count as functional
+    def flop_count(self, module, used=frozenset()):
+        key = (module.name, used)
+        if key not in self.flops:
             functional = spare = 0
             for cell, name, _ in module.instances:
                 if cell in self.modules:
@@ -174,12 +178,12 @@ class Tracer:
                     functional += inner[0]
                     spare += inner[1]
                 elif SCAN_FLOP.match(cell) or OTHER_FLOP.match(cell):
-                    if SPARE.match(name):
+                    if SPARE.match(name) and name not in used:
                         spare += 1
                     else:
                         functional += 1
-            self.flops[module.name] = (functional, spare)
-        return self.flops[module.name]
+            self.flops[key] = (functional, spare)
+        return self.flops[key]
 
     def flop_names(self, module, path=""):
         for cell, name, _ in module.instances:
@@ -248,6 +252,10 @@ class Tracer:
             node = pins[base][inner.bits(base).index(output)]
 
 
+def top_flops(module):
+    return {name for cell, name, _ in module.instances if SCAN_FLOP.match(cell) or OTHER_FLOP.match(cell)}
+
+
 def is_spare(path):
     return bool(SPARE.match(path.rsplit("/", 1)[-1]))
 
@@ -270,8 +278,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--plusargs", help="file for the testbench's chain plusargs")
+    parser.add_argument("--used", help="connection table of the spares that a metal-only change uses")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
+
+    used = frozenset()
+    table = None
+    if arguments.used:
+        table = read_table(arguments.used)
+        for error in table.errors:
+            print(f"FAIL {error}")
+        if table.errors:
+            return 1
+        used = frozenset(table.uses)
 
     modules = parse(arguments.netlists)
     if arguments.top not in modules:
@@ -301,14 +320,31 @@ def main():
         plusargs += [f"+length{chain}={len(flops)}", f"+invert{chain}={int(polarity)}"]
 
     # Spare registers are in no chain by design: their scan inputs are tied
-    # low, so they are counted apart and may not turn up on a chain.
-    total, spares = tracer.flop_count(top)
-    chained_spares = sorted(flop for flop in chained if is_spare(flop))
+    # low, so they are counted apart and may not turn up on a chain. A spare
+    # register that a metal-only change uses is functional, and is chained.
+    total, spares = tracer.flop_count(top, used)
+    chained_spares = sorted(flop for flop in chained if is_spare(flop) and flop not in used)
     functional = len(chained) - len(chained_spares)
     print(f"{functional} of {total} flip-flops on {len(inputs)} chains")
-    print(f"{spares} spare flip-flops (spare_ cells) taken out of the count, as they belong to no chain")
+    if table:
+        flops = top_flops(top)
+        registers = sorted(name for name in used if name in flops)
+        print(f"{spares} unused spare flip-flops (spare_ cells) taken out of the count, as they belong to no chain")
+        print(f"{len(registers)} used spare flip-flops counted as functional "
+              f"({', '.join(registers) or 'none'}), of {len(used)} used spares in {arguments.used}")
+        for name, use in sorted(table.uses.items()):
+            if use == "register" and name not in flops:
+                print(f"FAIL register {name} of the table is no flip-flop of {top.name}")
+                failures += 1
+        for name in registers:
+            if name not in chained:
+                print(f"FAIL used spare register {name} is on no chain")
+                failures += 1
+    else:
+        print(f"{spares} spare flip-flops (spare_ cells) taken out of the count, as they belong to no chain")
     if chained_spares:
-        print(f"FAIL {len(chained_spares)} spare flip-flops on a chain, first {chained_spares[0]}")
+        print(f"FAIL {len(chained_spares)} {'unused ' if table else ''}spare flip-flops on a chain, "
+              f"first {chained_spares[0]}")
         failures += 1
     if functional != total:
         print(f"FAIL {total - functional} flip-flops on no chain")

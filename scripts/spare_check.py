@@ -7,6 +7,7 @@ import sys
 from collections import Counter
 
 from scan_chains import BUFFER, INVERTER, Tracer, is_spare, parse, scan_inputs
+from spare_table import read_table
 
 NAME = re.compile(r"^spare_(\d{2})_([a-z0-9]+)_(\d+)$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
@@ -26,6 +27,14 @@ LOGIC = {
     "o21ai": (r"sg13g2_o21ai_\d+", 1, ["A1", "A2", "B1"]),
     "buf": (r"sg13g2_buf_\d+", 1, ["A"]),
     "flop": (r"sg13g2_sdfrbpq_\d+", 2, ["D", "SCD", "SCE", "RESET_B"]),
+}
+OUTPUTS = {"inv": "Y", "nand2": "Y", "nor2": "Y", "and2": "X", "or2": "X", "xor2": "X", "mux2": "X",
+           "a21oi": "Y", "o21ai": "Y", "buf": "X", "flop": "Q"}
+USE_KINDS = {
+    "register": {"flop"},
+    "buffer": {"buf", "inv"},
+    "hold": {"buf", "inv"},
+    "logic": set(LOGIC) - {"flop"},
 }
 TIE_MASTER = "sg13g2_tielo"
 CLOCK_MASTER = re.compile(r"^sg13g2_buf_\d+$")
@@ -47,6 +56,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--level", help="name in the messages, the top by default")
     parser.add_argument("--clocks", nargs="+", default=["clk", "ring_clk"])
+    parser.add_argument("--used", help="connection table of the spares that a metal-only change uses")
     parser.add_argument("netlists", nargs="+", help="the level's netlist, then those of its blocks")
     arguments = parser.parse_args()
 
@@ -114,12 +124,79 @@ def main():
         if buffers != list(range(len(buffers))):
             report.fail("name", f"cluster {cluster} has clock buffers {buffers}, not numbered from 0 in a row")
 
-    # every gate input and every register's D, SCD, SCE and RESET_B on a tie cell
+    # The connection table: each row's pin on its net in the netlist, and
+    # each used spare of a kind that serves its use. Pins that the table
+    # lists are taken out of the tie check below.
+    table = read_table(arguments.used) if arguments.used else None
+    listed = set()
+    used = {}
+    if table:
+        for error in table.errors:
+            report.fail("table", error)
+        cells = {name: (cell, pins) for cell, name, pins in top.instances if cell not in modules}
+        spare_kinds = {name: kind for _, name, _, kind in spare_cells}
+        nets = {top.find(port) for port in top.inputs | top.outputs}
+        for _, _, pins in top.instances:
+            nets.update(top.find(bit) for bits in pins.values() for bit in bits)
+        used = {name: use for name, use in table.uses.items() if name in spare_kinds}
+        matched = 0
+        for number, instance, pin, net, use, _ in table.rows:
+            where = f"{table.path}:{number}"
+            if instance not in cells:
+                report.fail("table", f"{where}: {instance} is no cell of {top.name}")
+                continue
+            cell, pins = cells[instance]
+            if use != "rewire":
+                if instance not in spare_kinds:
+                    report.fail("table", f"{where}: {instance} ({cell}) is no cell of a cluster")
+                    continue
+                kind = spare_kinds[instance]
+                if kind not in USE_KINDS[use]:
+                    report.fail("table", f"{where}: {instance} ({cell}) cannot serve as {use}")
+                    continue
+                known = LOGIC[kind][2] + [OUTPUTS[kind]] + (["CLK"] if kind == "flop" else [])
+                if pin not in known:
+                    report.fail("table", f"{where}: {instance} ({cell}) has no pin {pin}")
+                    continue
+                listed.add((instance, pin))
+            if top.find(net) not in nets:
+                report.fail("table", f"{where}: there is no net {net} in {top.name}")
+                continue
+            bits = pins.get(pin, [])
+            if len(bits) != 1:
+                report.fail("table", f"{where}: {instance}/{pin} is open in the netlist, not on {net}")
+            elif top.find(bits[0]) != top.find(net):
+                report.fail("table", f"{where}: {instance}/{pin} is on {bits[0]} in the netlist, not on {net}")
+            else:
+                matched += 1
+
+        # A spare output that drives anything, or a spare tie cell that ties
+        # a cell other than a spare, is a use that the table lacks.
+        sinks = {}
+        for cell, name, pins in top.instances:
+            for bits in pins.values():
+                for bit in bits:
+                    sinks.setdefault(top.find(bit), []).append(name)
+        outputs = {top.find(port) for port in top.outputs}
+        for cell, name, pins, kind in spare_cells:
+            if kind in OUTPUTS and (name, OUTPUTS[kind]) not in listed:
+                bits = pins.get(OUTPUTS[kind], [])
+                if len(bits) == 1 and (len(sinks.get(top.find(bits[0]), [])) > 1 or top.find(bits[0]) in outputs):
+                    report.fail("output", f"{name}/{OUTPUTS[kind]} drives {bits[0]}, which the table does not list")
+            if kind == "tie" and len(pins.get("L_LO", [])) == 1:
+                for load in sinks.get(top.find(pins["L_LO"][0]), []):
+                    if not load.startswith("spare_"):
+                        report.fail("output", f"{name} ties {load}, which is no spare")
+
+    # every gate input and every register's D, SCD, SCE and RESET_B on a tie
+    # cell, but for the pins that the table lists
     tied = inputs = 0
     for cell, name, pins, kind in spare_cells:
         if kind not in LOGIC:
             continue
         for pin in LOGIC[kind][2]:
+            if (name, pin) in listed:
+                continue
             inputs += 1
             bits = pins.get(pin, [])
             if len(bits) != 1:
@@ -190,13 +267,16 @@ def main():
             report.fail("chain", f"the chain from {port} repeats {sorted(repeated)[0]}")
         chained.update(flops)
     all_flops = list(tracer.flop_names(top))
-    spare_flops = [flop for flop in all_flops if is_spare(flop)]
+    spare_flops = [flop for flop in all_flops if is_spare(flop) and flop not in used]
     for flop in spare_flops:
         if flop in chained:
-            report.fail("chain", f"spare register {flop} is on a chain")
+            report.fail("chain", f"{'unused ' if table else ''}spare register {flop} is on a chain")
     outside = [flop for flop in all_flops if not is_spare(flop) and flop not in chained]
     for flop in outside:
         report.fail("chain", f"register {flop} is on no chain and is no spare")
+    for flop in sorted(flop for flop in used if flop in all_flops):
+        if flop not in chained:
+            report.fail("chain", f"used spare register {flop} is on no chain")
 
     # counts
     kinds = Counter(kind for _, _, _, kind in spare_cells)
@@ -206,6 +286,11 @@ def main():
     masters = Counter(cell for cell, _, _, _ in spare_cells)
     if masters:
         print("  " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
+    if table:
+        uses = Counter(used.values())
+        print(f"used spares {level}: {len(used)} of {len(spare_cells)} in {table.path} "
+              f"({', '.join(f'{count} {use}' for use, count in sorted(uses.items())) or 'none'}), "
+              f"{matched} of {len(table.rows)} rows as the netlist has them")
     busiest = max(tie_loads.values(), default=0)
     print(f"tied inputs: {tied} of {inputs} on tie cells, at most {busiest} on one tie cell")
     clocked = sum(roots.values())
@@ -214,8 +299,14 @@ def main():
           f"{spare_leaves} of them on spare leaf buffers")
     print(f"chains: {len(chained) - sum(1 for flop in spare_flops if flop in chained)} of "
           f"{len(all_flops) - len(spare_flops)} functional registers on {len(chains)} chains")
-    print(f"spare registers taken out of the chains' count: {len(spare_flops)} "
-          f"({len(registers)} at this level), as they belong to no chain")
+    if table:
+        used_registers = sum(1 for flop in all_flops if flop in used)
+        print(f"spare registers taken out of the chains' count: {len(spare_flops)} unused "
+              f"({len(registers) - used_registers} at this level), as they belong to no chain, "
+              f"and {used_registers} used ones counted as functional")
+    else:
+        print(f"spare registers taken out of the chains' count: {len(spare_flops)} "
+              f"({len(registers)} at this level), as they belong to no chain")
     for kind, count in sorted(report.failures.items()):
         if count > SHOWN:
             print(f"FAIL {level}: {count - SHOWN} more of kind {kind}")

@@ -17,6 +17,28 @@ set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
+# The spares that a metal-only change uses, from its connection table, are
+# functional cells, and the coverage counts the spares that remain.
+set uses [dict create]
+set table [expr {[info exists env(USED)] && [string trim $env(USED)] ne ""}]
+if {$table} {
+  source [file join [file dirname [info script]] spare_table.tcl]
+  set used [read_spare_table $env(USED)]
+  foreach error [dict get $used errors] {
+    puts "FAIL spare coverage $level: $error"
+  }
+  if {[llength [dict get $used errors]]} {
+    exit 1
+  }
+  set uses [dict get $used uses]
+  dict for {name use} $uses {
+    if {[$block findInst $name] eq "NULL"} {
+      puts "FAIL spare coverage $level: $name of $env(USED) is not in $env(DEF)"
+      exit 1
+    }
+  }
+}
+
 # Placed standard cells without fill, decap (LEF class CORE SPACER) and
 # taps, and among them the spare cells by cluster
 set standard 0
@@ -27,13 +49,21 @@ set xs {}
 set ys {}
 set boxes [dict create]
 set cluster_logic [dict create]
+set cluster_used [dict create]
+set used_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || ![$inst isPlaced]} continue
   incr standard
   set box [$inst getBBox]
   set name [$inst getName]
-  if {![string match spare_* $name]} {
+  if {[dict exists $uses $name]} {
+    incr used_count
+    if {[regexp {^spare_([0-9][0-9])_} $name -> cluster]} {
+      dict incr cluster_used $cluster
+    }
+  }
+  if {![string match spare_* $name] || [dict exists $uses $name]} {
     lappend names $name
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -70,18 +100,28 @@ if {!$standard} {
 set clusters [lsort [dict keys $boxes]]
 set centres_x {}
 set centres_y {}
+set centre_clusters {}
 foreach cluster $clusters {
   lassign [dict get $boxes $cluster] x0 y0 x1 y1
-  lappend centres_x [expr {($x0 + $x1) / 2}]
-  lappend centres_y [expr {($y0 + $y1) / 2}]
   set count [expr {[dict exists $cluster_logic $cluster] ? [dict get $cluster_logic $cluster] : 0}]
-  puts [format "  cluster %s at (%.1f, %.1f) um, %.1f by %.1f um, %d logic cells" $cluster \
+  set taken [expr {[dict exists $cluster_used $cluster] ? [dict get $cluster_used $cluster] : 0}]
+  set place [format "  cluster %s at (%.1f, %.1f) um, %.1f by %.1f um, %d logic cells" $cluster \
     [expr {($x0 + $x1) / 2 / $micron}] [expr {($y0 + $y1) / 2 / $micron}] \
     [expr {($x1 - $x0) / $micron}] [expr {($y1 - $y0) / $micron}] $count]
-  if {$count != $logic_per_cluster} {
-    puts "FAIL spare coverage $level: cluster $cluster holds $count logic cells, not $logic_per_cluster"
+  if {$table} {
+    append place ", $taken used"
+  }
+  puts $place
+  if {$count + $taken != $logic_per_cluster} {
+    puts "FAIL spare coverage $level: cluster $cluster holds [expr {$count + $taken}] logic cells, not $logic_per_cluster"
     incr failures
   }
+
+  # a cluster whose logic cells are all used covers no cell
+  if {$count == 0 && $taken > 0} continue
+  lappend centres_x [expr {($x0 + $x1) / 2}]
+  lappend centres_y [expr {($y0 + $y1) / 2}]
+  lappend centre_clusters $cluster
 }
 
 # Clusters are numbered from 00 without gaps, and every cluster that the
@@ -115,7 +155,7 @@ if {[info exists env(PLAN)] && $env(PLAN) ne ""} {
     }
   }
 }
-if {![llength $clusters]} {
+if {![llength $centre_clusters]} {
   puts "FAIL spare coverage $level: no spare clusters in $env(DEF)"
   exit 1
 }
@@ -148,16 +188,24 @@ if {![llength $names]} {
 lassign [farthest_cell $names $xs $ys $centres_x $centres_y] cell cell_x cell_y index distance
 set distance_um [expr {$distance / $micron}]
 
-puts [format "spare coverage %s: %d clusters, %d spare cells (%d logic), %d placed standard cells besides fill and taps" \
-  $level [llength $clusters] $spares $logic $standard]
-puts "FIGURE spare_clusters [llength $clusters]"
+if {$table} {
+  puts [format "spare coverage %s: %d clusters with spares left, %d spare cells left (%d logic), %d used ones counted as placed cells, %d placed standard cells besides fill and taps" \
+    $level [llength $centre_clusters] $spares $logic $used_count $standard]
+} else {
+  puts [format "spare coverage %s: %d clusters, %d spare cells (%d logic), %d placed standard cells besides fill and taps" \
+    $level [llength $clusters] $spares $logic $standard]
+}
+puts "FIGURE spare_clusters [llength $centre_clusters]"
 puts "FIGURE spare_cells $spares"
 puts "FIGURE spare_logic_cells $logic"
+if {$table} {
+  puts "FIGURE spare_used_cells $used_count"
+}
 puts [format "FIGURE spare_share_pct %.2f" [expr {100.0 * $spares / $standard}]]
 puts [format "FIGURE spare_logic_share_pct %.2f" [expr {100.0 * $logic / $standard}]]
 puts [format "FIGURE spare_distance_um %.1f" $distance_um]
 puts [format "largest distance: %.1f um from %s at (%.1f, %.1f) um to cluster %s at (%.1f, %.1f) um, limit %.0f um" \
-  $distance_um $cell [expr {$cell_x / $micron}] [expr {$cell_y / $micron}] [lindex $clusters $index] \
+  $distance_um $cell [expr {$cell_x / $micron}] [expr {$cell_y / $micron}] [lindex $centre_clusters $index] \
   [expr {[lindex $centres_x $index] / $micron}] [expr {[lindex $centres_y $index] / $micron}] $reach_um]
 if {$distance_um > $reach_um} {
   puts [format "FAIL spare coverage %s: %s lies %.1f um from the nearest cluster, over %.0f um" \
