@@ -10,6 +10,7 @@ design_of = $(or $(DESIGN_$(1)),$(1))
 DESIGN_tse_top_pixel_mask = tse_top
 DESIGN_tse_stripe_spares = tse_stripe
 DESIGN_tse_top_spares = tse_top
+DESIGN_tse_top_stall_flag = tse_top
 # the release 1.2 levels, with spare cells
 SPARE_LEVELS = tse_stripe_spares tse_top_spares
 # the design description of a level: the 1.2 levels keep those of their
@@ -176,11 +177,13 @@ LEFS_tse_top_pixel_mask = $(LEFS_tse_top)
 LEFS_tse_stripe_spares = $(LEFS_tse_stripe)
 LEFS_tse_top_spares = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/tse_stripe_spares/views/tse_stripe.lef
+LEFS_tse_top_stall_flag = $(LEFS_tse_top_spares)
 PICTURE_WIDTH_tse_stripe = 400
 PICTURE_WIDTH_tse_top = 800
 PICTURE_WIDTH_tse_top_pixel_mask = 800
-pictures: $(foreach level,$(LEVELS) tse_top_pixel_mask,runs/$(level)_layout.png) runs/tse_top_gds.png \
-	runs/tse_top_pixel_mask_eco_cells.png $(foreach level,$(SPARE_LEVELS),runs/$(level)_clusters.png)
+pictures: $(foreach level,$(LEVELS) tse_top_pixel_mask tse_top_stall_flag,runs/$(level)_layout.png) runs/tse_top_gds.png \
+	runs/tse_top_pixel_mask_eco_cells.png $(foreach level,$(SPARE_LEVELS),runs/$(level)_clusters.png) \
+	runs/tse_top_stall_flag_change.png
 runs/tse_top_gds.png: build/tse_top/final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py $< $@ --width 1200
 runs/%_layout.png: build/%/final.def flow/common/layout_image.tcl
@@ -207,6 +210,17 @@ runs/%_clusters.png: build/%/final.def scripts/eco_cells_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< LEFS="$(LEFS_$*)" PNG=$@ WIDTH=$(PICTURE_WIDTH_$*) PATTERNS="spare_*" MARGIN=5000 \
 	  openroad -gui -no_init -no_splash scripts/eco_cells_image.tcl > build/$*/clusters_picture.log 2>&1 \
 	  || (tail -20 build/$*/clusters_picture.log; exit 1)
+	test -s $@
+
+# the spares and start cells of the 1.3 change and the nets that it
+# rerouted, highlighted on the part of the top that holds them
+PICTURE_WIDTH_tse_top_stall_flag = 1200
+runs/tse_top_stall_flag_change.png: build/tse_top_stall_flag/final.def build/tse_top_stall_flag/rerouted_nets.txt \
+		flow/tse_top_stall_flag/connections.csv scripts/change_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< LEFS="$(LEFS_tse_top_stall_flag)" PNG=$@ WIDTH=1200 \
+	  TABLE=flow/tse_top_stall_flag/connections.csv NETS=build/tse_top_stall_flag/rerouted_nets.txt \
+	  openroad -gui -no_init -no_splash scripts/change_image.tcl > build/tse_top_stall_flag/change_picture.log 2>&1 \
+	  || (tail -20 build/tse_top_stall_flag/change_picture.log; exit 1)
 	test -s $@
 
 # floorplan and scan targets on the placed design
@@ -298,3 +312,5 @@ unit:
 include mk/eco.mk
 include mk/spares.mk
 include mk/spare_checks.mk
+include mk/stall_flag.mk
+include mk/mask_changes.mk

@@ -25,11 +25,11 @@ $(eval $(call views_rule,tse_stripe,build/tse_stripe/views))
 # Everything but the activity and the maps is made from the level's final
 # DEF and GDS, which the flow's rules never rebuild from here.
 # HANDOFF_LAYOUT_LEVEL names another folder of the same form, and
-# HANDOFF_SIGNOFF_LEVEL another sign-off run. The 1.1 and 1.2 levels keep
+# HANDOFF_SIGNOFF_LEVEL another sign-off run. The 1.1, 1.2 and 1.3 levels keep
 # their module names, so their files take the level's name and their
 # netlists, views and constraints the module's.
 HANDOFF = build/handoff
-HANDOFF_LEVELS = $(LEVELS) tse_top_pixel_mask tse_stripe_spares tse_top_spares
+HANDOFF_LEVELS = $(LEVELS) tse_top_pixel_mask tse_stripe_spares tse_top_spares tse_top_stall_flag
 HANDOFF_MODES = func shift
 HANDOFF_RAILS = VDD VSS
 HANDOFF_RUN ?= handoff
@@ -43,11 +43,14 @@ HANDOFF_LAYOUT_tse_stripe_spares ?= build/tse_stripe_spares
 HANDOFF_SIGNOFF_tse_stripe_spares ?= build/signoff/tse_stripe_spares
 HANDOFF_LAYOUT_tse_top_spares ?= build/tse_top_spares
 HANDOFF_SIGNOFF_tse_top_spares ?= build/signoff/tse_top_spares
+HANDOFF_LAYOUT_tse_top_stall_flag ?= build/tse_top_stall_flag
+HANDOFF_SIGNOFF_tse_top_stall_flag ?= build/signoff/tse_top_stall_flag
 
 # the partition level that each top places
 handoff_block_tse_top = tse_stripe
 handoff_block_tse_top_pixel_mask = tse_stripe
 handoff_block_tse_top_spares = tse_stripe_spares
+handoff_block_tse_top_stall_flag = tse_stripe_spares
 HANDOFF_THREADS = 4
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA ?= sta -no_splash -exit
@@ -61,6 +64,7 @@ handoff_lefs_tse_top_pixel_mask = $(handoff_lefs_tse_top)
 handoff_lefs_tse_stripe_spares = $(handoff_lefs_tse_stripe)
 handoff_lefs_tse_top_spares = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF)/tse_stripe_spares/tse_stripe_spares.lef
+handoff_lefs_tse_top_stall_flag = $(handoff_lefs_tse_top_spares)
 
 # macro views of a level at a mode and corner
 handoff_libs_tse_stripe = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(2)).lib
@@ -70,13 +74,15 @@ handoff_libs_tse_top_pixel_mask = $(call handoff_libs_tse_top,$(1),$(2))
 handoff_libs_tse_stripe_spares = $(call handoff_libs_tse_stripe,$(1),$(2))
 handoff_libs_tse_top_spares = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call corner_suffix,$(2)).lib \
 	$(HANDOFF)/tse_stripe_spares/tse_stripe_spares_$(1)_$(2).lib
+handoff_libs_tse_top_stall_flag = $(call handoff_libs_tse_top_spares,$(1),$(2))
 cell_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc $(foreach corner,$(CORNERS),_$(mode)_$(corner).lib)))
 handoff_products = $(addprefix $(HANDOFF)/$(1)/$(1),_virus_activity.tcl _virus_activity.txt \
 	$(foreach rail,$(HANDOFF_RAILS),$(foreach map,$(HANDOFF_MAPS_$(1)),_$(rail)_$(map).png)) \
-	$(if $(filter $(SPARE_LEVELS),$(1)),_spare_map.csv _spare_clusters.csv))
+	$(if $(filter $(SPARE_LEVELS) tse_top_stall_flag,$(1)),_spare_map.csv _spare_clusters.csv) \
+	$(if $(filter tse_top_stall_flag,$(1)),_mask_changes.txt))
 
 # IR maps of each level, from runs/ir: the 1.0 levels before and after the
 # hot-spot work, the 1.1 top and the 1.2 levels on the 1.0 levels' scales
@@ -85,14 +91,16 @@ HANDOFF_MAPS_tse_top = before after
 HANDOFF_MAPS_tse_top_pixel_mask = eco
 HANDOFF_MAPS_tse_stripe_spares = spares
 HANDOFF_MAPS_tse_top_spares = spares
+HANDOFF_MAPS_tse_top_stall_flag = stall_flag
 
 # module name of a level's scripts, where it is not the level's
 handoff_design = $(if $(DESIGN_$(1)),DESIGN=$(DESIGN_$(1)) )
 
-.PHONY: handoff handoff-views views-vs-flat views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares
+.PHONY: handoff handoff-views views-vs-flat views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares \
+	views-vs-flat-tse_top_stall_flag
 handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 handoff: handoff-views $(foreach level,$(HANDOFF_LEVELS),$(call handoff_products,$(level))) views-vs-flat \
-	views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares
+	views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares views-vs-flat-tse_top_stall_flag
 
 # A level's stamp holds the sha256 of its final DEF and GDS and changes only
 # with them.
@@ -128,13 +136,19 @@ $(HANDOFF)/$(1)/$(1)_virus_activity.tcl $(HANDOFF)/$(1)/$(1)_virus_activity.txt 
 # IR maps
 $(foreach rail,$(HANDOFF_RAILS),$(foreach stage,$(HANDOFF_MAPS_$(1)),$(eval $(call handoff_map_rule,$(1),$(rail)_$(stage)))))
 
-# spare map: each cluster's place, and each spare cell's name, master and place
+# spare map: each cluster's place, and each spare cell's name, master and
+# place, with its use where a connection table names it
 $(HANDOFF)/$(1)/$(1)_spare_map.csv $(HANDOFF)/$(1)/$(1)_spare_clusters.csv &: $(HANDOFF)/stamps/$(1) scripts/spare_map.py \
-		$(filter-out $(HANDOFF)/%,$(handoff_lefs_$(1)))
+		$(filter-out $(HANDOFF)/%,$(handoff_lefs_$(1))) $(HANDOFF_USED_$(1))
 	mkdir -p $(HANDOFF)/$(1)
 	python3 scripts/spare_map.py --def $(HANDOFF_LAYOUT_$(1))/final.def $(addprefix --lef ,$(filter-out $(HANDOFF)/%,$(handoff_lefs_$(1)))) \
-	  --cells $(HANDOFF)/$(1)/$(1)_spare_map.csv --clusters $(HANDOFF)/$(1)/$(1)_spare_clusters.csv
+	  $(addprefix --used ,$(HANDOFF_USED_$(1))) --cells $(HANDOFF)/$(1)/$(1)_spare_map.csv --clusters $(HANDOFF)/$(1)/$(1)_spare_clusters.csv
 endef
+HANDOFF_USED_tse_top_stall_flag = flow/tse_top_stall_flag/connections.csv
+
+# the masks that the metal-only change touched, from the check's report
+$(HANDOFF)/tse_top_stall_flag/tse_top_stall_flag_mask_changes.txt: $(MASK_REPORT)
+	mkdir -p $(@D) && cp $< $@
 
 define handoff_map_rule
 $(HANDOFF)/$(1)/$(1)_$(2).png: $(wildcard runs/ir/$(1)_$(2).png)
@@ -176,7 +190,7 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/stamps/$(1) $(HANDOFF)/stamps/$(handoff_blo
 	$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff_gds.py --top $(HANDOFF_LAYOUT_$(1))/final.gds \
 	  --block $(HANDOFF_LAYOUT_$(handoff_block_$(1)))/final.gds --cell tse_stripe --out $$@
 endef
-$(foreach top,tse_top tse_top_pixel_mask tse_top_spares,$(eval $(call handoff_top_gds_rule,$(top))))
+$(foreach top,tse_top tse_top_pixel_mask tse_top_spares tse_top_stall_flag,$(eval $(call handoff_top_gds_rule,$(top))))
 
 # The partition's views against flat timing, at each mode and corner. The
 # views side reads the top's hand-off netlist, parasitics and constraints
@@ -227,13 +241,15 @@ $(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(handoff_flat
 	  --layouts $(foreach level,$(handoff_block_$(2)) $(2),$(HANDOFF_LAYOUT_$(level))/final.def)
 endef
 
-# The 1.1 and 1.2 tops' runs and reports stand beside the 1.0 top's.
-HANDOFF_TOPS = tse_top tse_top_pixel_mask tse_top_spares
+# The 1.1, 1.2 and 1.3 tops' runs and reports stand beside the 1.0 top's.
+HANDOFF_TOPS = tse_top tse_top_pixel_mask tse_top_spares tse_top_stall_flag
 handoff_flat_tse_top = $(HANDOFF)/flat
 handoff_flat_tse_top_pixel_mask = $(HANDOFF)/flat_tse_top_pixel_mask
 handoff_flat_tse_top_spares = $(HANDOFF)/flat_tse_top_spares
+handoff_flat_tse_top_stall_flag = $(HANDOFF)/flat_tse_top_stall_flag
 $(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_run,$(mode),$(corner),$(top))))))
 $(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner),$(top))))))
 $(eval $(call views_vs_flat_rule,views-vs-flat,tse_top,$(HANDOFF)/views_vs_flat.txt))
 $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_pixel_mask,tse_top_pixel_mask,$(HANDOFF)/views_vs_flat_tse_top_pixel_mask.txt))
 $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_spares,tse_top_spares,$(HANDOFF)/views_vs_flat_tse_top_spares.txt))
+$(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_stall_flag,tse_top_stall_flag,$(HANDOFF)/views_vs_flat_tse_top_stall_flag.txt))

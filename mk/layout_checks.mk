@@ -133,7 +133,8 @@ ir-between-levels:
 # on those, so that the two maps of a pair compare; IR_SCALE=own gives a run
 # its own range instead. The layout is the one that the run itself wrote,
 # where it is there, and otherwise the level's final DEF. The release 1.1
-# top and the release 1.2 levels draw on the 1.0 levels' scales, as in
+# top, the release 1.2 levels and the release 1.3 top draw on the 1.0
+# levels' scales, as in
 # make ir-maps IR_LEVELS=tse_top_pixel_mask IR_LABEL=eco IR_RUN=NAME
 IR_RUN ?=
 IR_RUN_tse_stripe ?= $(IR_RUN)
@@ -141,6 +142,7 @@ IR_RUN_tse_top ?= $(IR_RUN)
 IR_RUN_tse_top_pixel_mask ?= $(IR_RUN)
 IR_RUN_tse_stripe_spares ?= $(IR_RUN)
 IR_RUN_tse_top_spares ?= $(IR_RUN)
+IR_RUN_tse_top_stall_flag ?= $(IR_RUN)
 IR_LABEL ?= before
 IR_LEVELS ?= tse_stripe tse_top
 IR_RAILS ?= VDD VSS
@@ -152,6 +154,7 @@ IR_DIR_tse_top ?= build/signoff/tse_top/ir
 IR_DIR_tse_top_pixel_mask ?= build/signoff/tse_top_pixel_mask/ir
 IR_DIR_tse_stripe_spares ?= build/signoff/tse_stripe_spares/ir
 IR_DIR_tse_top_spares ?= build/signoff/tse_top_spares/ir
+IR_DIR_tse_top_stall_flag ?= build/signoff/tse_top_stall_flag/ir
 IR_DEF_tse_stripe ?= $(firstword $(wildcard $(IR_DIR_tse_stripe:%/ir=%/layout/final.def)) $(FINAL_DEF_tse_stripe))
 IR_DEF_tse_top ?= $(firstword $(wildcard $(IR_DIR_tse_top:%/ir=%/layout/final.def)) $(FINAL_DEF_tse_top))
 IR_DEF_tse_top_pixel_mask ?= $(firstword $(wildcard $(IR_DIR_tse_top_pixel_mask:%/ir=%/layout/final.def)) \
@@ -160,15 +163,19 @@ IR_DEF_tse_stripe_spares ?= $(firstword $(wildcard $(IR_DIR_tse_stripe_spares:%/
 	build/tse_stripe_spares/final.def)
 IR_DEF_tse_top_spares ?= $(firstword $(wildcard $(IR_DIR_tse_top_spares:%/ir=%/layout/final.def)) \
 	build/tse_top_spares/final.def)
+IR_DEF_tse_top_stall_flag ?= $(firstword $(wildcard $(IR_DIR_tse_top_stall_flag:%/ir=%/layout/final.def)) \
+	build/tse_top_stall_flag/final.def)
 IR_LEFS_tse_stripe ?= $(CHECK_LEFS_tse_stripe)
 IR_LEFS_tse_top ?= $(CHECK_LEFS_tse_top)
 IR_LEFS_tse_top_pixel_mask ?= $(CHECK_LEFS_tse_top)
 IR_LEFS_tse_stripe_spares ?= $(CHECK_LEFS_tse_stripe)
 IR_LEFS_tse_top_spares ?= $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(CHECK_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/tse_stripe_spares/views/tse_stripe.lef
+IR_LEFS_tse_top_stall_flag ?= $(IR_LEFS_tse_top_spares)
 IR_SCALE_LEVEL_tse_top_pixel_mask ?= tse_top
 IR_SCALE_LEVEL_tse_stripe_spares ?= tse_stripe
 IR_SCALE_LEVEL_tse_top_spares ?= tse_top
+IR_SCALE_LEVEL_tse_top_stall_flag ?= tse_top
 ir_scale_option = $(if $(filter save,$(IR_SCALE)),--save-scale $(IR_SCALE_FILE),$(if $(filter saved,$(IR_SCALE)),--scale-file $(IR_SCALE_FILE) \
 	$${scale_level:+--scale-level $$scale_level}))
 ir_map_inputs = def="$(IR_DEF_$(1))"; lefs="$(addprefix --lef ,$(IR_LEFS_$(1)))"; run="$(IR_RUN_$(1))"; \
@@ -183,6 +190,7 @@ ir-maps:
 	    tse_top_pixel_mask) $(call ir_map_inputs,tse_top_pixel_mask);; \
 	    tse_stripe_spares) $(call ir_map_inputs,tse_stripe_spares);; \
 	    tse_top_spares) $(call ir_map_inputs,tse_top_spares);; \
+	    tse_top_stall_flag) $(call ir_map_inputs,tse_top_stall_flag);; \
 	    *) echo "FAIL ir maps: no level $$level"; exit 1;; \
 	  esac; \
 	  [ -n "$$run" ] || { echo "FAIL ir maps: name the sign-off run of $$level, as IR_RUN=NAME or IR_RUN_$$level=NAME"; exit 1; }; \

@@ -28,7 +28,16 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--cells", required=True)
     parser.add_argument("--clusters", required=True)
+    parser.add_argument("--used", help="connection table of a metal-only change")
     args = parser.parse_args()
+
+    # the use of each spare that the change connected
+    uses = {}
+    if args.used:
+        rows = [line for line in open(args.used) if line.strip() and not line.lstrip().startswith("#")]
+        for row in csv.DictReader(rows):
+            if row["instance"].startswith("spare_"):
+                uses[row["instance"]] = row["use"]
 
     masters = sizes(args.lef)
     text = open(args.def_file).read()
@@ -83,9 +92,14 @@ def main():
 
     with open(args.cells, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["cluster", "instance", "master", "x_um", "y_um", "orientation"])
+        writer.writerow(["cluster", "instance", "master", "x_um", "y_um", "orientation"] + (["use"] if args.used else []))
         for cluster, name, master, x, y, orient in sorted(cells):
-            writer.writerow([cluster, name, master, f"{x:.2f}", f"{y:.2f}", orient])
+            writer.writerow([cluster, name, master, f"{x:.2f}", f"{y:.2f}", orient]
+                            + ([uses.get(name, "")] if args.used else []))
+    missing = sorted(set(uses) - {cell[1] for cell in cells})
+    if missing:
+        print(f"FAIL spare map: {missing[0]} of the connection table is no spare cell of the layout")
+        return 1
     with open(args.clusters, "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["cluster", "x_um", "y_um", "width_um", "height_um", "cells", "register_clock_net"])
@@ -94,7 +108,8 @@ def main():
             members = sum(1 for cell in cells if cell[0] == cluster)
             writer.writerow([cluster, f"{(x0 + x1) / 2:.2f}", f"{(y0 + y1) / 2:.2f}", f"{x1 - x0:.2f}",
                              f"{y1 - y0:.2f}", members, clocks.get(cluster, "")])
-    print(f"spare map: {len(boxes)} clusters, {len(cells)} spare cells")
+    print(f"spare map: {len(boxes)} clusters, {len(cells)} spare cells"
+          + (f", {len(uses)} used by the connection table" if args.used else ""))
     return 0
 
 
