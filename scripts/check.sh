@@ -40,12 +40,13 @@ signoff_early() {
 }
 
 # The layout runs beside the function checks, on eight threads of its own:
-# both levels, then the release 1.1 ECO on the top and the release 1.2
-# spare cells on the 1.0 partition and the 1.1 top. A stage that fails
-# leaves the later ones unbuilt, and each fails its step.
+# both levels, then the release 1.1 ECO on the top, the release 1.2 spare
+# cells on the 1.0 partition and the 1.1 top, and the release 1.3 change
+# in metal on the 1.2 top. A stage that fails leaves the later ones
+# unbuilt, and each fails its step.
 layout_job() {
   local stage
-  for stage in "layout:route views" "eco-layout:eco" "spares-layout:spares"; do
+  for stage in "layout:route views" "eco-layout:eco" "spares-layout:spares" "stall-layout:stall-flag"; do
     make ${stage#*:} THREADS=8 > "build/check/${stage%%:*}.log" 2>&1
     echo $? > "build/check/${stage%%:*}.status"
     [ "$(cat "build/check/${stage%%:*}.status")" = 0 ] || return 1
@@ -61,24 +62,29 @@ step cases make check-cases
 step unit make unit
 step bist-resets make bist-resets
 step function-tse_stripe signoff_function tse_stripe
-step function-tse_top signoff_function tse_top
 step eco-model make eco-model-test
 step eco-cases make eco-check-cases
-step function-tse_top_pixel_mask signoff_function tse_top_pixel_mask
-step eco-bench make eco-bench
+step stall-model make stall-model-test
+step stall-cases make stall-check-cases
+step function-tse_top_stall_flag signoff_function tse_top_stall_flag
+step stall-bench make stall-bench
 step layout layout_result layout
 step route scripts/check_route.sh tse_stripe tse_top
 step eco-layout layout_result eco-layout
 step eco-route scripts/check_route.sh tse_top_pixel_mask
 step spares-layout layout_result spares-layout
 step spares-route scripts/check_route.sh tse_stripe_spares tse_top_spares
+step stall-layout layout_result stall-layout
+step stall-route scripts/check_route.sh tse_top_stall_flag
 step floorplan make check-floorplan
 step early-tse_stripe signoff_early tse_stripe
 step early-tse_top signoff_early tse_top
 step equivalence make equivalence EQUIVALENCE_STAGE=6_final
 step eco-equivalence make equivalence-tse_top_pixel_mask EQUIVALENCE_STAGE=6_final
 step spares-equivalence make equivalence-tse_stripe_spares equivalence-tse_top_spares EQUIVALENCE_STAGE=6_final
+step stall-equivalence make equivalence-tse_top_stall_flag
 step spare-check make spare-check
+step stall-spare-check make spare-check SPARE_CHECK_LEVELS=tse_top_stall_flag SPARE_CHECKS=build/check/spare-check-stall
 step gatesim make gatesim
 step layout-checks make hold-buffers tm2-spacing flat-timing
 

@@ -1,9 +1,9 @@
 #!/bin/bash
 # Builds both levels to GDS and hand-off views, the release 1.1 ECO on the
-# top's routed database and the release 1.2 spare cells on the 1.0
-# partition's and the 1.1 top's, runs the sign-off command on all five, and
-# the project's own checks on each. It ends with a line of counts, and fails
-# if anything failed.
+# top's routed database, the release 1.2 spare cells on the 1.0 partition's
+# and the 1.1 top's, and the release 1.3 change in metal on the 1.2 top,
+# runs the sign-off command on all six, and the project's own checks on
+# each. It ends with a line of counts, and fails if anything failed.
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-logs
 passed=0
@@ -28,6 +28,7 @@ step() {
 step layout make route views THREADS=8
 step eco make eco THREADS=8
 step spares make spares THREADS=8
+step stall-flag make stall-flag THREADS=8
 step views make -j 3 handoff-views pictures THREADS=4
 # RELEASE=1 holds every level to the release bars, where nothing may be open
 release=()
@@ -39,6 +40,7 @@ step signoff-tse_top signoff run signoff/tse_top.toml -j 8 "${release[@]}"
 step signoff-tse_top_pixel_mask signoff run signoff/tse_top_pixel_mask.toml -j 8 "${release[@]}"
 step signoff-tse_stripe_spares signoff run signoff/tse_stripe_spares.toml -j 8 "${release[@]}"
 step signoff-tse_top_spares signoff run signoff/tse_top_spares.toml -j 8 "${release[@]}"
+step signoff-tse_top_stall_flag signoff run signoff/tse_top_stall_flag.toml -j 8 "${release[@]}"
 
 step handoff make -j 3 handoff
 step equivalence make equivalence EQUIVALENCE_STAGE=6_final
@@ -51,6 +53,12 @@ step eco-bench make eco-bench
 step eco-checks make eco-checks
 step spares-equivalence make equivalence-tse_stripe_spares equivalence-tse_top_spares EQUIVALENCE_STAGE=6_final
 step spares-checks make spares-checks
+step stall-equivalence make equivalence-tse_top_stall_flag
+step stall-model make stall-model-test
+step stall-cases make stall-check-cases
+step stall-bench make stall-bench
+step stall-checks make stall-checks
+step mask-changes-test make mask-changes-test
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${names[*]}"
