@@ -412,16 +412,23 @@ The top's registers are reached with target 5.
      - REVISION
      - constant
      - read
-     - 0x0001 in release 1.1 (0 in release 1.0, where the address is
-       unused)
+     - 0x0002 in release 1.3 (0x0001 in releases 1.1 and 1.2, 0 in release
+       1.0, where the address is unused)
+   * - 0x06
+     - INPUT_STALL
+     - 0
+     - read, cleared by the read
+     - bit 0: the top has held off an offered beat (ev_valid high, ev_ready
+       low) since the read that last reported this register (release 1.3;
+       the address is unused and reads 0 before)
    * - 0x08 to 0x0B
      - MASK0 to MASK3
      - 0
      - read, write
      - hot-pixel mask entry: bits 6:0 x, bits 13:7 y, bit 15 enable
 
-Unused bits read 0. Addresses 0x06, 0x07 and 0x0C to 0xFF read 0 and
-ignore writes, and so do writes to the read-only registers.
+Unused bits read 0. Addresses 0x07 and 0x0C to 0xFF read 0 and ignore
+writes, and so do writes to the read-only registers and to INPUT_STALL.
 
 STATUS bit 0 (BIST running) is set by the write that starts the BIST and
 cleared when ev_ready rises after the BIST. Bit 1 (BIST done) is set in
@@ -431,6 +438,33 @@ or a core reset. A write to CONTROL while a BIST runs is ignored.
 The MASK registers are cleared by a core reset, and only by it. A ring
 reset and a BIST leave them as they are, as they leave every configuration
 register.
+
+Input stall
+-----------
+
+INPUT_STALL bit 0 is set at the end of every clk cycle in which ev_valid
+is high and ev_ready is low. A ring read of the register clears it in the
+clk cycle in which the core captures the read data, the capture cycle, and
+a stall in that cycle sets it again, so every stall is reported by exactly
+one read: the first whose capture cycle ends after the stall's cycle. A
+core reset clears the bit and holds it clear while it lasts, and a ring
+reset and a BIST leave it. Beats offered during a BIST, or after a core
+reset while ev_ready is still low, set it as any other stall does. A dropped frame is not performed and clears nothing.
+
+The capture cycle follows the read frame's end. Let E be the rising edge
+of ring_clk that first samples ring_sel low after the accepted frame. The
+read data is captured at the third or fourth rising edge of clk after E,
+as the request synchronizer resolves, or up to five edges later while an
+access of the BIST sequencer holds the register bus. A stall in a cycle
+that ends at or before the second clk edge after E is reported by this
+read, and a stall in a cycle that ends after the fourth edge after E (the
+ninth during a BIST) by the next read. A stall between the two may be
+reported by either read, but by exactly one.
+
+The flag travels in the response word of the next frame. If a ring reset
+lands between the capture and that response word, the word is lost, and
+the stalls that it reported are lost with it, since the read cleared the
+flag.
 
 Hot-pixel mask
 --------------

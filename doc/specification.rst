@@ -713,6 +713,17 @@ cleared when ev_ready rises after the BIST; bit 1 (BIST done) is set at the
 same time and cleared by the next start or a core reset. A CONTROL write
 during a BIST is ignored.
 
+Release 1.1 adds REVISION at 0x05 and MASK0 to MASK3 at 0x08 to 0x0B
+(interface, Top registers). Release 1.3 sets REVISION to 0x0002 and adds
+INPUT_STALL at 0x06, a flag that the top held the sensor off. Its bit 0 is
+set at the end of every clk cycle in which ev_valid is high and ev_ready
+is low, and is cleared by the read of 0x06 whose data u_cfg captures, in
+that same cycle. A stall in the capture cycle wins over the clear, so each
+stall is reported by exactly one read. A core reset clears the flag, a
+ring reset and the BIST leave it, and writes to 0x06 are ignored. STATUS
+keeps its 1.2 bits, and the event rate and latency do not change. The
+interface gives the window in which the capture cycle falls.
+
 A register write takes effect for slots that start after the write reaches
 the partition; for a slot in flight during the write the order is free.
 
@@ -1041,3 +1052,35 @@ The partition's cells lie in narrow channels between SRAM columns, which
 take more clusters than an open area of the same size: 37 planned, and 3
 more where legalization left a cell beyond 200 um. REVISION stays 0x0001
 in release 1.2, since no register, port or cycle changes.
+
+Release 1.3 is the first change in metal alone, made at the top on these
+spares. A table of connections (instance, pin, net), derived from the
+difference between the 1.2 and 1.3 RTL, moves spare inputs from their tie
+cells to functional nets and is the one list of used spares. No cell is
+added, removed, moved or resized. The change uses 15 spares of clusters 13,
+01, 04 and 15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place
+     - Spares used
+   * - 13
+     - by the ev_valid input buffer
+     - the INPUT_STALL register (sdfrbpq_1), with inv_2, and2_2, mux2_2 and
+       or2_2 for its next state and buf_4 toward the read data
+   * - 01
+     - by u_cfg's read decode
+     - nand2_2 and nor2_2 (two each) for the read of 0x06, and2_2 and or2_2
+       for read-data bits 0 and 1, buf_4 toward the register
+   * - 04
+     - on the ev_ready register's route west
+     - buf_4, so that the register drives no more wire
+   * - 15
+     - among u_cfg's busy and cycle registers
+     - buf_4 for the register's core reset
+
+The register is stitched into top scan chain 12 between
+u_ev_in.skid_data[0][53] and u_ev_in.pin_data[48], which then holds 860
+registers.

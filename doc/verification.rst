@@ -1410,12 +1410,404 @@ Not checked in 1.1
   the interface leaves free.
 * That a masked event waits for room in the queues that it would fill
   unmasked. The dispatch check gives only the cycle by which a step must be
-  taken, and with that wait removed every run passes.
+  taken, and with that wait removed every run passes. This stayed open in
+  1.2 and is closed in 1.3 (Queue room and test mode below).
 * The mask on events in test mode, where the specification leaves
   functional operation open. With the dispatcher ignoring the mask while
-  test_mode is high, every run passes.
+  test_mode is high, every run passes. This stayed open in 1.2 and is
+  closed in 1.3 for beats of masked events alone (Queue room and test mode
+  below).
 * The time entries and dispatch cycles in sign-off's bench check, its
   gate-level runs and its mutants, which have no dispatch check and see the
   ports alone. ``make eco-bench`` runs the dispatch check, in CI and in
   ``make signoff``.
 
+Release 1.3: input-stall flag
+=============================
+
+Release 1.2 adds spare cells and changes no function, so it keeps the
+testbench, model and case files of release 1.1. Release 1.3 adds
+INPUT_STALL at the top's address 0x06 and sets REVISION to 0x0002
+(*hallway-tse interface*, section Input stall). Its sources are those of
+release 1.1 with the patches of ``eco/stall_flag`` applied after 1.1's, in
+the order RTL, model, testbench and cases, to a copy in
+``build/tse_top_stall_flag/src`` (``make stall-src``). The model reads
+REVISION as 0x0002 and INPUT_STALL as 0, because the flag depends on cycle
+timing that the model does not keep. The testbench therefore ignores the
+case file's value in every read of 0x06 and judges the read by its own
+monitor of the pins.
+
+``make stall-bench`` runs the fourteen runs of the 1.3 design file from the
+project's root, ``make stall-model-test`` runs the model's 19 tests and
+``make stall-check-cases`` regenerates the case files and compares them
+with the patched ones. The bench is built from the patched ``tb/files.f``,
+so it holds the dispatch check. Of the model's tests, test_mask_registers
+now reads 0x06 as 0 after a write, and test_test_mode_masked_beats is new
+(Queue room and test mode below).
+
+.. list-table:: Runs of the 1.3 design file, figures of the last make stall-bench
+   :header-rows: 1
+   :widths: 42 58
+
+   * - +test
+     - Note
+   * - workload, halo,timebase, backpressure, toggle, time, bist,
+       handshake, arithmetic, resets, random and the mask run
+     - as in 1.1
+   * - ring,mask_regs
+     - REVISION reads 0x0002. The reads of 0x06 in mask_regs, after reset
+       and after a write to it, are judged by the monitor.
+   * - stall_flag,stall_window
+     - the flag. stall_flag judged 39 reads, 10 of them 1, and
+       stall_window 241 reads, 90 of them 1.
+   * - mask_room,mask_test_events
+     - the two gaps of 1.1. mask_room judged 246 of its 270 masked events
+       against queue room.
+
+Stall monitor
+-------------
+
+The monitor counts a stall at every rising edge of clk at which rst_n is
+high, ev_valid is high and ev_ready is low. It follows the ring frames at
+the pins, and takes a frame of exactly 28 bits that reads target 5 at 0x06
+as a read of the flag, whose value comes in the response word of the next
+frame. A read's capture lies between its earliest edge, the second clk
+edge after the ring_clk edge that first samples ring_sel low after the
+frame, and its latest edge, the last clk edge before the next frame
+starts. Each read is judged against the stalls since the last clear:
+
+* A read of 1 fails unless a stall lies after the last clear and before
+  its latest edge. The stalls up to the first such one count as reported.
+* A read of 0 fails when a stall after the last clear lies before its
+  earliest edge, since no read would then report it.
+* Bits 15:1 must read 0.
+
+Every stall is therefore reported by exactly one read. A stall inside a
+read's capture window may go to that read or to the next, which is what
+the interface allows for its narrower window. A core reset is taken as a
+clear at some edge from the release of rst_n to the fourth clk edge at or
+after it.
+
+A read whose report can be lost is not judged, and neither is any later
+read until the next core reset. This is so for a ring reset between the
+read and its response word, a core reset after the read frame and before
+the next frame starts, and a next frame shorter than 19 bits. A 28-bit read
+whose response word reports it dropped counts as no read. Each case prints
+the reads judged, the reads of 1, the reads with a stall inside their
+window, the stall cycles and the reads not judged.
+
+Two checks apply to every performed read at the pins in every case. The
+top's STATUS must have bits 15:3 at 0, and REVISION must read 0x0002.
+
+Stall cases
+-----------
+
+The stall_flag and stall_window cases each begin with a procedure of the
+testbench, then reset both sides and play their case files. In these
+procedures a process of the testbench drives the event pins. Held off, the
+sensor offers a time
+beat in every cycle in which ev_ready is low, so it stalls in each of them
+and never transfers. A single stall is ev_valid high for one cycle while
+ev_ready is low, in a BIST started for it where ev_ready is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Property
+     - Case
+     - Testbench action
+   * - 0 after a core reset
+     - stall_flag
+     - REVISION, INPUT_STALL (0) and STATUS (0x0004) are read first, and
+       INPUT_STALL again after the core reset below.
+   * - a stall sets it, the read that reports it clears it, the next read
+       returns 0
+     - stall_flag
+     - a single stall, then reads of 1 and 0. Again with a STATUS read
+       between the stall and the reads, which must give 0x0001 or 0x0006.
+   * - a stall in the capture cycle is reported by the next read
+     - stall_window, stall_flag
+     - stall_window places one stall at each of the 90 clk edges after the
+       end of a read of 0x06, inside a BIST, and reads again after each.
+       In the last run the stall at the first edge went to the read before
+       it and the 89 others to the next read. In stall_flag the sensor is
+       held off through a read and its crossing, and that read and the next
+       both give 1, the one after 0.
+   * - a sensor that raises ev_valid only with ev_ready high leaves 0
+     - stall_flag
+     - A sensor offers random events in every cycle with ev_ready high and
+       none otherwise. 12 reads during it and one after it must give 0.
+       ev_ready must be low in at least 1,000 of its cycles (2,014 in the
+       last run).
+   * - a dropped read frame clears nothing
+     - stall_flag
+     - After a single stall, a read of 0x06 one bit short (27 bits) and one
+       bit long (29 bits), each of which must be reported dropped, then
+       reads of 1 and 0.
+   * - a ring reset leaves it
+     - stall_flag
+     - a single stall, a ring reset, reads of 1 and 0
+   * - a BIST leaves it
+     - stall_flag
+     - The sensor is held off through a core reset and the clearing after
+       it. A BIST follows, then reads of 1 and 0.
+   * - a core reset clears it
+     - stall_flag
+     - a single stall, a core reset, a read of 0 and REVISION
+   * - writes to 0x06 change nothing
+     - stall_flag, mask_regs
+     - After a single stall, writes of 0x0000 and 0xFFFE, then reads of 1
+       and 0. With no stall, writes of 0x0001 and 0xFFFF and a read of 0.
+       A write to REVISION, which still reads 0x0002. The case files of
+       stall_flag and mask_regs write 0x06 too.
+   * - STATUS as in 1.2
+     - stall_flag, bist, every run
+     - The BIST procedure of the *hallway-tse integration notes*, section
+       Memory BIST, with the sensor held off throughout. STATUS must read
+       0x0001 until it reads 0x0006 (10 polls in the last run), then
+       INPUT_STALL gives 1 and 0. The bits 15:3 check covers the bist
+       run's STATUS reads, whose BIST starts with beats held off.
+   * - REVISION reads 0x0002
+     - every run
+     - the REVISION check, with reads in ring, mask_regs, stall_flag and
+       stall_window
+
+The stall_flag case file holds feat_ready low for 2,500 cycles under 600
+beats, so that the beats wait at the pins, and reads 0x06 twice after
+them. It then reads STATUS, INPUT_STALL and REVISION, writes 0x06 and
+REVISION, and reads STATUS and INPUT_STALL after a BIST. The monitor
+judges each of these reads.
+
+Queue room and test mode
+------------------------
+
+To the latest cycle of 1.1 the dispatch check now adds an earliest one.
+It learns a full level for each queue, the lowest level (entries and a
+push on its way) at which an unmasked event for that queue alone waited
+past its earliest cycle. A step, masked or not, that is taken while a
+queue that it fills, or would fill unmasked, is at that level or above
+fails, and a masked lane 0 ahead of a valid lane 1 must see a cycle with
+room before lane 1 is taken. A masked event counts as judged against room
+once the levels of all its queues are known. The specification gives no
+queue depth, so the level is the dispatcher's own.
+
+The mask_room case keeps stripe 2's queue full with bursts at the full
+rate, and masks two pixels of that stripe, (80, 40) and (70, 90). Their
+events reach the dispatcher while the queue has no room: in lane 0 ahead
+of an event of stripe 0, in lane 1, and alone beside an invalid lane.
+
+The mask_test_events case sets four entries in func mode, with traffic at
+their pixels, and then offers 48 beats in test mode (test_mode 1,
+scan_en 0). Every valid event in them is masked: both lanes, lane 0 beside
+an invalid lane 1, or lane 1 beside an invalid lane 0, with random bits in
+the invalid lane and the timestamp of the last event. No beat then needs a
+time entry, so the dispatcher must push nothing. Back in func mode every
+weight and setting is written again, and traffic at the four pixels must
+give the model's features, which an own event or a pixel or halo write
+leaked in test mode would change. The specification leaves functional
+operation in test mode open. The model accepts a beat there only in this
+form, every valid event masked for certain and no time entry needed, and
+refuses any other, which test_test_mode_masked_beats checks.
+
+Faults in the 1.3 RTL
+---------------------
+
+Each fault below was put into a copy of the 1.3 RTL, and the bench built
+from the patched ``tb/files.f`` ran all fourteen runs. The runs that hold
+none of the failing cases passed. None of the copies is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Fault
+     - Failing cases
+     - First message
+   * - flag not cleared by the read
+     - stall_flag
+     - ``INPUT_STALL read 1 with no stall since the last clear (edges 6012
+       to 6095), its capture at edges 6317 to 8931``
+   * - stall in the capture cycle lost, the clear winning
+     - stall_window
+     - ``INPUT_STALL read 0 with the stall at clk edge 59122 not reported,
+       last clear at edges 59122 to 59122, this capture at edges 59426 to
+       59509``
+   * - flag cleared by writes to 0x06 as well
+     - stall_flag
+     - ``INPUT_STALL read 0 with the stall at clk edge 22397 not reported,
+       last clear at edges 21715 to 21798, this capture at edges 23239 to
+       23322``
+   * - REVISION 0x0001
+     - ring, mask_regs, stall_flag
+     - ``REVISION read 0001, expected 0002``
+   * - flag cleared by a ring reset
+     - stall_flag
+     - ``INPUT_STALL read 0 with the stall at clk edge 19921 not reported,
+       last clear at edges 19543 to 19626, this capture at edges 20512 to
+       20595``
+   * - flag held clear while the BIST runs
+     - stall_flag
+     - ``INPUT_STALL read 0 with the stall at clk edge 5780 not reported,
+       last clear at edges 5403 to 5486, this capture at edges 6012 to
+       6095``
+   * - flag in STATUS bit 3
+     - bist, stall_flag
+     - ``top STATUS read 0009, bits 15:3 must be 0``
+   * - flag set on ev_valid whatever ev_ready is
+     - stall_flag
+     - ``INPUT_STALL read 1 with no stall since the last clear (edges 832
+       to 915), its capture at edges 1747 to 1829``
+   * - flag kept by a core reset
+     - stall_flag
+     - ``INPUT_STALL read 1 with no stall since the last clear (edges 21218
+       to 21221), its capture at edges 21715 to 21798``
+   * - masked event taken without room in its queues
+     - mask_time, mask_room
+     - ``dispatch: masked event x70 y90 t4339 of beat 8879ad468879ebce
+       taken with queue 2 at level 8, at which a step for that queue alone
+       waited`` (mask_room)
+   * - mask ignored in test mode, gated at the dispatcher's mask inputs
+     - mask_test_events
+     - ``stripe 0 beat 12 (expect.hex beat 48): got last 0 data
+       0000000000609ce5, expected last 0 data 00000002f260a8e4``
+
+The stall in the capture cycle is lost only in the stall_window sweep, and
+stall_flag passes with that fault. With each of the other faults the
+directed reads of stall_flag fail too, just after the monitor.
+
+Checks of the metal change
+--------------------------
+
+The change is made on the routed 1.2 top with spare cells alone, and the
+connection table ``flow/tse_top_stall_flag/connections.csv`` is the one
+list of the spares that it uses. Each row gives a spare instance, a pin,
+the pin's net after the change and the spare's use, and for a spare
+register the RTL register that it implements. The checks that took every
+``spare_`` cell out in release 1.2 read the table, and take out only the
+unused spares and say how many.
+
+* The spare check (``make spare-check``) holds each row to the netlist and
+  each used spare to a kind that serves its use. A spare output that drives
+  a net that the table does not list fails, as does a spare tie cell that
+  ties a cell other than a spare. Every other spare input must still be on
+  its tie cell, and a used register must be on a scan chain.
+* The chain check of ``make scan-shift`` counts a used register as a
+  functional one, which must be on a chain.
+* The hold-buffer share counts a used spare as a functional cell, and a
+  row of use hold as a hold buffer.
+* Equivalence keeps the used spares and the tie and clock cells that feed
+  them, and renames the used register to the name of its RTL register in
+  the synthesized netlist (spare_13_flop_0 to
+  ``u_cfg.input_stall$_DFF_PP0_``), so that the proof pairs the two that
+  the table names. A name that the synthesized netlist lacks or holds more
+  than once fails.
+* The spare coverage counts used spares as placed cells and is reported
+  over the spares that remain. A cluster whose logic cells are all used
+  covers nothing.
+
+Each rule was seen failing once on a hand-edited netlist or table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Edit
+     - Check
+     - Message
+   * - used register taken off its chain
+     - spare check, scan-shift
+     - ``FAIL used spare register spare_10_flop_0 is on no chain``
+   * - unused spare input moved to a functional net
+     - spare check
+     - ``spare_11_nand2_0/A is on net3277, driven by
+       u_ev_in.ev_ready$_DFF_PP0_/Q (sg13g2_sdfrbpq_1), not by a tie
+       cell``
+   * - row that the netlist does not match
+     - spare check
+     - ``spare_10_and2_0/A is on net3258 in the netlist, not on net3257``
+   * - spare output in use with no row
+     - spare check
+     - fails, naming the output and the net that it drives
+   * - row of use hold on a NAND
+     - hold buffers
+     - ``spare_10_nand2_1 is sg13g2_nand2_2, not a buffer``
+   * - row naming an instance that the layout lacks
+     - hold buffers
+     - fails, naming the instance
+   * - every logic cell of cluster 04 used
+     - spare coverage
+     - ``rebuffer3414 lies 214.0 um from the nearest cluster, over 200 um``
+   * - no table given
+     - equivalence
+     - refused (exit 3), with u_cfg.input_stall left unmatched
+   * - a used spare OR made an AND
+     - equivalence
+     - a difference (exit 1)
+   * - wrong RTL register name in the table
+     - equivalence
+     - fails before the proof, as the synthesized netlist holds no such
+       register
+
+``make stall-checks`` runs the 1.0 checks, the spare checks and the mask
+change list on the 1.3 layout against the 1.3 RTL. The figures below are
+those of its run on stall-2, and a later ``make spare-check`` and ``make
+spare-coverage`` on the same layout gave the same lines.
+
+.. list-table:: Checks of the 1.3 layout, run stall-2
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - spare check
+     - pass, 15 of 755 spares used (4 buffers, 10 logic cells, 1
+       register), 45 of the table's 45 rows as the netlist has them, 1,197
+       of 1,197 other spare inputs on tie cells
+   * - spare coverage
+     - pass over the 740 spares that remain, in 36 clusters, largest
+       distance 195.9 um against 200 um
+   * - scan-shift, tse_top
+     - pass, chain 12 holds 860 registers, one more than in 1.2, and 18,586
+       of 18,586 are chained
+   * - hold buffers, tse_top
+     - pass, 0.84% as in 1.2, no spare used as a hold delay
+
+``make mask-changes`` (``scripts/mask_changes.py``) compares the merged GDS
+of 1.2 and 1.3 layer by layer on the flattened top cell, and counts the
+shapes that only one of them holds. A change on a base layer fails, and a
+change above Metal4 is noted for an explanation. Labels are listed apart.
+``make mask-changes-test`` runs it on copies of the 1.2 GDS with one added
+box each. The copy with a box on GatPoly fails, the one on Metal2 passes
+with Metal2 listed, and the one on Metal5 passes with a note. The 1.2 GDS
+against itself passes with no layer changed, and a missing or cut-off file
+fails.
+
+Not checked in 1.3
+------------------
+
+* The capture window of the interface. The monitor lets a read's capture
+  fall anywhere up to the start of the next frame, later than the fourth
+  clk edge (ninth in a BIST) after the frame that the interface gives. Only
+  the stall_window sweep places stalls at the capture edge, for one phase
+  of ring_clk against clk (``+seed=1``) and inside a BIST.
+* Reads whose report may be lost, through a ring reset between the capture
+  and the response word, a core reset across the handshake or a short next
+  frame. Such a read is not judged, nor any read until the next core reset,
+  and the directed cases avoid all three.
+* Stalls while rst_n is low, which the monitor does not count because the
+  flag is held clear in reset.
+* A read frame dropped because the handshake is busy. Only frames of the
+  wrong length (27 and 29 bits) are sent as dropped reads.
+* Queue room beyond what the dispatcher shows. The rule is learned from the
+  dispatcher's behaviour, since the specification gives no queue depth, and
+  a masked event is judged only once a full level is known for its queues
+  (246 of 270 in mask_room, none in mask_test_events).
+* Queue room and the mask in sign-off's bench check, its gate-level runs
+  and its mutants. Only ``make stall-bench`` builds the dispatch check, from
+  ``tb/files.f``.
+* The mask on events in test mode beyond the model's reading of beats of
+  masked events alone, which the case depends on.
+* A mask gated before the dispatcher, where the dispatch check, judging the
+  dispatcher against its own mask inputs, stays quiet. Only the checks at
+  the ports catch it.
