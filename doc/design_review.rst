@@ -396,3 +396,61 @@ These were checked and found to hold: the tie cells' load and slew lie
 well inside their limits; spare registers outside every chain disturb
 neither scan shift nor test mode; the partition's LEF keeps its pins and
 blockages, because its abstract marks the occupied layers in full.
+
+Release 1.3: input-stall flag in metal
+======================================
+
+The plan for the first metal-only change, the input-stall flag at the top
+(interface, Input stall; specification, Spare cells), had the same review.
+It worked ordinary operation, limits and mode changes through the plan
+against the release's budgets, and found three faults.
+
+.. list-table:: Findings on the input-stall flag
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The chain check, the hold-buffer share and equivalence of release
+       1.2 take every ``spare_`` cell out. Equivalence then loses the flag
+       register and the spare gates of REVISION, so bit 1 at 0x05 reads 0
+       against the RTL's 1; the chain check breaks at the flag's SCD; and a
+       spare used as a hold delay drops out of the 2% count.
+     - high
+     - The connection table is the one list of used spares. The three
+       checks take out only the unused spares, count a used spare as a
+       functional cell and one used as a hold delay as a hold buffer, and
+       equivalence pairs the flag's spare register with its RTL register
+       by the table.
+     - equivalence, chain check, hold-buffer share and spare check on the
+       1.3 layout (``make stall-checks``); each seen failing on a
+       hand-edited netlist (test plan, Release 1.3)
+   * - T2
+     - A read followed by a write of 1 to clear loses the stalls between
+       the two. The clear lands at least 38 ring_clk cycles, about 297 clk
+       cycles, after the read captured the flag, so a stall in between sets
+       nothing new, the clear erases it and the next read returns 0.
+     - high
+     - The read that captures the flag clears it in the capture cycle,
+       and a stall in that cycle wins, so every stall is reported by
+       exactly one read.
+     - the stall_flag and stall_window runs: the reporting read clears,
+       a stall in the capture cycle goes to the next read, a dropped read
+       clears nothing
+   * - T3
+     - A stall flag in STATUS bit 3 would make STATUS read 0xE for a beat
+       offered during the BIST, so the BIST poll of the integration notes
+       (until STATUS reads 0x6) never ends, and the timing-free model could
+       not predict STATUS after traffic with back-pressure.
+     - medium
+     - The flag has its own register at 0x06, unused in 1.2, and STATUS
+       keeps its 1.2 bits. Its read terms join the top's side of the 1.1
+       read OR, so the partitions' read paths, the top's worst paths, keep
+       their gates. The testbench checks the flag against its own monitor
+       of the pins.
+     - the 1.1 and 1.2 STATUS and BIST cases on 1.3 (a fault that puts the
+       flag in STATUS bit 3 fails the bist run); the 1.3 sign-off's slack
