@@ -64,17 +64,15 @@
       "+test=workload +cases=build/tse_top_stall_flag/src/tests/cases",
       "+test=halo,timebase +cases=build/tse_top_stall_flag/src/tests/cases",
       "+test=backpressure +cases=build/tse_top_stall_flag/src/tests/cases",
-      "+test=toggle +cases=build/tse_top_stall_flag/src/tests/cases",
+      "+test=toggle,bist +cases=build/tse_top_stall_flag/src/tests/cases",
       "+test=time +cases=build/tse_top_stall_flag/src/tests/cases",
-      "+test=bist +cases=build/tse_top_stall_flag/src/tests/cases",
       "+test=handshake +cases=build/tse_top_stall_flag/src/tests/cases",
       "+test=arithmetic +cases=build/tse_top_stall_flag/src/tests/cases",
       "+test=resets +cases=build/tse_top_stall_flag/src/tests/cases",
       "+test=ring,mask_regs +cases=build/tse_top_stall_flag/src/tests/cases",
       "+test=random +cases=build/tse_top_stall_flag/src/tests/cases",
-      "+test=mask_pixels,mask_entries,mask_flow,mask_time,mask_resets,mask_test_mode +cases=build/tse_top_stall_flag/src/tests/cases",
-      "+test=stall_flag,stall_window +cases=build/tse_top_stall_flag/src/tests/cases",
-      "+test=mask_room,mask_test_events +cases=build/tse_top_stall_flag/src/tests/cases"
+      "+test=mask_pixels,mask_entries,mask_flow,mask_time,mask_resets,mask_test_mode,mask_room,mask_test_events +cases=build/tse_top_stall_flag/src/tests/cases",
+      "+test=stall_flag,stall_window +cases=build/tse_top_stall_flag/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

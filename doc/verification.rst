@@ -1437,8 +1437,8 @@ timing that the model does not keep. The testbench therefore ignores the
 case file's value in every read of 0x06 and judges the read by its own
 monitor of the pins.
 
-``make stall-bench`` runs the fourteen runs of the 1.3 design file from the
-project's root, ``make stall-model-test`` runs the model's 19 tests and
+``make stall-bench`` runs the twelve runs of the 1.3 design file from the
+project's root, twelve being sign-off's most, ``make stall-model-test`` runs the model's 19 tests and
 ``make stall-check-cases`` regenerates the case files and compares them
 with the patched ones. The bench is built from the patched ``tb/files.f``,
 so it holds the dispatch check. Of the model's tests, test_mask_registers
@@ -1451,18 +1451,18 @@ now reads 0x06 as 0 after a write, and test_test_mode_masked_beats is new
 
    * - +test
      - Note
-   * - workload, halo,timebase, backpressure, toggle, time, bist,
-       handshake, arithmetic, resets, random and the mask run
-     - as in 1.1
+   * - workload, halo,timebase, backpressure, toggle,bist, time,
+       handshake, arithmetic, resets and random
+     - as in 1.1, with toggle and bist in one run
    * - ring,mask_regs
      - REVISION reads 0x0002. The reads of 0x06 in mask_regs, after reset
        and after a write to it, are judged by the monitor.
    * - stall_flag,stall_window
      - the flag. stall_flag judged 39 reads, 10 of them 1, and
        stall_window 241 reads, 90 of them 1.
-   * - mask_room,mask_test_events
-     - the two gaps of 1.1. mask_room judged 246 of its 270 masked events
-       against queue room.
+   * - the mask run with mask_room,mask_test_events
+     - the 1.1 mask cases and the two gaps of 1.1. mask_room judged 246
+       of its 270 masked events against queue room.
 
 Stall monitor
 -------------
@@ -1614,7 +1614,8 @@ Faults in the 1.3 RTL
 ---------------------
 
 Each fault below was put into a copy of the 1.3 RTL, and the bench built
-from the patched ``tb/files.f`` ran all fourteen runs. The runs that hold
+from the patched ``tb/files.f`` ran all fourteen runs of the time, since
+merged into twelve. The runs that hold
 none of the failing cases passed. None of the copies is committed.
 
 .. list-table::
