@@ -344,6 +344,57 @@ without fill. Each run's record is named in the last column.
      - 0
      - 306,580
      - Release 1.2 spares
+   * - stripe-spares-signoff-2
+     - tse_stripe_spares
+     - the spare stage again (the same DEF, 56aec15749b2, with a new GDS),
+       whole sign-off, PASS
+     - +0.197
+     - 0
+     - +0.136
+     - 0, 617 nets rerouted
+     - 0
+     - 624,440
+     - Release 1.3 stall flag
+   * - stall-1
+     - tse_top_stall_flag
+     - metal stage, 13 spares; sign-off slack, electrical, frozen, equiv PASS
+     - +0.253
+     - 0
+     - +0.143
+     - 0, 32 nets rerouted
+     - 0
+     - 306,580
+     - Release 1.3 stall flag
+   * - stall-m4
+     - tse_top_stall_flag
+     - metal stage with Metal4 the top layer, stopped in detailed route
+     - --
+     - --
+     - --
+     - --
+     - 53 router
+     - --
+     - Release 1.3 stall flag
+   * - stall-2
+     - tse_top_stall_flag
+     - metal stage, 15 spares, to GDS
+     - +0.251 flow
+     - 0
+     - +0.143 flow
+     - 0, 36 nets rerouted
+     - 0
+     - 306,580
+     - Release 1.3 stall flag
+   * - stall-flag-signoff-1
+     - tse_top_stall_flag
+     - stall-2, whole sign-off, PASS
+     - +0.252
+     - 0
+     - +0.143
+     - 0, 37 nets rerouted
+     - 0
+     - 306,580
+     - Release 1.3 stall flag
 
 Records:
 
@@ -369,21 +420,24 @@ Records:
 * *Release 1.2: spare cells at both levels* (runs spares-1 to spares-9,
   stripe-spares-signoff-1, top-spares-signoff-1)
 * *Release 1.2*
+* *Release 1.3: input-stall flag in metal* (runs stall-1, stall-m4,
+  stall-2, stripe-spares-signoff-2, stall-flag-signoff-1)
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names, the release 1.1 top of
 mask-signoff-1, built on top-signoff-5's database, and the release 1.2
 levels of stripe-spares-signoff-1 and top-spares-signoff-1, built on
-stripe-signoff-6's and mask-signoff-1's databases; the whole sign-off ran
-on all five. An ECO's overflow is that of its incremental global route
+stripe-signoff-6's and mask-signoff-1's databases, and the release 1.3
+top of stall-flag-signoff-1, built on top-spares-signoff-1's database;
+the whole sign-off ran on all six. An ECO's overflow is that of its incremental global route
 (GRT-9010 in the stage's log, tracks over the adjusted capacities with the
 edges short of tracks in brackets), after the router has rerouted the
 changed nets and their neighbours. In mask-signoff-1 the repair on the
 extracted routes ran a second incremental session, which read the released
 routes back from their detailed wires as 3,802 tracks over (GRT-1276)
 and left 3,728 over on 2,183 edges, none short. The
-partition's spare stage stored no congestion marker at all (GRT-1279),
-which stands as 0.
+partition's spare stage and the 1.3 stage stored no congestion marker
+at all (GRT-1279), which stands as 0.
 Sign-off's slacks are at its slow corner with maximum RC; the DRC column
 counts the sign-off deck's markers where a whole sign-off ran, and the
 router's otherwise.

@@ -84,3 +84,20 @@ tse_top_spares,setup_slack_ns,0.251475
 tse_top_spares,synth_cells,11894
 tse_top_spares,timed_endpoints,12716
 tse_top_spares,wire_length_um,1.71957e+06
+tse_top_stall_flag,bench_cycles,44916
+tse_top_stall_flag,bench_event_rate_meps,125
+tse_top_stall_flag,bench_window_start_ns,200096
+tse_top_stall_flag,bench_window_stop_ns,264096
+tse_top_stall_flag,cell_area_um2,306577
+tse_top_stall_flag,core_area_um2,1.15643e+06
+tse_top_stall_flag,die_area_um2,8.86677e+06
+tse_top_stall_flag,excepted_endpoints,1280
+tse_top_stall_flag,exceptions,11
+tse_top_stall_flag,hold_slack_ns,0.142672
+tse_top_stall_flag,max_delays_ns,96.4
+tse_top_stall_flag,period_ns,6.4
+tse_top_stall_flag,power_mw,197.689
+tse_top_stall_flag,setup_slack_ns,0.251843
+tse_top_stall_flag,synth_cells,11933
+tse_top_stall_flag,timed_endpoints,12722
+tse_top_stall_flag,wire_length_um,1.72289e+06
