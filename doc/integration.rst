@@ -911,6 +911,93 @@ rail's taps carry 164.73 mA in all against 159.39 mA in 1.1 (3.4% more),
 and the largest tap 49.04 mA against 47.44 mA (``scripts/tap_currents.py``
 on top-spares-signoff-1).
 
+Release 1.3
+===========
+
+Release 1.3 makes the first change in metal alone, at the top, on the
+spare cells of release 1.2: the input-stall flag at 0x06 and REVISION
+0x0002 (interface, Input stall). Only the top changes, and the 1.3 top
+replaces the 1.2 top. The partitions are the 1.2 partitions, views and
+GDS as built. Every cell of the 1.2 top keeps its master and place, fill
+included, and ports, pins, pin order, outline and the supply grid's
+TopMetal1, TopMetal2 and their vias are those of 1.2 (sign-off's frozen
+check), so a chip that takes the 1.2 top can take the 1.3 top in its
+place.
+
+.. list-table:: Register changes from 1.2 to 1.3 (target 5)
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Address
+     - 1.2
+     - 1.3
+   * - 0x05
+     - REVISION, reads 0x0001
+     - REVISION, reads 0x0002
+   * - 0x06
+     - unused, reads 0, ignores writes
+     - INPUT_STALL: bit 0 set by a beat held off at the event pins,
+       cleared by the read that reports it; ignores writes
+
+STATUS and every other register keep their 1.2 bits and values, so the
+BIST procedure above is unchanged. A driver that polls INPUT_STALL should
+read it once per interval of interest and take a 1 as "the sensor was
+held off at least once since the last read"; the interface gives the
+window around a read in which a stall may go to that read or to the next.
+
+.. list-table:: Masks that change from 1.2 to 1.3 (``make mask-changes``)
+   :header-rows: 1
+
+   * - Layer
+     - Changed polygons
+   * - Metal2, Via1
+     - 252, 33
+   * - Metal3, Via2
+     - 147, 177
+   * - Metal4, Via3
+     - 69, 77
+   * - Metal5, Via4
+     - 36, 62
+
+No base layer, no Metal1 shape and no TopMetal layer changes, so a 1.3
+wafer needs the eight masks Metal2 to Metal5 and Via1 to Via4 on a 1.2
+base. Metal5 and Via4 carry the change's long nets, which the router put
+on Metal5 (record *Release 1.3: input-stall flag in metal*).
+
+.. list-table:: Views of release 1.3
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Folder under ``build/handoff/``
+     - Note
+   * - ``tse_top_stall_flag/``
+     - the 1.3 top, named ``tse_top_stall_flag*`` (the cell stays
+       ``tse_top``); its GDS holds the 1.2 partitions, its Liberty takes
+       the 1.2 partition's views, and its LEF equals the 1.2 top's
+   * - ``tse_top_stall_flag/tse_top_stall_flag_spare_map.csv``
+     - every spare cell of the top, as in 1.2, with a column use that
+       marks the 15 spares that 1.3 uses (logic, register or buffer)
+   * - ``tse_top_stall_flag/tse_top_stall_flag_mask_changes.txt``
+     - the mask change list above, layer by layer
+
+The 1.3 top's figures are those of the 1.2 top within a few ps and
+hundredths of a mW: setup +0.252 ns and hold +0.143 ns over both modes and
+all corners, power at the virus 197.69 mW against 197.67 mW, and a worst
+static drop of 4.255 mV on VSS (0.355%) and 3.660 mV on VDD. Each rail's
+taps carry 164.74 mA in all and the largest tap 49.04 mA, as in 1.2
+(run stall-flag-signoff-1, ``scripts/tap_currents.py`` on it).
+
+The flag register joined top scan chain 12 between
+u_ev_in.skid_data[0][53] and u_ev_in.pin_data[48], so that chain holds
+860 registers in 1.3 against 859, and a test program for 1.2 needs that
+chain's new length. The other chains are as in 1.2.
+
+The 1.2 partition's LEF differs from the 1.0 partition's in one antenna
+figure of pin ev_data[23] (ANTENNAMAXAREACAR on Metal5, 726.58 to 727.56)
+because the 1.2 spare stage's router added a 0.84 um jog to that pin's
+net beside cluster 07 at its input buffer, which moved 0.84 um of wire
+from Metal2 to Metal3 and raised the net's cumulative area ratio.
+
 Open items
 ==========
 
@@ -935,6 +1022,16 @@ points of the *hallway-tse interface* and the sections above.
      - Spare registers behind extra clock buffers or on higher branches
        arrive outside the level's window, which a change that uses them
        must time. Their clock pins and buffers draw 1.3 mW a partition.
+   * - Metal5 and Via4 in the 1.3 change
+     - The 1.3 change needs the Metal5 and Via4 masks as well as the six
+       of Metal2 to Metal4 and Via1 to Via3, since the router put its long
+       nets on Metal5. With the layers capped at Metal4 the router took up
+       every wire on Metal5.
+   * - INPUT_STALL window (1.3)
+     - The testbench pins the capture edge of a read only in one sweep,
+       for one ring phase and inside a BIST, and judges either read for a
+       stall up to the next frame. A read whose response word may be lost
+       and a frame dropped because the handshake is busy are not tested.
    * - Metal5 at the top
      - The router's Metal5 track loss at the top was not checked. Global
        routing of the present layout left an overflow of 117 tracks on

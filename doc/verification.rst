@@ -1784,6 +1784,33 @@ with Metal2 listed, and the one on Metal5 passes with a note. The 1.2 GDS
 against itself passes with no layer changed, and a missing or cut-off file
 fails.
 
+Mutants in 1.3
+--------------
+
+Sign-off's mutant check on the 1.3 sources with the twelve runs of the 1.3
+design file (run stall-flag-signoff-1) caught 26 of the 30 mutants over
+all modules and 20 of the 20 in control logic, as in 1.2. Mutant 10 of the
+Survivors table was proved equivalent this time, so the check drew a
+thirtieth mutant in its place, and mutant 22 (u_ev_in's skid count) hung
+the resets run, which counts as caught. The survivors are 3, 9 and 24 of
+the Survivors table, with the same changes and reasons, and 30:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 40 40
+
+   * - Level
+     - Mutant
+     - Change
+     - Reason
+   * - tse_top
+     - 30
+     - bit 13 of a pixel's 15-bit age stuck at 1 in the expiry compare of
+       a partition's scrub (u_stripe3.u_surface.u_port1.scrub_expired)
+     - The compare is age >= 16384 on 15 bits, which is bit 14 of the age
+       alone, so bit 13 does not reach the result and no test can catch
+       the change. Sign-off did not prove it equivalent.
+
 Not checked in 1.3
 ------------------
 
