@@ -146,9 +146,12 @@ $(HANDOFF)/$(1)/$(1)_spare_map.csv $(HANDOFF)/$(1)/$(1)_spare_clusters.csv &: $(
 endef
 HANDOFF_USED_tse_top_stall_flag = flow/tse_top_stall_flag/connections.csv
 
-# the masks that the metal-only change touched, from the check's report
-$(HANDOFF)/tse_top_stall_flag/tse_top_stall_flag_mask_changes.txt: $(MASK_REPORT)
-	mkdir -p $(@D) && cp $< $@
+# the masks that the metal-only change touched, against the 1.2 top
+$(HANDOFF)/tse_top_stall_flag/tse_top_stall_flag_mask_changes.txt: $(HANDOFF)/stamps/tse_top_stall_flag \
+		$(HANDOFF)/stamps/tse_top_spares scripts/mask_changes.py
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory mask-changes MASK_BEFORE=$(HANDOFF_LAYOUT_tse_top_spares)/final.gds \
+	  MASK_AFTER=$(HANDOFF_LAYOUT_tse_top_stall_flag)/final.gds MASK_REPORT=$@
 
 define handoff_map_rule
 $(HANDOFF)/$(1)/$(1)_$(2).png: $(wildcard runs/ir/$(1)_$(2).png)
