@@ -1,8 +1,3 @@
-# A picture of a metal-only change in its layout (DEF, LEFS), WIDTH pixels
-# wide, written to PNG: the spares and start cells that the connection
-# table (TABLE) names, and the nets that the change rerouted (NETS, one
-# name a line), highlighted over the area that holds every cell on those
-# nets, with MARGIN um around it.
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
