@@ -422,6 +422,7 @@ Records:
 * *Release 1.2*
 * *Release 1.3: input-stall flag in metal* (runs stall-1, stall-m4,
   stall-2, stripe-spares-signoff-2, stall-flag-signoff-1)
+* *Release 1.3*
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names, the release 1.1 top of
