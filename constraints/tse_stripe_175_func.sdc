@@ -1,0 +1,2 @@
+set mode func
+source constraints/tse_stripe_175.sdc

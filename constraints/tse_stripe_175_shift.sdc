@@ -1,0 +1,2 @@
+set mode shift
+source constraints/tse_stripe_175.sdc

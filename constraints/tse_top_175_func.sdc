@@ -1,0 +1,2 @@
+set mode func
+source constraints/tse_top_175.sdc

@@ -1,0 +1,2 @@
+set mode shift
+source constraints/tse_top_175.sdc
