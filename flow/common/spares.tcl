@@ -633,6 +633,13 @@ note "clock: [llength $leaves] leaves with room for two registers; room for a sp
 
 set leaf_reach [expr {$::env(SPARE_LEAF_REACH) * $micron}]
 set tap_reach [expr {$::env(SPARE_TAP_REACH) * $micron}]
+# A tap's chain of leaf buffers starts at the tap and drives the rest of
+# the way to the registers; with SPARE_LEAF_AT_CLUSTER = 1 it ends at the
+# registers instead, and the tap drives the first wire.
+set leaf_at_cluster [expr {[info exists ::env(SPARE_LEAF_AT_CLUSTER)] && $::env(SPARE_LEAF_AT_CLUSTER) ? 1 : 0}]
+# how far a cluster's registers may reach for another cluster's spare leaf
+# when the tree has no tap with room: SPARE_SHARED_REACH, else the tap reach
+set shared_reach [expr {[info exists ::env(SPARE_SHARED_REACH)] ? $::env(SPARE_SHARED_REACH) * $micron : $tap_reach}]
 set new_leaves {}
 foreach cluster [dict keys $cluster_flops] {
   set flops [dict get $cluster_flops $cluster]
@@ -662,6 +669,12 @@ foreach cluster [dict keys $cluster_flops] {
   if {$best >= 0} {
     lassign [lindex $leaves $best] net registers
     lset leaves $best 1 [expr {$registers + [llength $flops]}]
+    # a leaf that takes registers has no room left for a spare leaf
+    for {set tap 0} {$tap < [llength $leaf_taps]} {incr tap} {
+      if {[lindex $leaf_taps $tap 0] eq $net} {
+        lset leaf_taps $tap 1 0
+      }
+    }
     foreach flop $flops {
       [$flop findITerm CLK] connect $net
     }
@@ -698,11 +711,11 @@ foreach cluster [dict keys $cluster_flops] {
     set shared ""
     foreach leaf $new_leaves {
       set net [[$leaf findITerm X] getNet]
-      if {[llength [$net getITerms]] - 1 + [llength $flops] > 8} continue
+      if {[llength [$net getITerms]] > 8} continue
       foreach iterm [$net getITerms] {
         lassign [location [$iterm getInst]] point_x point_y
         set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
-        if {$distance > $tap_reach} continue
+        if {$distance > $shared_reach} continue
         if {$shared eq "" || $distance < $best_distance} {
           set shared $net
           set best_distance $distance
@@ -712,10 +725,28 @@ foreach cluster [dict keys $cluster_flops] {
     if {$shared eq ""} {
       error "no branch or leaf of the clock tree within reach has room for cluster $cluster"
     }
-    foreach flop $flops {
-      [$flop findITerm CLK] connect $shared
+    # near registers join the spare leaf; far ones get a leaf buffer of
+    # their own on it, as a tap would
+    if {$best_distance <= $leaf_reach && [llength [$shared getITerms]] - 1 + [llength $flops] <= 8} {
+      foreach flop $flops {
+        [$flop findITerm CLK] connect $shared
+      }
+      note [format "cluster %s: registers on the spare leaf net %s, %.0f um away" $cluster [$shared getName] [um $best_distance]]
+      continue
     }
-    note [format "cluster %s: registers on the spare leaf net %s, %.0f um away" $cluster [$shared getName] [um $best_distance]]
+    set leaf [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] spare_${cluster}_clock_0]
+    set net [odb::dbNet_create $block spare_net_${cluster}_clock]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $shared
+    [$leaf findITerm X] connect $net
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    lappend spares $leaf
+    foreach flop $flops {
+      [$flop findITerm CLK] connect $net
+    }
+    lappend new_leaves $leaf
+    note [format "cluster %s: leaf buffer on the spare leaf net %s, %.0f um from the registers" $cluster [$shared getName] [um $best_distance]]
     continue
   }
   lassign $best kind index
@@ -723,6 +754,12 @@ foreach cluster [dict keys $cluster_flops] {
   lassign [lindex $taps $index] branch room
   lset taps $index 1 [expr {$room - 1}]
   set $kind $taps
+  # nor, once tapped, for registers
+  for {set leaf 0} {$leaf < [llength $leaves]} {incr leaf} {
+    if {[lindex $leaves $leaf 0] eq $branch} {
+      lset leaves $leaf 1 8
+    }
+  }
   dict set tapped [$branch getName] 1
   foreach net [list [$branch getName] {*}[ancestors [$branch getName]]] {
     dict set above_taps $net 1
@@ -738,7 +775,7 @@ foreach cluster [dict keys $cluster_flops] {
     $net setSigType CLOCK
     [$leaf findITerm A] connect $input
     [$leaf findITerm X] connect $net
-    set share [expr {double($stage) / $stages}]
+    set share [expr {double($stage + $leaf_at_cluster) / $stages}]
     $leaf setLocation [expr {round($point_x + $share * ($x - $point_x))}] [expr {round($point_y + $share * ($y - $point_y))}]
     $leaf setPlacementStatus PLACED
     lappend spares $leaf
@@ -760,8 +797,13 @@ if {[llength $new_leaves]} {
   foreach leaf $new_leaves {
     set sinks [lmap iterm [[[$leaf findITerm X] getNet] getITerms] {
       if {[$iterm isOutputSignal]} continue
-      string cat [[$iterm getInst] getName]/CLK
+      string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }]
+    # a leaf that also drives another cluster's leaf buffer stays a buf_4
+    if {[llength [lsearch -all -inline -not -glob $sinks */CLK]]} {
+      note [format "leaf %s: sg13g2_buf_4, drives a leaf buffer" [$leaf getName]]
+      continue
+    }
     set best ""
     foreach master {sg13g2_buf_2 sg13g2_buf_4} {
       $leaf swapMaster [$db findMaster $master]
