@@ -11,6 +11,14 @@ DESIGN_tse_top_pixel_mask = tse_top
 DESIGN_tse_stripe_spares = tse_stripe
 DESIGN_tse_top_spares = tse_top
 DESIGN_tse_top_stall_flag = tse_top
+# the 175 MHz speed grade of release 1.4: each level's flow, then its
+# spare clusters (mk/speed_175.mk)
+SPEED_LEVELS = tse_stripe_175 tse_top_175
+SPEED_SPARE_LEVELS = tse_stripe_175_spares tse_top_175_spares
+DESIGN_tse_stripe_175 = tse_stripe
+DESIGN_tse_top_175 = tse_top
+DESIGN_tse_stripe_175_spares = tse_stripe
+DESIGN_tse_top_175_spares = tse_top
 # the release 1.2 levels, with spare cells
 SPARE_LEVELS = tse_stripe_spares tse_top_spares
 # the design description of a level: the 1.2 levels keep those of their
@@ -55,20 +63,29 @@ build/$(1)/stamps/$(2): $(3) FORCE
 endef
 
 # inputs of each stage; a stage's databases stay in the flow's results
-settings = flow/$(1)/config.mk flow/floorplan.mk tools/tools.mk tools/layout_settings.tcl
+# a level whose settings build on another's (FLOW_BASE_LEVEL) also takes that
+# level's settings and scripts as inputs
+settings = flow/$(1)/config.mk $(if $(FLOW_BASE_$(1)),flow/$(FLOW_BASE_$(1))/config.mk) flow/floorplan.mk tools/tools.mk tools/layout_settings.tcl
+flow_dirs = flow/$(1)/ $(if $(FLOW_BASE_$(1)),flow/$(FLOW_BASE_$(1))/)
+# the partition whose views and GDS a top's flow takes
+PARTITION_tse_top = tse_stripe
+# and the level whose views it takes, where they are another's (PARTITION_VIEWS_LEVEL)
+partition_views = $(if $(PARTITION_$(1)),$(addprefix build/$(or $(PARTITION_VIEWS_$(1)),$(PARTITION_$(1)))/views/,tse_stripe.lef $(foreach corner,$(CORNERS),tse_stripe_$(corner).lib)))
 synth_inputs = designs/$(1).json $(call rtl_files,$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk
 floorplan_inputs = build/$(1)/synth.v constraints/$(1).sdc $(call settings,$(1)) \
 	$(addprefix flow/common/,tracks.tcl fastroute.tcl scan_swap.tcl rows.tcl pin_rows.tcl write_def.tcl metal5_straps.tcl) \
-	$(wildcard $(addprefix flow/$(1)/,pins.tcl macros.tcl pdn.tcl post_pdn.tcl partition_joins.tcl supply_taps.tcl)) $(if $(filter tse_top,$(1)),$(stripe_views))
-place_inputs = $(call results,$(1))/2_floorplan.odb $(call settings,$(1)) flow/common/scan_stitch.tcl flow/common/report_stage.tcl
+	$(wildcard $(foreach dir,$(call flow_dirs,$(1)),$(addprefix $(dir),pins.tcl macros.tcl pdn.tcl post_pdn.tcl partition_joins.tcl supply_taps.tcl))) \
+	$(call partition_views,$(1))
+place_inputs = $(call results,$(1))/2_floorplan.odb $(call settings,$(1)) flow/common/scan_stitch.tcl flow/common/report_stage.tcl \
+	$(wildcard $(addsuffix bus_stage.tcl,$(call flow_dirs,$(1))))
 cts_inputs = $(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc $(call settings,$(1)) constraints/$(1).sdc \
-	flow/common/cts.tcl flow/common/clock_report.tcl flow/common/report_stage.tcl $(wildcard flow/$(1)/clock_*.tcl)
+	flow/common/cts.tcl flow/common/clock_report.tcl flow/common/report_stage.tcl $(wildcard $(addsuffix clock_*.tcl,$(call flow_dirs,$(1))))
 grt_inputs = $(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc $(call settings,$(1)) flow/common/report_stage.tcl \
-	$(wildcard flow/$(1)/antennas.tcl)
+	$(wildcard $(addsuffix antennas.tcl,$(call flow_dirs,$(1))))
 route_inputs = $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc $(call settings,$(1)) \
 	tools/routed_repair.tcl flow/common/write_def.tcl flow/common/report_stage.tcl flow/common/clock_report.tcl \
 	flow/common/final_extraction.tcl \
-	$(if $(filter tse_top,$(1)),build/tse_stripe/final.gds)
+	$(if $(PARTITION_$(1)),build/$(PARTITION_$(1))/final.gds)
 $(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts grt route,\
 	$(eval $(call stamp_rule,$(level),$(stage),$(call $(stage)_inputs,$(level))))))
 
@@ -76,7 +93,7 @@ $(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts grt route,\
 define synth_rule
 build/$(1)/synth.v: build/$(1)/stamps/synth
 	mkdir -p build/$(1)
-	$(call synthesize,$(1),build/$(1),constraints/$(1).sdc,$(call rtl_files,$(1))) > build/$(1)/synth.log 2>&1 || (tail -20 build/$(1)/synth.log; exit 1)
+	$(call synthesize,$(call design_of,$(1)),build/$(1),constraints/$(1).sdc,$(call rtl_files,$(1))) > build/$(1)/synth.log 2>&1 || (tail -20 build/$(1)/synth.log; exit 1)
 	cat build/$(1)/synth_counts.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
@@ -183,7 +200,7 @@ PICTURE_WIDTH_tse_top = 800
 PICTURE_WIDTH_tse_top_pixel_mask = 800
 pictures: $(foreach level,$(LEVELS) tse_top_pixel_mask tse_top_stall_flag,runs/$(level)_layout.png) runs/tse_top_gds.png \
 	runs/tse_top_pixel_mask_eco_cells.png $(foreach level,$(SPARE_LEVELS),runs/$(level)_clusters.png) \
-	runs/tse_top_stall_flag_change.png
+	runs/tse_top_stall_flag_change.png speed-pictures
 runs/tse_top_gds.png: build/tse_top/final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py $< $@ --width 1200
 runs/%_layout.png: build/%/final.def flow/common/layout_image.tcl
@@ -314,3 +331,5 @@ include mk/spares.mk
 include mk/spare_checks.mk
 include mk/stall_flag.mk
 include mk/mask_changes.mk
+include mk/trial_175.mk
+include mk/speed_175.mk

@@ -7,10 +7,15 @@ SPARE_START_tse_top_spares = tse_top_pixel_mask
 SPARE_VIEWS = build/tse_stripe_spares/views
 spare_stripe_views = $(SPARE_VIEWS)/tse_stripe.lef $(foreach corner,$(CORNERS),$(SPARE_VIEWS)/tse_stripe_$(corner).lib)
 
+# SPARE_FLOW_LEVEL names the level whose settings and constraints the stage
+# takes, when they are not those of the level's design; a top's stage also
+# takes the partition that its flow placed (PARTITION_LEVEL)
+spare_flow = $(or $(SPARE_FLOW_$(1)),$(call design_of,$(1)))
+PARTITION_tse_top_spares = tse_stripe_spares
 spare_inputs = $(call results,$(SPARE_START_$(1)))/6_final.odb $(call results,$(SPARE_START_$(1)))/6_final.sdc \
-	flow/common/spares.tcl flow/$(1)/config.mk $(call settings,$(call design_of,$(1))) constraints/$(call design_of,$(1)).sdc \
+	flow/common/spares.tcl flow/$(1)/config.mk $(call settings,$(call spare_flow,$(1))) constraints/$(call spare_flow,$(1)).sdc \
 	tools/routed_repair.tcl flow/common/final_extraction.tcl flow/common/report_stage.tcl flow/common/clock_report.tcl \
-	flow/common/write_def.tcl $(if $(filter tse_top_spares,$(1)),build/tse_stripe_spares/final.gds $(spare_stripe_views))
+	flow/common/write_def.tcl $(if $(PARTITION_$(1)),build/$(PARTITION_$(1))/final.gds $(call partition_views,$(1)))
 $(foreach level,$(SPARE_LEVELS),$(eval $(call stamp_rule,$(level),spares,$(call spare_inputs,$(level)))))
 
 .PHONY: spares spares-layout $(addprefix spares-,$(SPARE_LEVELS))
