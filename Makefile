@@ -333,3 +333,4 @@ include mk/stall_flag.mk
 include mk/mask_changes.mk
 include mk/trial_175.mk
 include mk/speed_175.mk
+include mk/speed_checks.mk

@@ -19,6 +19,9 @@ equivalence_macros = $(shell python3 -c 'import json; print(" ".join(json.load(o
 equivalence_libraries = $(realpath $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(filter RM_%,$(call equivalence_macros,$(1))),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib))
 equivalence_boxes = $(filter-out RM_%,$(call equivalence_macros,$(1)))
+# the constraints that the level's synthesis netlist was made with: its
+# design's, or EQUIVALENCE_SDC_<level>
+equivalence_sdc = $(or $(EQUIVALENCE_SDC_$(1)),constraints/$(call design_of,$(1)).sdc)
 
 # The last netlist of a level is NETLIST_<level>, or NETLIST where one level
 # is asked for, else the one written from the flow's database of the stage
@@ -47,11 +50,11 @@ $(call equivalence_folder,$(1))/inputs/reference.v: $(call design_file,$(1)) $(c
 	  > $(call equivalence_folder,$(1))/reference.log 2>&1 || (tail -20 $(call equivalence_folder,$(1))/reference.log; exit 1)
 
 # the stages guide the first proof; the netlist of this run must be the flow's
-$(call equivalence_folder,$(1))/inputs/stages/ladder.txt: $(call design_file,$(1)) $(call rtl_files,$(1)) constraints/$(call design_of,$(1)).sdc \
+$(call equivalence_folder,$(1))/inputs/stages/ladder.txt: $(call design_file,$(1)) $(call rtl_files,$(1)) $(call equivalence_sdc,$(1)) \
 	  tools/synth.tcl tools/equivalence_stages.tcl build/$(1)/synth.v
 	rm -rf $(call equivalence_folder,$(1))/inputs/stages $(call equivalence_folder,$(1))/synthesis
 	mkdir -p $(call equivalence_folder,$(1))/inputs
-	$(call equivalence_stages,$(call equivalence_folder,$(1))/inputs/stages,$(call design_of,$(1)),$(call equivalence_folder,$(1))/synthesis,constraints/$(call design_of,$(1)).sdc,$(call rtl_files,$(1))) \
+	$(call equivalence_stages,$(call equivalence_folder,$(1))/inputs/stages,$(call design_of,$(1)),$(call equivalence_folder,$(1))/synthesis,$(call equivalence_sdc,$(1)),$(call rtl_files,$(1))) \
 	  > $(call equivalence_folder,$(1))/stages.log 2>&1 || (tail -20 $(call equivalence_folder,$(1))/stages.log; exit 1)
 	cmp -s $(call equivalence_folder,$(1))/synthesis/synth.v build/$(1)/synth.v \
 	  || (echo "the synthesis run with stages did not give build/$(1)/synth.v"; exit 1)

@@ -4,14 +4,17 @@
 # settings give it
 view_libs_tse_stripe = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(1)).lib
 corner_capacitance = $(shell sed -n 's/^export CORNER_CAPACITANCE = //p' flow/$(1)/config.mk)
+# the constraints that the views are written from: the design's, or the
+# level's own (VIEW_SDC_LEVEL)
+view_sdc = $(or $(VIEW_SDC_$(1)),constraints/$(call design_of,$(1)).sdc)
 define views_rule
 $(foreach corner,$(CORNERS),$(eval $(call stamp_rule,$(1),views_$(corner),$(call results,$(1))/6_final.odb \
-	$(call results,$(1))/6_final.spef constraints/$(call design_of,$(1)).sdc flow/common/abstract.tcl flow/$(1)/config.mk \
+	$(call results,$(1))/6_final.spef $(call view_sdc,$(1)) flow/common/abstract.tcl flow/$(1)/config.mk \
 	$(call view_libs_$(call design_of,$(1)),$(corner)))))
 $(2)/$(call design_of,$(1))_%.lib: build/$(1)/stamps/views_%
 	mkdir -p $(2)
 	LEVEL=$(call design_of,$(1)) CORNER=$$* ODB=$(call results,$(1))/6_final.odb SPEF=$(call results,$(1))/6_final.spef \
-	  SDC=constraints/$(call design_of,$(1)).sdc CORNER_CAPACITANCE="$(call corner_capacitance,$(call design_of,$(1)))" \
+	  SDC=$(call view_sdc,$(1)) CORNER_CAPACITANCE="$(call corner_capacitance,$(call design_of,$(1)))" \
 	  LIBS="$$(call view_libs_$(call design_of,$(1)),$$*)" VIEWS=$(2) \
 	  $(call pnr_session,flow/common/abstract.tcl) > build/$(1)/views_$$*.log 2>&1 || (tail -20 build/$(1)/views_$$*.log; exit 1)
 $(2)/$(call design_of,$(1)).lef: $(2)/$(call design_of,$(1))_slow.lib ;
@@ -29,7 +32,7 @@ $(eval $(call views_rule,tse_stripe,build/tse_stripe/views))
 # their module names, so their files take the level's name and their
 # netlists, views and constraints the module's.
 HANDOFF = build/handoff
-HANDOFF_LEVELS = $(LEVELS) tse_top_pixel_mask tse_stripe_spares tse_top_spares tse_top_stall_flag
+HANDOFF_LEVELS = $(LEVELS) tse_top_pixel_mask tse_stripe_spares tse_top_spares tse_top_stall_flag tse_stripe_175 tse_top_175
 HANDOFF_MODES = func shift
 HANDOFF_RAILS = VDD VSS
 HANDOFF_RUN ?= handoff
@@ -45,12 +48,18 @@ HANDOFF_LAYOUT_tse_top_spares ?= build/tse_top_spares
 HANDOFF_SIGNOFF_tse_top_spares ?= build/signoff/tse_top_spares
 HANDOFF_LAYOUT_tse_top_stall_flag ?= build/tse_top_stall_flag
 HANDOFF_SIGNOFF_tse_top_stall_flag ?= build/signoff/tse_top_stall_flag
+# the 175 MHz levels: their layouts with spares, and constraints of their own
+HANDOFF_LAYOUT_tse_stripe_175 ?= build/tse_stripe_175_spares
+HANDOFF_SIGNOFF_tse_stripe_175 ?= build/signoff/tse_stripe_175
+HANDOFF_LAYOUT_tse_top_175 ?= build/tse_top_175_spares
+HANDOFF_SIGNOFF_tse_top_175 ?= build/signoff/tse_top_175
 
 # the partition level that each top places
 handoff_block_tse_top = tse_stripe
 handoff_block_tse_top_pixel_mask = tse_stripe
 handoff_block_tse_top_spares = tse_stripe_spares
 handoff_block_tse_top_stall_flag = tse_stripe_spares
+handoff_block_tse_top_175 = tse_stripe_175
 HANDOFF_THREADS = 4
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA ?= sta -no_splash -exit
@@ -65,6 +74,9 @@ handoff_lefs_tse_stripe_spares = $(handoff_lefs_tse_stripe)
 handoff_lefs_tse_top_spares = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF)/tse_stripe_spares/tse_stripe_spares.lef
 handoff_lefs_tse_top_stall_flag = $(handoff_lefs_tse_top_spares)
+handoff_lefs_tse_stripe_175 = $(handoff_lefs_tse_stripe)
+handoff_lefs_tse_top_175 = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF)/tse_stripe_175/tse_stripe_175.lef
 
 # macro views of a level at a mode and corner
 handoff_libs_tse_stripe = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(2)).lib
@@ -75,13 +87,16 @@ handoff_libs_tse_stripe_spares = $(call handoff_libs_tse_stripe,$(1),$(2))
 handoff_libs_tse_top_spares = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call corner_suffix,$(2)).lib \
 	$(HANDOFF)/tse_stripe_spares/tse_stripe_spares_$(1)_$(2).lib
 handoff_libs_tse_top_stall_flag = $(call handoff_libs_tse_top_spares,$(1),$(2))
+handoff_libs_tse_stripe_175 = $(call handoff_libs_tse_stripe,$(1),$(2))
+handoff_libs_tse_top_175 = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call corner_suffix,$(2)).lib \
+	$(HANDOFF)/tse_stripe_175/tse_stripe_175_$(1)_$(2).lib
 cell_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc $(foreach corner,$(CORNERS),_$(mode)_$(corner).lib)))
 handoff_products = $(addprefix $(HANDOFF)/$(1)/$(1),_virus_activity.tcl _virus_activity.txt \
 	$(foreach rail,$(HANDOFF_RAILS),$(foreach map,$(HANDOFF_MAPS_$(1)),_$(rail)_$(map).png)) \
-	$(if $(filter $(SPARE_LEVELS) tse_top_stall_flag,$(1)),_spare_map.csv _spare_clusters.csv) \
+	$(if $(filter $(SPARE_LEVELS) tse_top_stall_flag tse_stripe_175 tse_top_175,$(1)),_spare_map.csv _spare_clusters.csv) \
 	$(if $(filter tse_top_stall_flag,$(1)),_mask_changes.txt))
 
 # IR maps of each level, from runs/ir: the 1.0 levels before and after the
@@ -92,15 +107,21 @@ HANDOFF_MAPS_tse_top_pixel_mask = eco
 HANDOFF_MAPS_tse_stripe_spares = spares
 HANDOFF_MAPS_tse_top_spares = spares
 HANDOFF_MAPS_tse_top_stall_flag = stall_flag
+HANDOFF_MAPS_tse_stripe_175 = 175
+HANDOFF_MAPS_tse_top_175 = 175
 
-# module name of a level's scripts, where it is not the level's
-handoff_design = $(if $(DESIGN_$(1)),DESIGN=$(DESIGN_$(1)) )
+# module name of a level's scripts, where it is not the level's, and the
+# constraints' name, where they are the level's own
+handoff_design = $(if $(DESIGN_$(1)),DESIGN=$(DESIGN_$(1)) )$(if $(HANDOFF_CONSTRAINTS_$(1)),CONSTRAINTS=$(HANDOFF_CONSTRAINTS_$(1)) )
+HANDOFF_CONSTRAINTS_tse_stripe_175 = tse_stripe_175
+HANDOFF_CONSTRAINTS_tse_top_175 = tse_top_175
+handoff_constraints = $(or $(HANDOFF_CONSTRAINTS_$(1)),$(call design_of,$(1)))
 
 .PHONY: handoff handoff-views views-vs-flat views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares \
-	views-vs-flat-tse_top_stall_flag
+	views-vs-flat-tse_top_stall_flag views-vs-flat-tse_top_175
 handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 handoff: handoff-views $(foreach level,$(HANDOFF_LEVELS),$(call handoff_products,$(level))) views-vs-flat \
-	views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares views-vs-flat-tse_top_stall_flag
+	views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares views-vs-flat-tse_top_stall_flag views-vs-flat-tse_top_175
 
 # A level's stamp holds the sha256 of its final DEF and GDS and changes only
 # with them.
@@ -161,8 +182,8 @@ endef
 
 define handoff_sdc_rule
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef \
-		$(call handoff_libs_$(1),$(2),$(corner))) constraints/$(call design_of,$(1))_$(2).sdc \
-		constraints/$(call design_of,$(1)).sdc scripts/handoff_sdc.tcl
+		$(call handoff_libs_$(1),$(2),$(corner))) constraints/$(call handoff_constraints,$(1))_$(2).sdc \
+		constraints/$(call handoff_constraints,$(1)).sdc scripts/handoff_sdc.tcl
 	LEVEL=$(1) $(call handoff_design,$(1))MODE=$(2) NETLIST=$(HANDOFF)/$(1)/$(1).v PARASITICS=$(HANDOFF)/$(1) SDC_OUT=$$@.new \
 	  $(foreach corner,$(CORNERS),LIBS_$(corner)="$(call handoff_libs_$(1),$(2),$(corner))") \
 	  $(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)_$(2)_sdc.log 2>&1 \
@@ -173,7 +194,7 @@ endef
 define handoff_liberty_rule
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib $(if $(filter func_slow,$(2)_$(3)),$(HANDOFF)/$(1)/$(1).lef) &: $(HANDOFF)/stamps/$(1) \
 		$(HANDOFF)/$(1)/$(1)_$(3).spef $(call handoff_libs_$(1),$(2),$(3)) $(filter $(HANDOFF)/%,$(handoff_lefs_$(1))) \
-		constraints/$(call design_of,$(1))_$(2).sdc constraints/$(call design_of,$(1)).sdc scripts/handoff_liberty.tcl
+		constraints/$(call handoff_constraints,$(1))_$(2).sdc constraints/$(call handoff_constraints,$(1)).sdc scripts/handoff_liberty.tcl
 	THREADS=$(HANDOFF_THREADS) LEVEL=$(1) $(call handoff_design,$(1))MODE=$(2) CORNER=$(3) DEF=$(HANDOFF_LAYOUT_$(1))/final.def \
 	  LEFS="$(handoff_lefs_$(1))" SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef LIBS="$(call handoff_libs_$(1),$(2),$(3))" \
 	  LIBERTY=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib $(if $(filter func_slow,$(2)_$(3)),LEF=$(HANDOFF)/$(1)/$(1).lef) \
@@ -185,7 +206,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rule,$(level))))
 
 # The partition's GDS as it is. Each top's holds the partition merged in by
 # the flow, which must be the partition's present layout.
-$(foreach block,tse_stripe tse_stripe_spares,$(eval $(HANDOFF)/$(block)/$(block).gds: $(HANDOFF)/stamps/$(block) ; \
+$(foreach block,tse_stripe tse_stripe_spares tse_stripe_175,$(eval $(HANDOFF)/$(block)/$(block).gds: $(HANDOFF)/stamps/$(block) ; \
 	mkdir -p $$(@D) && cp $(HANDOFF_LAYOUT_$(block))/final.gds $$@))
 define handoff_top_gds_rule
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/stamps/$(1) $(HANDOFF)/stamps/$(handoff_block_$(1)) scripts/handoff_gds.py
@@ -193,7 +214,7 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/stamps/$(1) $(HANDOFF)/stamps/$(handoff_blo
 	$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff_gds.py --top $(HANDOFF_LAYOUT_$(1))/final.gds \
 	  --block $(HANDOFF_LAYOUT_$(handoff_block_$(1)))/final.gds --cell tse_stripe --out $$@
 endef
-$(foreach top,tse_top tse_top_pixel_mask tse_top_spares tse_top_stall_flag,$(eval $(call handoff_top_gds_rule,$(top))))
+$(foreach top,tse_top tse_top_pixel_mask tse_top_spares tse_top_stall_flag tse_top_175,$(eval $(call handoff_top_gds_rule,$(top))))
 
 # The partition's views against flat timing, at each mode and corner. The
 # views side reads the top's hand-off netlist, parasitics and constraints
@@ -245,14 +266,16 @@ $(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(handoff_flat
 endef
 
 # The 1.1, 1.2 and 1.3 tops' runs and reports stand beside the 1.0 top's.
-HANDOFF_TOPS = tse_top tse_top_pixel_mask tse_top_spares tse_top_stall_flag
+HANDOFF_TOPS = tse_top tse_top_pixel_mask tse_top_spares tse_top_stall_flag tse_top_175
 handoff_flat_tse_top = $(HANDOFF)/flat
 handoff_flat_tse_top_pixel_mask = $(HANDOFF)/flat_tse_top_pixel_mask
 handoff_flat_tse_top_spares = $(HANDOFF)/flat_tse_top_spares
 handoff_flat_tse_top_stall_flag = $(HANDOFF)/flat_tse_top_stall_flag
+handoff_flat_tse_top_175 = $(HANDOFF)/flat_tse_top_175
 $(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_run,$(mode),$(corner),$(top))))))
 $(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner),$(top))))))
 $(eval $(call views_vs_flat_rule,views-vs-flat,tse_top,$(HANDOFF)/views_vs_flat.txt))
 $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_pixel_mask,tse_top_pixel_mask,$(HANDOFF)/views_vs_flat_tse_top_pixel_mask.txt))
 $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_spares,tse_top_spares,$(HANDOFF)/views_vs_flat_tse_top_spares.txt))
 $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_stall_flag,tse_top_stall_flag,$(HANDOFF)/views_vs_flat_tse_top_stall_flag.txt))
+$(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_175,tse_top_175,$(HANDOFF)/views_vs_flat_tse_top_175.txt))

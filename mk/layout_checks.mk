@@ -68,6 +68,8 @@ FLAT_RUNS = func:slow func:fast shift:slow shift:fast
 # partition as its timing view of the corner, as the top's sign-off reads
 # it; flat timing then reads them resolved.
 FLAT_PARTITION_VIEWS ?= build/tse_stripe/views
+# the top's constraints of a mode are FLAT_CONSTRAINTS_MODE.sdc
+FLAT_CONSTRAINTS ?= constraints/tse_top
 
 # The final DEF is never a prerequisite here: the flow's own rules would
 # rebuild the layout. A level's parasitics are extracted again when the
@@ -105,7 +107,7 @@ flat-timing:
 	  ( export MODE=$${run%:*} CORNER=$${run#*:} \
 	      TOP_NETLIST=$(FLAT_VIEWS_tse_top)/layout/final.v TOP_PARASITICS=$(FLAT_VIEWS_tse_top)/parasitics \
 	      PARTITION_NETLIST=$(FLAT_VIEWS_tse_stripe)/layout/final.v PARTITION_PARASITICS=$(FLAT_VIEWS_tse_stripe)/parasitics \
-	      PARTITION_VIEWS=$(FLAT_PARTITION_VIEWS) BUDGETS=$$log.sdc SDC=$$log.sdc; \
+	      PARTITION_VIEWS=$(FLAT_PARTITION_VIEWS) TOP_SDC=$(FLAT_CONSTRAINTS)_$${run%:*}.sdc BUDGETS=$$log.sdc SDC=$$log.sdc; \
 	    if $(CHECK_STA) scripts/flat_budgets.tcl > $$log.budgets.log 2>&1 && grep -q '^PASS' $$log.budgets.log; then \
 	      $(CHECK_STA) scripts/flat_timing.tcl > $$log.log 2>&1; \
 	    else cp $$log.budgets.log $$log.log; false; fi; echo $$? > $$log.status ) & \
@@ -176,6 +178,20 @@ IR_SCALE_LEVEL_tse_top_pixel_mask ?= tse_top
 IR_SCALE_LEVEL_tse_stripe_spares ?= tse_stripe
 IR_SCALE_LEVEL_tse_top_spares ?= tse_top
 IR_SCALE_LEVEL_tse_top_stall_flag ?= tse_top
+# the 175 MHz levels, on the 1.0 levels' scales
+IR_RUN_tse_stripe_175 ?= $(IR_RUN)
+IR_RUN_tse_top_175 ?= $(IR_RUN)
+IR_DIR_tse_stripe_175 ?= build/signoff/tse_stripe_175/ir
+IR_DIR_tse_top_175 ?= build/signoff/tse_top_175/ir
+IR_DEF_tse_stripe_175 ?= $(firstword $(wildcard $(IR_DIR_tse_stripe_175:%/ir=%/layout/final.def)) \
+	build/tse_stripe_175_spares/final.def)
+IR_DEF_tse_top_175 ?= $(firstword $(wildcard $(IR_DIR_tse_top_175:%/ir=%/layout/final.def)) \
+	build/tse_top_175_spares/final.def)
+IR_LEFS_tse_stripe_175 ?= $(CHECK_LEFS_tse_stripe)
+IR_LEFS_tse_top_175 ?= $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(CHECK_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/tse_stripe_175_spares/views/tse_stripe.lef
+IR_SCALE_LEVEL_tse_stripe_175 ?= tse_stripe
+IR_SCALE_LEVEL_tse_top_175 ?= tse_top
 ir_scale_option = $(if $(filter save,$(IR_SCALE)),--save-scale $(IR_SCALE_FILE),$(if $(filter saved,$(IR_SCALE)),--scale-file $(IR_SCALE_FILE) \
 	$${scale_level:+--scale-level $$scale_level}))
 ir_map_inputs = def="$(IR_DEF_$(1))"; lefs="$(addprefix --lef ,$(IR_LEFS_$(1)))"; run="$(IR_RUN_$(1))"; \
@@ -191,6 +207,8 @@ ir-maps:
 	    tse_stripe_spares) $(call ir_map_inputs,tse_stripe_spares);; \
 	    tse_top_spares) $(call ir_map_inputs,tse_top_spares);; \
 	    tse_top_stall_flag) $(call ir_map_inputs,tse_top_stall_flag);; \
+	    tse_stripe_175) $(call ir_map_inputs,tse_stripe_175);; \
+	    tse_top_175) $(call ir_map_inputs,tse_top_175);; \
 	    *) echo "FAIL ir maps: no level $$level"; exit 1;; \
 	  esac; \
 	  [ -n "$$run" ] || { echo "FAIL ir maps: name the sign-off run of $$level, as IR_RUN=NAME or IR_RUN_$$level=NAME"; exit 1; }; \

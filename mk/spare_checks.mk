@@ -47,6 +47,10 @@ spare-check:
 	      used="$(SPARE_USED_tse_top_spares)";; \
 	    tse_top_stall_flag) arguments="--top tse_top $(SPARE_NETLIST_tse_top_stall_flag) $(SPARE_NETLIST_tse_stripe_spares)"; \
 	      used="$(SPARE_USED_tse_top_stall_flag)";; \
+	    tse_stripe_175_spares) arguments="--top tse_stripe $(SPARE_NETLIST_tse_stripe_175_spares)"; \
+	      used="$(SPARE_USED_tse_stripe_175_spares)";; \
+	    tse_top_175_spares) arguments="--top tse_top $(SPARE_NETLIST_tse_top_175_spares) $(SPARE_NETLIST_tse_stripe_175_spares)"; \
+	      used="$(SPARE_USED_tse_top_175_spares)";; \
 	    *) echo "FAIL spare check: no level $$level"; exit 1;; \
 	  esac; \
 	  ( python3 scripts/spare_check.py --level $$level $${used:+--used $$used} $$arguments > $(SPARE_CHECKS)/spare_check_$$level.log 2>&1; \
@@ -66,6 +70,10 @@ spare-coverage:
 	      used="$(SPARE_USED_tse_top_spares)";; \
 	    tse_top_stall_flag) def="$(SPARE_DEF_tse_top_stall_flag)"; lefs="$(SPARE_LEFS_tse_top_stall_flag)"; \
 	      plan="$(SPARE_PLAN_tse_top_stall_flag)"; used="$(SPARE_USED_tse_top_stall_flag)";; \
+	    tse_stripe_175_spares) def="$(SPARE_DEF_tse_stripe_175_spares)"; lefs="$(SPARE_LEFS_tse_stripe_175_spares)"; \
+	      plan="$(SPARE_PLAN_tse_stripe_175_spares)"; used="$(SPARE_USED_tse_stripe_175_spares)";; \
+	    tse_top_175_spares) def="$(SPARE_DEF_tse_top_175_spares)"; lefs="$(SPARE_LEFS_tse_top_175_spares)"; \
+	      plan="$(SPARE_PLAN_tse_top_175_spares)"; used="$(SPARE_USED_tse_top_175_spares)";; \
 	    *) echo "FAIL spare coverage: no level $$level"; exit 1;; \
 	  esac; \
 	  ( LEVEL=$$level DEF=$$def LEFS="$$lefs" PLAN=$$plan USED="$$used" $(CHECK_OPENROAD) scripts/spare_coverage.tcl \

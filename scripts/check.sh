@@ -41,12 +41,14 @@ signoff_early() {
 
 # The layout runs beside the function checks, on eight threads of its own:
 # both levels, then the release 1.1 ECO on the top, the release 1.2 spare
-# cells on the 1.0 partition and the 1.1 top, and the release 1.3 change
-# in metal on the 1.2 top. A stage that fails leaves the later ones
-# unbuilt, and each fails its step.
+# cells on the 1.0 partition and the 1.1 top, the release 1.3 change in
+# metal on the 1.2 top, and both levels of the 175 MHz grade with their
+# spares. A stage that fails leaves the later ones unbuilt, and each fails
+# its step.
 layout_job() {
   local stage
-  for stage in "layout:route views" "eco-layout:eco" "spares-layout:spares" "stall-layout:stall-flag"; do
+  for stage in "layout:route views" "eco-layout:eco" "spares-layout:spares" "stall-layout:stall-flag" \
+      "speed-layout:speed-layout"; do
     make ${stage#*:} THREADS=8 > "build/check/${stage%%:*}.log" 2>&1
     echo $? > "build/check/${stage%%:*}.status"
     [ "$(cat "build/check/${stage%%:*}.status")" = 0 ] || return 1
@@ -76,9 +78,15 @@ step spares-layout layout_result spares-layout
 step spares-route scripts/check_route.sh tse_stripe_spares tse_top_spares
 step stall-layout layout_result stall-layout
 step stall-route scripts/check_route.sh tse_top_stall_flag
+step speed-layout layout_result speed-layout
+step speed-route scripts/check_route.sh tse_stripe_175 tse_stripe_175_spares tse_top_175 tse_top_175_spares
 step floorplan make check-floorplan
 step early-tse_stripe signoff_early tse_stripe
 step early-tse_top signoff_early tse_top
+step speed-floorplan make check-floorplan-tse_stripe_175 check-floorplan-tse_top_175
+step early-tse_stripe_175 signoff_early tse_stripe_175
+step early-tse_top_175 signoff_early tse_top_175
+step speed-pins make speed-pins
 step equivalence make equivalence EQUIVALENCE_STAGE=6_final
 step eco-equivalence make equivalence-tse_top_pixel_mask EQUIVALENCE_STAGE=6_final
 step spares-equivalence make equivalence-tse_stripe_spares equivalence-tse_top_spares EQUIVALENCE_STAGE=6_final

@@ -1,8 +1,12 @@
-# Holds a placed level (LEVEL, its DEF and the LEFS it needs) and its flow
-# settings to the floorplan and scan targets; prints each finding and exits
-# 1 on any.
+# Holds a placed level (LEVEL, its design DESIGN where that is another
+# name, its DEF and the LEFS it needs) and its flow settings to the
+# floorplan and scan targets; prints each finding and exits 1 on any.
 
 set level $env(LEVEL)
+set design $level
+if {[info exists env(DESIGN)]} {
+  set design $env(DESIGN)
+}
 foreach lef $env(LEFS) {
   read_lef $lef
 }
@@ -25,22 +29,29 @@ proc um {value} {
   format %.1f [expr {$value / $micron}]
 }
 
-# flow settings, as the level's config.mk gives them
-set settings [dict create]
-set config [open flow/$level/config.mk]
-foreach line [split [read $config] \n] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
+# flow settings, as the level's config.mk gives them with the files that
+# it includes
+proc read_settings {path} {
+  global settings
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^include\s+(\S+)\s*$} $line -> included]} {
+      read_settings $included
+    } elseif {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
   }
+  close $config
 }
-close $config
+set settings [dict create]
+read_settings flow/$level/config.mk
 set halo [lindex [dict get $settings MACRO_PLACE_HALO] 0]
 
 # routing layers: signals on Metal2 to Metal5, supply pins on one top layer
 if {[dict get $settings MAX_ROUTING_LAYER] ne "Metal5" || [dict get $settings MIN_ROUTING_LAYER] ne "Metal2"} {
   fail "routing layers [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not Metal2 to Metal5"
 }
-set supply_layer [dict get {tse_stripe TopMetal1 tse_top TopMetal2} $level]
+set supply_layer [dict get {tse_stripe TopMetal1 tse_top TopMetal2} $design]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -67,7 +78,7 @@ proc macros_matching {pattern} {
   global macros
   lsort -dictionary [lmap inst $macros { if {[string match $pattern [$inst getName]]} { $inst getName } else continue }]
 }
-if {$level eq "tse_stripe"} {
+if {$design eq "tse_stripe"} {
   set expected [dict create]
   # upright macros, each pin column facing its channel
   foreach name [macros_matching u_surface*] orient {R270 R90 R270 R90 R270} {
@@ -99,7 +110,7 @@ foreach inst $macros {
     fail "$name is [$inst getPlacementStatus], not fixed"
   }
 }
-if {$level eq "tse_top"} {
+if {$design eq "tse_top"} {
   set west 0
   foreach name [macros_matching u_stripe*] {
     set box [[$block findInst $name] getBBox]
@@ -161,13 +172,13 @@ foreach net_name {VDD VSS} {
       dict lappend shapes [[$box getTechLayer] getName] $box
     }
   }
-  foreach layer [dict get $supply_layers $level] {
+  foreach layer [dict get $supply_layers $design] {
     if {![dict exists $shapes $layer]} {
       fail "$net_name has no straps on $layer"
     }
   }
   foreach layer [dict keys $shapes] {
-    if {$layer ni [dict get $supply_layers $level]} {
+    if {$layer ni [dict get $supply_layers $design]} {
       fail "$net_name has straps on $layer, outside the grid's layers"
     }
   }
@@ -208,7 +219,7 @@ foreach net_name {VDD VSS} {
   if {$common != 20 * $micron} {
     fail "$net_name TopMetal1 straps mostly [um $common] um apart, not 20 um"
   }
-  if {$level eq "tse_stripe"} {
+  if {$design eq "tse_stripe"} {
     foreach box [dict get $shapes TopMetal1] {
       if {[$box getDY] >= 100 * $micron && ([$box yMin] != [$die yMin] || [$box yMax] != [$die yMax])} {
         fail "$net_name TopMetal1 pin at x [um [$box xMin]] does not reach both edges of the die"
@@ -335,7 +346,7 @@ foreach blockage [$block getBlockages] {
 }
 set utilization [expr {100.0 * $cell_area / $free}]
 puts [format "utilization %.1f%% of %.3f mm2 placeable" $utilization [expr {$free / $micron / $micron / 1e6}]]
-if {$level eq "tse_stripe" && abs($utilization - 63.0) > 10.0} {
+if {$design eq "tse_stripe" && abs($utilization - 63.0) > 10.0} {
   fail [format "utilization %.1f%%, not 63%% within 10 points" $utilization]
 }
 if {$utilization > 73.0} {
@@ -361,7 +372,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set wanted south
-  if {$level eq "tse_top" && [regexp {^(ring_|rst_n|test_mode|scan_)} $name]} {
+  if {$design eq "tse_top" && [regexp {^(ring_|rst_n|test_mode|scan_)} $name]} {
     set wanted west
   }
   if {[side $bterm] ne $wanted} {
@@ -371,7 +382,7 @@ foreach bterm [$block getBTerms] {
     lappend order [list [[lindex [$bterm getBPins] 0] getBBox] $name]
   }
 }
-if {$level eq "tse_top"} {
+if {$design eq "tse_top"} {
   set sensor {ev_valid ev_ready}
   for {set bit 63} {$bit >= 0} {incr bit -1} { lappend sensor "ev_data\[$bit\]" }
   lappend sensor feat_valid feat_ready feat_last

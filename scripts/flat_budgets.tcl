@@ -5,11 +5,15 @@ set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 set title "flat budgets $mode $corner"
+set sdc constraints/tse_top_$mode.sdc
+if {[info exists env(TOP_SDC)]} {
+  set sdc $env(TOP_SDC)
+}
 
 # inputs
 set top_spef $env(TOP_PARASITICS)/$corner_name.spef
 set view $env(PARTITION_VIEWS)/tse_stripe_$corner.lib
-foreach path [list $env(TOP_NETLIST) $top_spef $view constraints/tse_top_$mode.sdc] {
+foreach path [list $env(TOP_NETLIST) $top_spef $view $sdc] {
   if {![file readable $path]} {
     puts "FAIL $title: $path is missing"
     exit 1
@@ -35,7 +39,7 @@ foreach partition {u_stripe0 u_stripe1 u_stripe2 u_stripe3} {
 # wires first, so that the budgets resolve on them with the tree built
 read_spef $top_spef
 set clock_tree_built 1
-read_sdc constraints/tse_top_$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 6 $env(BUDGETS)
 

@@ -5,6 +5,11 @@ if {[info exists env(DESIGN)]} {
   set design $env(DESIGN)
 }
 set mode $env(MODE)
+# the constraints' name, where it is not the design's
+set constraints $design
+if {[info exists env(CONSTRAINTS)]} {
+  set constraints $env(CONSTRAINTS)
+}
 set corner $env(CORNER)
 set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set_thread_count $env(THREADS)
@@ -42,7 +47,7 @@ if {[llength $unannotated]} {
 # port driver, which would otherwise count into every arc.
 set timing_view 1
 set clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
+read_sdc constraints/${constraints}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_${mode}_$corner $env(LIBERTY)

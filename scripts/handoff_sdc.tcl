@@ -5,6 +5,11 @@ if {[info exists env(DESIGN)]} {
   set design $env(DESIGN)
 }
 set mode $env(MODE)
+# the constraints' name, where it is not the design's
+set constraints $design
+if {[info exists env(CONSTRAINTS)]} {
+  set constraints $env(CONSTRAINTS)
+}
 set suffixes {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
 # every corner at once, so that the port budgets take the register nearest
@@ -25,6 +30,6 @@ foreach corner [dict keys $suffixes] {
 # The mode's constraints as sign-off reads them, with the driver, and with
 # every budget resolved to the built tree.
 set clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
+read_sdc constraints/${constraints}_$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 4 $env(SDC_OUT)

@@ -1,8 +1,9 @@
 #!/bin/bash
 # Builds both levels to GDS and hand-off views, the release 1.1 ECO on the
 # top's routed database, the release 1.2 spare cells on the 1.0 partition's
-# and the 1.1 top's, and the release 1.3 change in metal on the 1.2 top,
-# runs the sign-off command on all six, and the project's own checks on
+# and the 1.1 top's, the release 1.3 change in metal on the 1.2 top, and
+# both levels of the release 1.4 speed grade at 175 MHz with their spares,
+# runs the sign-off command on all eight, and the project's own checks on
 # each. It ends with a line of counts, and fails if anything failed.
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-logs
@@ -29,6 +30,7 @@ step layout make route views THREADS=8
 step eco make eco THREADS=8
 step spares make spares THREADS=8
 step stall-flag make stall-flag THREADS=8
+step speed-layout make speed-layout THREADS=8
 step views make -j 3 handoff-views pictures THREADS=4
 # RELEASE=1 holds every level to the release bars, where nothing may be open
 release=()
@@ -41,6 +43,8 @@ step signoff-tse_top_pixel_mask signoff run signoff/tse_top_pixel_mask.toml -j 8
 step signoff-tse_stripe_spares signoff run signoff/tse_stripe_spares.toml -j 8 "${release[@]}"
 step signoff-tse_top_spares signoff run signoff/tse_top_spares.toml -j 8 "${release[@]}"
 step signoff-tse_top_stall_flag signoff run signoff/tse_top_stall_flag.toml -j 8 "${release[@]}"
+step signoff-tse_stripe_175 signoff run signoff/tse_stripe_175.toml -j 8 "${release[@]}"
+step signoff-tse_top_175 signoff run signoff/tse_top_175.toml -j 8 "${release[@]}"
 
 step handoff make -j 3 handoff
 step equivalence make equivalence EQUIVALENCE_STAGE=6_final
@@ -59,6 +63,8 @@ step stall-cases make stall-check-cases
 step stall-bench make stall-bench
 step stall-checks make stall-checks
 step mask-changes-test make mask-changes-test
+step speed-trial make trial
+step speed-checks make speed-checks
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${names[*]}"
