@@ -454,3 +454,64 @@ against the release's budgets, and found three faults.
        of the pins.
      - the 1.1 and 1.2 STATUS and BIST cases on 1.3 (a fault that puts the
        flag in STATUS bit 3 fails the bist run); the 1.3 sign-off's slack
+
+Release 1.4: 175 MHz speed grade
+================================
+
+The plan for the 175 MHz grade (specification, 175 MHz speed grade) had
+the same review against the grade's budgets, with the SRAM and cell
+Liberty and the technology LEF. It reported three serious faults and one
+minor one; two were confirmed and fixed in the plan, and two rest on a
+premise that the design does not share.
+
+.. list-table:: Findings on the 175 MHz grade
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The 1.3 grid fails its IR shares at 12% more current: sized by the
+       first estimate to use the top's whole 1.3% at 0.2 A, it gives
+       1.46% at the top and 0.34% in a partition at 0.224 A.
+     - high, as reported
+     - None needed: the built grid measured 0.355% at the top and 0.061%
+       in a partition in 1.3, so about 0.40% and 0.07% were expected. The
+       grid stays, and the IR run at the 175 MHz virus decides.
+     - the IR check of both levels' sign-off at the 175 MHz virus
+       (record *Release 1.4: the 175 MHz speed grade*)
+   * - G2
+     - If u_cfg's return count rises by two for every read, the read of
+       0x06 captures two cycles later, and the case with a stall in the
+       capture cycle sees it reported one read early.
+     - high
+     - Only a partition access gets the two cycles: u_cfg captures reads
+       of the top's own registers when the ring request is taken, apart
+       from the bus return. During a BIST a ring request waits for the
+       sequencer's longer bus access, so there the capture may come up to
+       two cycles later; the interface states it.
+     - the locked stall_flag and stall_window runs on the grade's RTL and
+       its final netlist (sign-off's bench and gate runs)
+   * - G3
+     - The feature output deadlocks with a consumer that raises feat_ready
+       only after feat_valid: the output stage loads only while feat_ready
+       is high, so feat_valid never rises and the credits, queues and FIFO
+       fill.
+     - high, from release 1.0
+     - Not changed in a drop-in grade. The interface states the
+       connection rule (raise feat_ready whenever a beat can be taken),
+       and the README lists the item as open; a stage that loads while
+       empty is a functional change for a later release.
+     - the integration notes and README of release 1.4; the testbench's
+       output hold check
+   * - G4
+     - The feat_ready budget gives the buffer tree the whole window:
+       5.714 - 3.2 - 0.2 = 2.31 ns from the pin, of which setup, the
+       enable's mux, the derate and the repair margin take about 0.8 ns.
+     - medium
+     - The plan gives the input buffer, wire and enable tree about
+       1.5 ns; the output stage stays at the feature pins.
+     - the feat_ready path in the trial and in the top's sign-off

@@ -998,6 +998,87 @@ because the 1.2 spare stage's router added a 0.84 um jog to that pin's
 net beside cluster 07 at its input buffer, which moved 0.84 um of wire
 from Metal2 to Metal3 and raised the net's cumulative area ratio.
 
+Release 1.4
+===========
+
+Release 1.4 adds a speed grade at 175 MHz: ``tse_top_175``, with four
+copies of ``tse_stripe_175``. It is the 1.3 design, laid out anew, with
+the outline, ports, pins, pin order and sides of ``tse_top_stall_flag``
+(``make speed-pins`` compares the LEF pins of both levels with the 1.3
+levels' and finds no difference), the same supply taps and grid, and the
+registers of 1.3 (REVISION 0x0002), so it drops into the place of the 1.3
+top. Take ``build/handoff/tse_top_175/`` with
+``build/handoff/tse_stripe_175/``, whose files take the level's name
+while the cells stay ``tse_top`` and ``tse_stripe``.
+
+.. list-table:: The grade against 1.3
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.3
+     - 1.4, 175 MHz
+   * - clk in func / shift
+     - 6.4 / 40 ns
+     - 5.714 / 40 ns
+   * - ring_clk in func / shift
+     - 50 / 40 ns
+     - 50 / 40 ns
+   * - event inputs, outside / inside tse_top
+     - 2.9 / 3.3 ns
+     - 2.9 / 2.61 ns
+   * - feature outputs and feat_ready, outside / inside
+     - 3.2 / 3.0 ns
+     - 3.2 / 2.31 ns
+   * - event rate for evenly spread events
+     - 125 Mevent/s
+     - 140 Mevent/s (140.01 in the workload run)
+   * - power at the virus, typical corner
+     - 197.69 mW
+     - 224.89 mW
+   * - supply taps, each rail: in all, largest tap
+     - 164.74 mA, 49.04 mA
+     - 187.4 mA, 55.60 mA (VDD, north tap at x 701 um)
+   * - partition access through the ring, from the request taken to the
+       acknowledge
+     - 6 clk cycles
+     - 8 clk cycles
+   * - top chains 12 to 14
+     - 860, 859, 859 registers
+     - 895, 894, 894 registers
+
+The figures are from sign-off runs top175-signoff-2 and
+stripe175-signoff-4, and the taps from ``scripts/tap_currents.py`` on the
+first of them. A register access of a partition takes two more clk
+cycles than in 1.3, since the bus has a register stage each way; the ring
+sees only a later acknowledge, which its handshake waits for. A program
+that polls the BIST or reads INPUT_STALL needs no change; during a BIST,
+a read of INPUT_STALL may be captured up to two clk edges later than in
+1.3 (interface, 175 MHz speed grade). The SRAM clocks run 1.4 ns early in
+the partition and 1.2 ns at the top, against 1.0 ns in 1.3, which no pin
+shows.
+
+Connection rule for the feature output (design review G3): the consumer
+must raise feat_ready whenever it can take a beat, and must not wait for
+feat_valid. The output stage loads only in a cycle with feat_ready high,
+so feat_valid rises only after such a cycle; a consumer that waits for
+feat_valid before raising feat_ready never sees it, and the partitions'
+credits, the queues and the event FIFO fill until ev_ready stays low.
+This holds for every release, the 156.25 MHz levels included.
+
+.. list-table:: Views of release 1.4
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Folder under ``build/handoff/``
+     - Note
+   * - ``tse_top_175/``
+     - GDS with the four partitions, LEF, Liberty of each mode at each
+       corner (on the partition's 175 MHz views), netlist, SPEF, SDC of
+       each mode at 5.714 ns, virus activity, IR maps, spare map
+   * - ``tse_stripe_175/``
+     - the same for the partition, with its spare map
+
 Open items
 ==========
 
@@ -1050,6 +1131,13 @@ points of the *hallway-tse interface* and the sections above.
      - shift mode, test_mode and the scan chains (left to the scan shift
        simulation), glitches on clocks and resets, the partition inside
        the top (proved at its own level) and the SRAM contents.
+   * - Feature output connection (G3)
+     - The consumer must raise feat_ready whenever it can take a beat
+       (Release 1.4 above); a stage that loads while empty is a change
+       for a later release.
+   * - INPUT_STALL during a BIST (1.4)
+     - The capture may come up to two clk edges later than in 1.3, and
+       the testbench does not judge that window.
    * - Interface, open points
      - the counting of frames of a wrong length, the response word for a
        frame that starts while an earlier access waits for the core, and

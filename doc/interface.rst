@@ -237,6 +237,12 @@ feat_valid low, appears in the following cycle. While feat_ready is low,
 feat_valid, feat_data and feat_last hold. feat_valid can therefore rise only
 in a cycle that follows one with feat_ready high.
 
+Connection rule: the consumer must raise feat_ready whenever it can take
+a beat, whether feat_valid is high or not. A consumer that raises
+feat_ready only after it sees feat_valid never sees it, and the partitions'
+credits, queues and the event FIFO then fill until ev_ready stays low.
+This holds for every release and both speed grades (design review G3).
+
 A feature record R has 25 + 12 x KERNELS bits and is sent as 64-bit
 beats, beat i carrying R[64i+63:64i] with the bits above R's width at 0.
 No beat of another record comes between the beats of one record, while
@@ -975,6 +981,56 @@ same time base from it: base = first timestamp - 2\ :sup:`14`, modulo
 2\ :sup:`15`. Every cleared pixel is then 16,384 us older than the first
 entry and expired, whatever the first timestamp is, and also when the
 timestamps wrap soon after it.
+
+175 MHz speed grade
+===================
+
+Release 1.4 adds ``tse_top_175`` and ``tse_stripe_175``, the release 1.3
+design at 175 MHz. Ports, pins, outline, registers (REVISION 0x0002) and
+every protocol of this document are those of 1.3, with these differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 156.25 MHz (1.3)
+     - 175 MHz (1.4)
+   * - clk period in func
+     - 6.4 ns
+     - 5.714 ns
+   * - event input: outside / inside tse_top
+     - 2.9 / 3.3 ns
+     - 2.9 / 2.61 ns
+   * - feature output: outside / inside tse_top
+     - 3.2 / 3.0 ns
+     - 3.2 / 2.31 ns
+   * - tse_stripe ports, each side of the boundary
+     - 3.2 ns
+     - 2.857 ns
+   * - register ring, scan shift
+     - as 1.3
+     - as 1.3
+   * - partition access through the register bus, from the cycle in which
+       the core takes a ring request to the acknowledge
+     - 6 clk cycles
+     - 8 clk cycles (read data at u_cfg 6 cycles after cfg_valid)
+   * - access of a top register (target 5), the same
+     - 1 cycle
+     - 1 cycle
+
+At ``tse_stripe``'s own pins the register bus is as in Register bus: the
+partition's read data still follows cfg_valid by four cycles. The top
+registers the bus once each way between u_cfg and the partitions, which
+the ring sees only as a later acknowledge.
+
+INPUT_STALL is captured as in Input stall outside a BIST. During a BIST a
+ring request waits for the sequencer's bus access, which holds the bus 7
+cycles instead of 5, so the read data is captured up to seven edges after
+the third or fourth (not five), and a stall in a cycle that ends after the
+eleventh clk edge after E (not the ninth) goes to the next read. The
+figures at the top's pins for the event rate, latency and power of the
+grade are in the *hallway-tse specification*, section 175 MHz speed grade.
 
 Open points
 ===========

@@ -1084,3 +1084,159 @@ added, removed, moved or resized. The change uses 15 spares of clusters 13,
 The register is stitched into top scan chain 12 between
 u_ev_in.skid_data[0][53] and u_ev_in.pin_data[48], which then holds 860
 registers.
+
+175 MHz speed grade
+===================
+
+Release 1.4 adds a speed grade of the release 1.3 design at 175 MHz:
+``tse_stripe_175``, placed four times as u_stripe0 to u_stripe3 of
+``tse_top_175``. Function, registers (REVISION 0x0002), ports, pin places
+and outline are those of 1.3 (``make speed-pins`` compares the LEF pins of
+both levels with the 1.3 levels'), so the grade drops into the place of
+the 1.3 top. The 156.25 MHz levels stay as released.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Uncertainty setup / hold
+   * - clk
+     - 5.714 ns
+     - 40 ns
+     - 0.2 / 0.05 ns
+   * - ring_clk
+     - 50 ns
+     - 40 ns
+     - 0.2 / 0.05 ns
+
+The event input and feature output keep their outside delays of 2.9 and
+3.2 ns, the neighbour's and the consumer's, which do not scale with the
+clock: 2.61 ns remain inside the top for the event inputs and 2.31 ns for
+feat_ready and the feature outputs. The partition keeps half the period on
+each side of its ports (2.857 ns). feat_ready's input buffer, wire and
+the output stage's enable tree have about 1.5 ns of the 2.31 ns, since
+setup, the enable's mux, the derate and the 0.2 ns repair margin take the
+rest (design review G4).
+
+Throughput and pipeline
+-----------------------
+
+A partition still starts at most one slot every five cycles, so four
+partitions take 140 Mevent/s for evenly spread events at 175 MHz. The
+partition's RTL is that of 1.3: the five-cycle slot, the five-cycle state
+read-modify-write, the six feature credits and the 26 cycles from the
+event pins to the cell state are unchanged, and no stage is added inside a
+partition. The output carries one beat per cycle, so the smallest
+full-rate threshold stays 2 with two beats and 3 with three.
+
+Register bus
+------------
+
+At 5.714 ns the register bus cannot cross the die in one cycle (the read
+from partition 3 to u_cfg at the west edge missed by 0.435 ns in the
+trial). ``u_bus_stage`` registers the bus once each way in the spine, near
+the middle of the die: cfg_valid, cfg_write, cfg_addr and cfg_wdata toward
+the partitions, and on the way back the accessed partition's word,
+selected by u_cfg's select, which holds from the access's start to the
+next. u_cfg's partition access therefore completes six cycles after
+cfg_valid instead of four, and the ring's acknowledge of a partition
+access comes two cycles later. At a partition's pins the bus is unchanged
+(read data four cycles after cfg_valid). Reads and writes of the top's own
+registers are taken in the cycle the ring request is taken, as in 1.3, so
+INPUT_STALL's capture and clear keep their cycle outside a BIST; during a
+BIST a ring request waits for the sequencer's bus access, which holds the
+bus seven cycles instead of five (interface, 175 MHz speed grade). The
+BIST sequencer waits one cycle more before its own march, so that the
+partitions, whose start write reaches them a cycle later, still start in
+the same cycle as the top's macros.
+
+SRAM clocks
+-----------
+
+The SRAM clock pins run early against the registers that launch their
+inputs and capture their outputs by an offset set from the trial on the
+1.3 layouts at 5.714 ns (record *Release 1.4: the 175 MHz speed grade*).
+An earlier clock gives the read path and the write's hold what it takes
+from the write's setup and the read's hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Offset
+     - Trial at 1.0 ns: read setup (slow), write setup (slow), read hold
+       (fast)
+     - Reason
+   * - partition
+     - 1.4 ns
+     - -0.100, +1.688, +1.341 ns
+     - the read needs 0.3 ns for the repair margin, and the write has
+       1.69 ns to give; read hold stays about +0.94 ns
+   * - top (FIFO)
+     - 1.2 ns
+     - -0.162, -0.116, +1.370 ns
+     - both sides short at 1.0 ns; 1.2 ns splits the difference for repair
+       to close on each side
+
+In the routed levels the partition's SRAM clocks are 1.32 to 1.37 ns
+early at the slow corner and 0.61 to 0.64 ns at the fast corner, and the
+FIFO's 1.19 to 1.30 ns and 0.55 to 0.60 ns (``final_clock.rpt`` of each
+level's spare stage). Both offsets lie inside the window of about 1.0 ns
+(read data captured at the
+slow corner, with the macros' clock-to-output of up to 5.85 ns with the
+derate) to about 1.7 ns (the capture registers' hold at the fast corner,
+clock-to-output 1.88 ns).
+
+Clock tree
+----------
+
+The partition's registers sit at 2.03 to 2.16 ns at the slow corner, and
+its spare registers, behind up to four buffers of their own, as late as
+2.94 ns. The top's tree balances its registers with the latest sink of the
+partition's view, so the top's flow takes the views of the partition
+without its spares; with them, the top's registers came 0.83 ns after the
+partitions'. The top's GDS and sign-off take the partition with its
+spares.
+
+Spare cells
+-----------
+
+Both levels take the clusters of release 1.2 in a stage of their own,
+with every placed cell within 200 um of a cluster. The 175 MHz trees have
+fewer buffered branches with room for a spare leaf, so a spare register
+may join an existing leaf within 150 um (50 um in 1.2), and a cluster that
+finds no tap takes a leaf buffer of its own on another cluster's spare
+leaf within 300 um. At the top, whose east end of the spine has no
+register beyond the feature merge, taps may lie up to 400 um away, with a
+chain's last buffer at the registers.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis cells, 1.3 / 1.4
+     - Placed cells, 1.3 / 1.4
+     - Cell area, 1.3 / 1.4
+   * - partition
+     - 35,277 / 35,885
+     - 42,388 / 43,703
+     - 624,440 / 639,665 um2
+   * - top
+     - 11,933 / 12,035
+     - 17,249 / 17,520
+     - 306,577 / 308,116 um2
+
+The partition grew by its synthesis at the shorter period and by six
+more spare clusters; the top by the register stage (47 registers with
+u_cfg's registered return) and repair. Figures from sign-off runs
+stripe-spares-signoff-2, stall-flag-signoff-1, stripe175-signoff-4 and
+top175-signoff-2.
+

@@ -1839,3 +1839,85 @@ Not checked in 1.3
 * A mask gated before the dispatcher, where the dispatch check, judging the
   dispatcher against its own mask inputs, stays quiet. Only the checks at
   the ports catch it.
+
+Release 1.4: 175 MHz speed grade
+================================
+
+The grade's testbench is the 1.3 testbench with its case files, as locked:
+``designs/tse_stripe_175.json`` and ``designs/tse_top_175.json`` name the
+1.3 testbench and cases in the grade's source tree and clk at 5.714 ns, so
+sign-off's bench, gate-level, coverage and mutant checks run the twelve
+1.3 runs at the new period, and the workload run measures the rate at 175
+MHz. No file of the testbench changed for the grade.
+
+Runs on the grade's RTL
+-----------------------
+
+* The twelve runs pass on the grade's RTL at 5.714 ns, and on the first
+  form of its patch also at 6.4 ns. At 5.714 ns the workload run measured
+  140.01 Mevent/s (goal 140).
+* Faults in the register stage, each run outside the project on a copy of
+  the patched sources: the return left at cycle 4 failed all twelve runs;
+  the stage dropped on the way back stopped every run at the six-cycle
+  assertion of ``tse_top``; a stage that always takes partition 0's word
+  failed seven runs; a stage whose read valid stays low stopped the runs
+  at that assertion. The six-cycle assertion starts once u_cfg's select,
+  which has no reset, is known, so that four-state runs before the first
+  access do not see the stage's unknown valid.
+* ``make speed-checks`` runs the project's gate-level checks (scan shift,
+  BIST on all 30 macros, unknowns after reset on both netlists and the RTL)
+  on the grade's final netlists, with the grade's RTL.
+
+Mutants in 1.4
+--------------
+
+Sign-off's mutant check on the grade's sources, with the twelve locked
+runs at 5.714 ns: at the top (run top175-signoff-1) 27 of 30 over all
+modules and 20 of 20 in control logic; in the partition
+(stripe175-signoff-4) 28 of 30 and 16 of 20. The draw follows the
+sources, so it differs from 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 45 35
+
+   * - Level
+     - Mutant
+     - Change
+     - State
+   * - tse_top
+     - 3, 9
+     - a clock gate's clock inverted; the BIST write step's element test
+       stuck at 1
+     - the 1.0 survivors 3 and 9 of the Survivors table, same reasons
+   * - tse_top
+     - 25
+     - partition 3's sum valid (u_sum.total_valid) stuck at 1
+     - not analysed; the locked testbench may not change for the grade,
+       so no test was added
+   * - tse_stripe
+     - 17, 28
+     - the partition BIST's START compare and its element counter's
+       direction decode
+     - not analysed; as above
+   * - tse_stripe
+     - 96, 99, 102, 105 (control)
+     - a bank port's read enable stuck at 1; the tap values' valid and a
+       bank port's scrub check without reset; the march start held off
+       at the slot scheduler's ev_ready
+     - not analysed; as above
+
+Not checked in 1.4
+------------------
+
+* The BIST's march alignment: a variant that leaves the sequencer's ALIGN
+  wait at its 1.3 count passes all twelve runs, since no check sees the
+  partitions' marches start a cycle after the top's. A probe outside the
+  project saw the one-cycle offset, and the patch's wait removes it.
+* INPUT_STALL's capture window during a BIST, which the grade moves by up
+  to two clk edges (interface, 175 MHz speed grade): the monitor accepts a
+  capture anywhere up to the next frame, as in 1.3.
+* The project's gate-level testbenches run their clocks at 6.4 ns; they are
+  zero-delay runs, where the period does not matter, and timing is left to
+  sign-off.
+* Everything listed under Not checked in 1.3 holds for the grade as well.

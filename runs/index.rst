@@ -395,6 +395,186 @@ without fill. Each run's record is named in the last column.
      - 0
      - 306,580
      - Release 1.3 stall flag
+   * - stripe175-1
+     - tse_stripe_175
+     - detailed route, to GDS
+     - +0.230 flow
+     - 0
+     - +0.140 flow
+     - 7,085 (0)
+     - 0
+     - 623,820
+     - Release 1.4 speed grade
+   * - stripe175-spares-1 to -3
+     - tse_stripe_175_spares
+     - spare stage, stopped twice
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 1.4 speed grade
+   * - stripe175-signoff-1
+     - tse_stripe_175
+     - whole sign-off, FAIL (fanout 9 on 3 clock leaves)
+     - +0.244
+     - 0
+     - +0.140
+     - --
+     - 0
+     - 639,190
+     - Release 1.4 speed grade
+   * - stripe175-spares-4, -5
+     - tse_stripe_175_spares
+     - spare stage; -5 failed clock slew (155 ps)
+     - +0.230 flow
+     - 0
+     - +0.140 flow
+     - --
+     - 0
+     - 638,767
+     - Release 1.4 speed grade
+   * - stripe175-signoff-2
+     - tse_stripe_175
+     - whole sign-off, stopped at clock slew (189 ps)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 1.4 speed grade
+   * - stripe175-spares-6
+     - tse_stripe_175_spares
+     - spare stage, to GDS
+     - +0.230 flow
+     - 0
+     - +0.140 flow
+     - --
+     - 0
+     - 638,805
+     - Release 1.4 speed grade
+   * - stripe175-signoff-3
+     - tse_stripe_175
+     - stripe175-spares-6, whole sign-off, PASS
+     - +0.248
+     - 0
+     - +0.140
+     - --
+     - 0
+     - 639,665
+     - Release 1.4 speed grade
+   * - top175-1
+     - tse_top_175
+     - global route, stopped
+     - -0.301 flow
+     - -1.99
+     - -0.089 flow
+     - 1,757 (79)
+     - --
+     - 304,777
+     - Release 1.4 speed grade
+   * - top175-2
+     - tse_top_175
+     - global route, stopped
+     - -0.480 flow
+     - -1.46
+     - +0.075 flow
+     - 1,883 (107)
+     - --
+     - 306,512
+     - Release 1.4 speed grade
+   * - top175-3
+     - tse_top_175
+     - detailed route, to GDS
+     - +0.302 flow
+     - 0
+     - +0.148 flow
+     - 139 (8)
+     - 0
+     - 303,232
+     - Release 1.4 speed grade
+   * - top175-4
+     - tse_top_175
+     - detailed route, spare stage; hold buffers 2.19%
+     - +0.243 flow
+     - 0
+     - +0.140 flow
+     - 78 (8)
+     - 0
+     - 301,829
+     - Release 1.4 speed grade
+   * - top175-4b
+     - tse_top_175
+     - detailed route, spare stage; hold buffers 2.34%
+     - +0.208 flow
+     - 0
+     - +0.136 flow
+     - 108 (8)
+     - 0
+     - 312,612
+     - Release 1.4 speed grade
+   * - top175-4c
+     - tse_top_175
+     - detailed route, spare stage
+     - -0.356 flow
+     - -0.83
+     - +0.133 flow
+     - 143 (8)
+     - 0
+     - 310,143
+     - Release 1.4 speed grade
+   * - top175-5
+     - tse_top_175
+     - detailed route, spare stage; hold buffers 1.41%
+     - +0.213 flow
+     - 0
+     - +0.143 flow
+     - 1,886 (126)
+     - 0
+     - 306,452
+     - Release 1.4 speed grade
+   * - top175-6
+     - tse_top_175
+     - detailed route, spare stage, to GDS
+     - +0.200 flow
+     - 0
+     - +0.136 flow
+     - 231 (8)
+     - 0
+     - 304,110
+     - Release 1.4 speed grade
+   * - stripe175-signoff-4
+     - tse_stripe_175
+     - stripe175-spares-6, whole sign-off again after the top's RTL patch changed the partition's bench sources, PASS
+     - +0.248
+     - 0
+     - +0.140
+     - --
+     - 0
+     - 639,665
+     - Release 1.4 speed grade
+   * - top175-signoff-1
+     - tse_top_175
+     - top175-6, whole sign-off, FAIL (levels: the partition's report older than the RTL patch)
+     - +0.202
+     - 0
+     - +0.136
+     - --
+     - 0
+     - 308,116
+     - Release 1.4 speed grade
+   * - top175-signoff-2
+     - tse_top_175
+     - top175-6, whole sign-off
+     - +0.202
+     - 0
+     - +0.136
+     - --
+     - 0
+     - 308,116
+     - Release 1.4 speed grade
 
 Records:
 
@@ -423,6 +603,8 @@ Records:
 * *Release 1.3: input-stall flag in metal* (runs stall-1, stall-m4,
   stall-2, stripe-spares-signoff-2, stall-flag-signoff-1)
 * *Release 1.3*
+* *Release 1.4: the 175 MHz speed grade* (the trial, runs stripe175-1 to
+  stripe175-signoff-4, top175-1 to top175-6, top175-signoff-1 and -2)
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names, the release 1.1 top of

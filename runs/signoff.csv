@@ -16,6 +16,23 @@ tse_stripe,setup_slack_ns,0.210908
 tse_stripe,synth_cells,35277
 tse_stripe,timed_endpoints,20255
 tse_stripe,wire_length_um,2.51011e+06
+tse_stripe_175,bench_cycles,46562
+tse_stripe_175,bench_event_rate_meps,140.01
+tse_stripe_175,bench_window_start_ns,185774
+tse_stripe_175,bench_window_stop_ns,242914
+tse_stripe_175,cell_area_um2,639665
+tse_stripe_175,core_area_um2,1.81298e+06
+tse_stripe_175,die_area_um2,1.82926e+06
+tse_stripe_175,excepted_endpoints,1556
+tse_stripe_175,exceptions,5
+tse_stripe_175,hold_slack_ns,0.139811
+tse_stripe_175,max_delays_ns,45.714
+tse_stripe_175,period_ns,5.714
+tse_stripe_175,power_mw,47.0714
+tse_stripe_175,setup_slack_ns,0.248108
+tse_stripe_175,synth_cells,35885
+tse_stripe_175,timed_endpoints,20255
+tse_stripe_175,wire_length_um,2.67148e+06
 tse_stripe_spares,bench_cycles,44916
 tse_stripe_spares,bench_event_rate_meps,125
 tse_stripe_spares,bench_window_start_ns,200096
@@ -50,6 +67,23 @@ tse_top,setup_slack_ns,0.258628
 tse_top,synth_cells,11547
 tse_top,timed_endpoints,12356
 tse_top,wire_length_um,1.59111e+06
+tse_top_175,bench_cycles,46562
+tse_top_175,bench_event_rate_meps,140.01
+tse_top_175,bench_window_start_ns,185774
+tse_top_175,bench_window_stop_ns,242914
+tse_top_175,cell_area_um2,308116
+tse_top_175,core_area_um2,1.15643e+06
+tse_top_175,die_area_um2,8.86677e+06
+tse_top_175,excepted_endpoints,1322
+tse_top_175,exceptions,11
+tse_top_175,hold_slack_ns,0.136026
+tse_top_175,max_delays_ns,95.714
+tse_top_175,period_ns,5.714
+tse_top_175,power_mw,224.887
+tse_top_175,setup_slack_ns,0.202326
+tse_top_175,synth_cells,12035
+tse_top_175,timed_endpoints,12948
+tse_top_175,wire_length_um,1.81132e+06
 tse_top_pixel_mask,bench_cycles,44916
 tse_top_pixel_mask,bench_event_rate_meps,125
 tse_top_pixel_mask,bench_window_start_ns,200096

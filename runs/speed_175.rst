@@ -1,0 +1,396 @@
+Release 1.4: the 175 MHz speed grade
+====================================
+
+Release 1.4 adds a speed grade of the release 1.3 design at 175 MHz (clk
+5.714 ns at the slow corner): ``tse_stripe_175``, placed four times in
+``tse_top_175``. Function, registers, ports, pins and outline are those of
+1.3. Both levels are laid out anew from the 1.3 sources with one patch
+(``eco/speed_175/rtl.patch``), then take the spare clusters of release 1.2
+in a stage of their own. ``make speed-layout`` builds them
+(``mk/speed_175.mk``); ``make trial`` repeats the trial below.
+
+Trial at 5.714 ns on the 1.3 layouts
+------------------------------------
+
+``make trial`` times the routed 1.2 partition (``tse_stripe_spares``) and
+the 1.3 top (``tse_top_stall_flag``) in func mode at 5.714 ns, with the
+netlists and parasitics of their sign-off runs (stripe-spares-signoff-2,
+stall-flag-signoff-1) and the grade's constraints
+(``constraints/*_175_func.sdc``, SRAM clocks still 1.0 ns early as built),
+and ``scripts/trial_classes.py`` classes every failing endpoint. Depth
+counts the cells that a path passes through, repair buffers included.
+
+.. list-table:: Trial, slow corner: the partition, 523 failing endpoints, WNS -0.489 ns, TNS -113.7 ns
+   :header-rows: 1
+   :widths: 20 8 10 12 50
+
+   * - Class
+     - Count
+     - Worst (ns)
+     - Depth max / median
+     - Closed by
+   * - SRAM read
+     - 5
+     - -0.100
+     - 1 / 1
+     - clock scheduling: the SRAM clocks 1.4 ns early, not 1.0
+   * - clock-gate enables
+     - 5
+     - -0.456
+     - 32 / 32
+     - synthesis at 5.714 ns and repair
+   * - register bus (u_cfg's read mux)
+     - 2
+     - -0.140
+     - 16 / 14
+     - synthesis at 5.714 ns and repair
+   * - tap lanes
+     - 187
+     - -0.489
+     - 33 / 29
+     - synthesis at 5.714 ns and repair
+   * - adder trees
+     - 79
+     - -0.462
+     - 29 / 24
+     - synthesis at 5.714 ns and repair
+   * - state update
+     - 45
+     - -0.454
+     - 36 / 32
+     - synthesis at 5.714 ns and repair
+   * - slot scheduler to the surface ports
+     - 194
+     - -0.477
+     - 39 / 35
+     - synthesis at 5.714 ns and repair
+   * - slot scheduler (credits)
+     - 6
+     - -0.459
+     - 36 / 34
+     - synthesis at 5.714 ns and repair
+
+No boundary path of the partition failed: with half the period on each
+side (2.857 ns), the worst port slack inside the partition was +0.906 ns
+(ev_data[4]) and +0.951 ns (feat_valid), so the grade keeps the 1.0 rule
+of half the period each side. The partition's paths were all repaired to
+about +0.2 ns at 6.4 ns, so they fail together by about the 0.686 ns that
+the period lost; none is structurally long. Synthesis at the new period
+took the partition's worst path by its own estimate from -0.970 ns at
+6.4 ns to -0.904 ns at 5.714 ns, for 1.7% more cells (35,885 against
+35,277), which settled that no RTL change is needed there.
+
+.. list-table:: Trial, slow corner: the top, 52 failing endpoints, WNS -0.435 ns, TNS -5.22 ns
+   :header-rows: 1
+   :widths: 20 8 10 12 50
+
+   * - Class
+     - Count
+     - Worst (ns)
+     - Depth max / median
+     - Closed by
+   * - register bus
+     - 11
+     - -0.435
+     - 17 / 7
+     - RTL: a register stage each way (below); the worst path,
+       u_stripe3/cfg_rdata[0] to u_cfg.ring_read_data[0], crosses the die
+   * - BIST signature
+     - 25
+     - -0.191
+     - 11 / 9
+     - RTL: the same patch registers bus_return, whose cycle decode
+       (u_cfg.cycle) led these paths, and the stage registers the read data
+   * - SRAM read (FIFO)
+     - 13
+     - -0.162
+     - 4 / 3
+     - clock scheduling: the FIFO clocks 1.2 ns early, and placement
+   * - SRAM write (FIFO)
+     - 1
+     - -0.116
+     - 12 / 12
+     - sizing: the path ran through buf_1 repair chains sized for 6.4 ns
+   * - boundary (partition feat_data to u_feat_merge)
+     - 2
+     - -0.102
+     - 5 / 5
+     - placement and sizing
+   * - feat_ready
+     - 0
+     - +0.202
+     - not counted
+     - not failing; +0.095 ns through u_stripe0/feat_ready (G4 below)
+
+At the fast corner neither level failed setup, and hold was +0.136 ns
+(partition) and +0.143 ns (top). The SRAM pins' slacks set the clock
+offsets:
+
+.. list-table:: SRAM pins in the trial, SRAM clocks 1.0 ns early (ns)
+   :header-rows: 1
+
+   * - Level
+     - Read setup (slow)
+     - Read hold (fast)
+     - Write setup (slow)
+     - Write hold (fast)
+   * - partition
+     - -0.100
+     - +1.341
+     - +1.688
+     - +0.140
+   * - top (FIFO)
+     - -0.162
+     - +1.370
+     - -0.116
+     - +0.189
+
+An earlier offset adds to read setup and write hold and takes from read
+hold and write setup. The partition's read needs +0.3 ns for the 0.2 ns
+repair margin and has 1.69 ns of write setup to give, so its SRAM clocks
+run 1.4 ns early (read hold then about +0.94 ns). The top's FIFO needs
+about +0.36 ns on read and has none to give on write, so its offset is
+1.2 ns, a split that repair can close on both sides (the write path's
+logic was sized for 6.4 ns). Both lie in the window of the plan (capture
+of read data at the slow corner, about 1.0 ns; capture hold at the fast
+corner, up to about 1.7 ns).
+
+The RTL patch
+-------------
+
+``eco/speed_175/rtl.patch`` applies after the 1.1 and 1.3 patches. Its
+reason is the trial's register-bus class: u_stripe3/cfg_rdata[0] to
+u_cfg.ring_read_data[0] at -0.435 ns, seven cells and 4 mm of wire from
+partition 3's pins to u_cfg at the west edge.
+
+* ``tse_bus_stage`` (instance ``u_bus_stage`` of ``tse_top``, in
+  ``tse_cfg.sv``, since the locked file list names no new file) registers
+  cfg_valid, cfg_write, cfg_addr and cfg_wdata toward the partitions (29
+  registers), and on the way back selects the accessed partition's
+  cfg_rvalid and cfg_rdata by u_cfg's held select and registers that word,
+  zero without its valid (17 registers). All 46 have a reset.
+* u_cfg's partition access completes at cycle 6 instead of 4, and
+  bus_return is a register set at cycle 5, so the count's compare leaves
+  the paths into u_bist's signature (1 register).
+* The BIST's ALIGN wait counts to 3 instead of 2, so that the
+  partitions' marches, whose start write now reaches their pins a cycle
+  later, still start in the cycle of the top's.
+* ``tse_top`` asserts the four cycles at the partitions' pins, as before,
+  and six cycles from cfg_valid to the stage's read valid at u_cfg.
+* Reads and writes of the top's own registers are taken in the cycle the
+  ring request is taken, as in 1.3, so INPUT_STALL's capture and clear do
+  not move outside a BIST (G2). During a BIST a ring request waits for
+  the BIST's bus access, which now holds the bus 7 cycles instead of 5,
+  so a read of INPUT_STALL then is captured up to two cycles later than in
+  1.3 (interface, 175 MHz speed grade).
+
+The patch's first form registered all four partitions' read data (97
+registers) and left the select in u_cfg; run top175-4 below showed its
+cost, and the final form moved the select into the stage. The locked 1.3
+testbench passed all twelve runs on both forms at 5.714 ns, and on the
+first at 6.4 ns; at 5.714 ns the workload run measured 140.01 Mevent/s.
+Broken variants each failed: the stage with the return left at cycle 4
+failed all twelve runs (reads returned 0); the stage dropped on the way
+back, with the return at 6 or 5, stopped every run at the six-cycle
+assertion; and a final-form stage that takes partition 0's data whatever
+the select failed seven runs (handshake, ring, resets, the BIST runs). A
+variant with the ALIGN wait left at 2 passed all twelve runs: the
+testbench does not see the marches' alignment, which a probe outside the
+project showed one cycle apart.
+
+Closure runs
+------------
+
+Each level is built as the 1.0 levels are (``make route-LEVEL``) with its
+own settings (``flow/tse_stripe_175``, ``flow/tse_top_175``: the 1.0
+settings, the grade's constraints, 0.2 ns of setup margin on the extracted
+routes), then ``make speed-layout`` adds the spare clusters with the 1.2
+stage. All runs on eight threads.
+
+stripe175-1 (partition): closed at the first run. Placement +0.424 ns,
+global route +0.401 ns with 7,085 tracks over on 3,164 gcell edges and
+none short (1.0: 5,174 on 3,251), detailed route with no marker, and on
+the extracted routes +0.230 ns setup and +0.140 ns hold (flow's timing),
+623,820 um2 of cells against 610,791 um2 in 1.0.
+
+top175-1 (top, with the patch's first form and the partition's views with
+its spares): placement +0.345 ns, but -0.700 ns after the tree and -0.301 ns
+at global route, with 1,757 tracks over on 1,401 edges, 79 short of
+tracks, at the spine below partitions 0 and 1 (1080, 302 um), and hold
+-0.089 ns on u_ev_in.pin_data. The failing endpoints were the scan inputs
+into partitions 2 and 3 (-0.28 ns, u_stripe3/scan_in[0]) and the FIFOs'
+clock-gate enables (-0.30 ns). The tree had put the top's registers at
+3.47 ns, while the partitions' registers sat at their pins' 0.55 ns plus
+their own 2.09 ns: 0.83 ns later, which every path into a partition lost.
+The tree balances the top's registers with the latest sink of the
+partition's view (its max_clock_tree_path, 2.96 ns), and that sink was a
+spare register: with its spares the partition's clock latency ran from
+1.667 to 2.937 ns, without them from 2.033 to 2.160 ns. The stage stopped
+the run at global route.
+
+top175-2: two other ideas, judged at global route and dropped. A region
+for u_bus_stage in the middle of the spine (x 2000 to 2300 um) made the
+overflow worse (1,883 tracks, 107 edges short, at the region's west edge,
+1972, 230 um), and the tree builder's -no_tree_balance left the top's
+registers where they were (3.54 ns): it governs hold waits between trees,
+not the balance against a block's insertion delay.
+
+top175-3: the top's flow takes the views of the partition without its
+spares (``build/tse_stripe_175/views``; pins and obstructions equal, by
+the pin comparison), while its GDS and sign-off take the partition with
+them. The tree then put the top's registers at 2.75 ns against the
+partitions' 0.59 plus 2.16 ns. Global route: +0.207 ns, 139 tracks over
+on 139 edges, 8 short, as in 1.0 (117 on 115, 8 short); detailed route
+with no marker; +0.302 ns setup and +0.148 ns hold on the extracted
+routes, 303,232 um2.
+
+top175-4: the first patch's last form (bus_return registered). Placement
+-0.026 ns, global route +0.358 ns with 78 tracks over on 77 edges, 8
+short, and on the extracted routes +0.243 ns setup and +0.140 ns hold,
+301,829 um2. The project's hold-buffer check then failed: 524 hold
+buffers, 2.19% of the cell area against 0.84% in 1.3. 125 of them padded
+the partitions' read data into u_bus_stage's 68 inbound registers, which
+the placer had put beside each partition's pins, and 149 the scan and
+data inputs of the queues, whose neighbours on a chain stood up to
+0.39 ns apart at the fast corner on a tree 0.3 ns deeper than in 1.3.
+
+top175-4b and -4c, dropped: limiting the tree builder's skew on purpose
+to 0.1 ns changed nothing (545 buffers), and a hold margin of 0.05 ns in
+place of 0.1 ns brought the share to 1.93% but the run missed setup by
+0.356 ns on u_cfg.select to u_cfg.ring_read_data[0]: the 4:1 read mux
+over the four partitions' registered data stood away from u_cfg, with an
+a22oi_1 driving 0.153 pF for 1.54 ns.
+
+top175-5: the RTL patch in its final form, which selects the accessed
+partition's word in u_bus_stage and registers only that (17 registers
+back in place of 68), with the 1.3 hold margin. Setup +0.213 ns and hold
++0.143 ns on the extracted routes, 403 hold buffers (1.41%), but
+global-route overflow rose to 1,886 tracks on 1,392 edges, 126 short: the
+stage now stood by u_cfg (x 287 to 1,488 um), and the four partitions'
+read data ran along the spine's crowded west band, above the FIFO pair,
+to meet there (detailed route still closed with no marker).
+
+top175-6: u_bus_stage in a region mid-spine, x 2,100 to 2,400 um and y
+120 to 300 um, east of the FIFO pair's halo and between the bus pins of
+partitions 1 and 2, so the partitions' data meet halfway and one word
+runs west. Global route -0.012 ns with 231 tracks over on 226 edges, 8
+short; detailed route with no marker; +0.200 ns setup and +0.136 ns hold
+on the extracted routes (flow's timing); 168 hold buffers, 0.78% of the
+cell area (1.3: 0.82%); 292,485 um2 of cells at global route. This is the
+signed-off top.
+
+Spare stages
+~~~~~~~~~~~~
+
+The 1.2 stage (``flow/common/spares.tcl``) planned 46 clusters in the
+partition (40 in 1.2) and 35 at the top in run top175-4 (36 in 1.2), and at the 1.2 reaches
+stopped on a cluster for which no branch or leaf of the tree had room
+(partition cluster 39 at the south edge; top cluster 24, then 17 at the
+spine's east end past the last of the top's registers). The 175 MHz trees
+have fewer buffered branches with room (partition: 9 last and 20 higher
+branches against 25 and 37 in 1.2). The runs that followed, judged by the
+stage's report and then sign-off's clock and electrical checks:
+
+* Registers joining leaves within 150 um and taps within 200 um: the stage
+  passed, but sign-off (stripe175-signoff-1) found three leaf clock
+  buffers driving nine pins, against the fanout limit of eight. The stage
+  counted a leaf's room for registers and its room for a spare leaf
+  buffer apart, so one leaf could take both. Fixed in the stage: each use
+  takes the other's room. The 1.2 and 1.3 layouts built again with the
+  fixed stage gave the released DEFs (56aec15749b2, 02d8d16f2abb,
+  087287108a76).
+* Taps within 300 um: the stage passed, but a leaf buffer at a tap 288 um
+  from its registers gave them a clock slew of 155 ps at the typical
+  corner (limit 150 ps), and one on a shared leaf 182 um away 189 ps.
+* The settings kept: taps within 150 um as in 1.2, registers joining
+  leaves within 150 um, and a cluster that finds no tap takes a leaf
+  buffer of its own, at its registers, on another cluster's spare leaf
+  within 300 um (new in the stage, SPARE_SHARED_REACH; 1.2 never reached
+  that case). At the top, cluster 17 still found no tap within four
+  reaches of 150 to 300 um, so the top's taps reach 400 um with the last
+  leaf buffer of each chain at the registers (SPARE_LEAF_AT_CLUSTER). Both
+  levels then passed sign-off's clock, electrical and slack checks
+  (``signoff run --only clocks,electrical,slack``).
+
+On the signed-off layouts the partition took 46 clusters (690 spares,
+230 tie cells and 78 leaf buffers; the repair on the extracted routes
+added 46 cells), the top 32 clusters (480, 160 and 12; none from
+repair), with every placed cell within 199.6 um and 198.9 um of a
+cluster. The flow's timing after the stage: partition +0.230 / +0.140 ns,
+top +0.200 / +0.136 ns.
+
+Sign-off
+--------
+
+stripe175-signoff-3 passed on stripe175-spares-6. The top's first full
+run (top175-signoff-1) passed every check but levels: the partition's
+bench includes the top's RTL, which the patch's last change had touched
+since that run, so its report no longer stood for the sources. The
+partition ran again (stripe175-signoff-4, PASS, figures as before) and
+then the top (top175-signoff-2). Excerpts are in ``runs/signoff/``.
+
+.. list-table:: Before and after, sign-off
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.3 at 156.25 MHz (stall-flag-signoff-1, stripe-spares-signoff-2)
+     - 1.4 at 175 MHz (top175-signoff-2, stripe175-signoff-4)
+   * - top setup / hold, func slow
+     - +0.252 / +0.314 ns
+     - +0.202 / +0.245 ns
+   * - top setup / hold, func fast
+     - +2.107 / +0.143 ns
+     - +1.493 / +0.136 ns
+   * - partition setup / hold, func slow
+     - +0.197 / +0.301 ns
+     - +0.248 / +0.335 ns
+   * - partition setup / hold, func fast
+     - +2.359 / +0.136 ns
+     - +2.034 / +0.140 ns
+   * - worst setup path of the top
+     - u_stripe3/cfg_rdata[0] to u_cfg.ring_read_data[0]
+     - u_ev_fifo.u_ram1.u_macro/A_DOUT[17] to u_bist.capture[49] (FIFO
+       read, SRAM clocks 1.2 ns early)
+   * - worst setup path of the partition
+     - not recorded in 1.3
+     - an SRAM read, +0.235 ns by the trial script on its parasitics
+   * - IR drop, top VSS / VDD
+     - 4.255 / 3.660 mV (0.355%)
+     - 4.85 / 4.16 mV (0.404%)
+   * - IR drop, partition VSS / VDD
+     - 0.737 / 0.460 mV
+     - 0.596 / 0.547 mV
+   * - power at the virus, top / partition
+     - 197.69 / 41.39 mW
+     - 224.89 / 47.07 mW
+   * - event rate
+     - 125.00 Mevent/s
+     - 140.01 Mevent/s
+   * - mutants, top / partition
+     - 26 of 30, 20 of 20 / not recorded in 1.3
+     - 27 of 30, 20 of 20 / 28 of 30, 16 of 20
+   * - coverage, top lines / branches
+     - not recorded in 1.3
+     - 99.78% / 99.22%
+
+G4: feat_ready's worst path at the slow corner with sign-off's
+parasitics has +0.235 ns from the pin with 3.2 ns outside
+(``scripts/trial_timing.tcl`` on top175-signoff-1's netlist and
+parasitics, its boundary lines), +0.453 ns into u_stripe0's feat_ready.
+G1: the 1.3 grid holds at the 175 MHz virus, 0.404% at the top and 0.050%
+in a partition, as the design review expected (about 0.40% and 0.07%).
+
+G1 to G4
+--------
+
+The design review's findings for the grade, and the run or test that
+covers each:
+
+* G1 (IR at 12% more current): the IR check of both sign-off runs below.
+* G2 (INPUT_STALL's capture): the locked stall_flag and stall_window runs
+  passed on the grade's RTL and in sign-off's bench and gate runs on the
+  final netlist; the BIST case is stated above.
+* G3 (feat_ready): not changed; a connection rule in the integration
+  notes and an open item.
+* G4 (feat_ready budget): the path in the top's sign-off, below.
