@@ -335,7 +335,7 @@ then the top (top175-signoff-2). Excerpts are in ``runs/signoff/``.
 
    * - Figure
      - 1.3 at 156.25 MHz (stall-flag-signoff-1, stripe-spares-signoff-2)
-     - 1.4 at 175 MHz (top175-signoff-2, stripe175-signoff-4)
+     - 1.4 at 175 MHz (top175-signoff-2, stripe175-signoff-4; both PASS)
    * - top setup / hold, func slow
      - +0.252 / +0.314 ns
      - +0.202 / +0.245 ns
@@ -378,6 +378,12 @@ G4: feat_ready's worst path at the slow corner with sign-off's
 parasitics has +0.235 ns from the pin with 3.2 ns outside
 (``scripts/trial_timing.tcl`` on top175-signoff-1's netlist and
 parasitics, its boundary lines), +0.453 ns into u_stripe0's feat_ready.
+Hand-off: the views of both levels were written; the top on the
+partition's views against flat timing (``make views-vs-flat-tse_top_175``)
+failed on one port, func slow setup through u_stripe0/ev_data[3], 0.303
+ns on the views against 0.359 ns flat, 0.006 ns over the tolerance of
+0.05 ns, the views being the pessimistic side (the next port, ev_data[13],
+differs by 0.015 ns). The cause is not yet found; the tolerance stays.
 G1: the 1.3 grid holds at the 175 MHz virus, 0.404% at the top and 0.050%
 in a partition, as the design review expected (about 0.40% and 0.07%).
 
