@@ -383,7 +383,12 @@ partition's views against flat timing (``make views-vs-flat-tse_top_175``)
 failed on one port, func slow setup through u_stripe0/ev_data[3], 0.303
 ns on the views against 0.359 ns flat, 0.006 ns over the tolerance of
 0.05 ns, the views being the pessimistic side (the next port, ev_data[13],
-differs by 0.015 ns). The cause is not yet found; the tolerance stays.
+differs by 0.015 ns). That path, u_queue0.out_data[3] to the pin, comes
+through an inv_1 and an inv_2 driving 0.12 and 0.31 pF and reaches the
+pin with a slew of 1.08 ns, where the view's setup table is a poor fit;
+the top's repair met the path's slack (+0.30 ns) and no slew limit bound
+it. A slew limit on the partitions' inputs in the top's constraints is
+the next step; the tolerance stays.
 G1: the 1.3 grid holds at the 175 MHz virus, 0.404% at the top and 0.050%
 in a partition, as the design review expected (about 0.40% and 0.07%).
 
