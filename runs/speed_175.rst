@@ -327,7 +327,12 @@ run (top175-signoff-1) passed every check but levels: the partition's
 bench includes the top's RTL, which the patch's last change had touched
 since that run, so its report no longer stood for the sources. The
 partition ran again (stripe175-signoff-4, PASS, figures as before) and
-then the top (top175-signoff-2). Excerpts are in ``runs/signoff/``.
+then the top (top175-signoff-2, PASS). CI's early sign-off on the placed
+top then failed its constraints check: the scan inputs' least input delay,
+0.1 ns in the constraints, was over the configuration's 1.6% of the
+period, which was 0.1 ns at 6.4 ns but is 0.091 ns at 5.714 ns. The
+configuration now gives 1.8% (0.103 ns), and the top ran again
+(top175-signoff-3). Excerpts are in ``runs/signoff/``.
 
 .. list-table:: Before and after, sign-off
    :header-rows: 1
@@ -335,7 +340,7 @@ then the top (top175-signoff-2). Excerpts are in ``runs/signoff/``.
 
    * - Figure
      - 1.3 at 156.25 MHz (stall-flag-signoff-1, stripe-spares-signoff-2)
-     - 1.4 at 175 MHz (top175-signoff-2, stripe175-signoff-4; both PASS)
+     - 1.4 at 175 MHz (top175-signoff-3, stripe175-signoff-4; both PASS)
    * - top setup / hold, func slow
      - +0.252 / +0.314 ns
      - +0.202 / +0.245 ns
@@ -387,8 +392,11 @@ differs by 0.015 ns). That path, u_queue0.out_data[3] to the pin, comes
 through an inv_1 and an inv_2 driving 0.12 and 0.31 pF and reaches the
 pin with a slew of 1.08 ns, where the view's setup table is a poor fit;
 the top's repair met the path's slack (+0.30 ns) and no slew limit bound
-it. A slew limit on the partitions' inputs in the top's constraints is
-the next step; the tolerance stays.
+it. A try in a scratch clone with set_max_transition on the partitions'
+input pins stopped at once: the timer takes a slew limit on ports, clocks
+or the design only. A limit over the whole top, or a buffer at each
+partition input, is the next step, to be judged at global route; the
+tolerance stays.
 G1: the 1.3 grid holds at the 175 MHz virus, 0.404% at the top and 0.050%
 in a partition, as the design review expected (about 0.40% and 0.07%).
 

@@ -12,9 +12,11 @@ sdc = ["constraints/tse_top_175_shift.sdc"]
 # budgets where the specification's limits leave them open: scan at half
 # the period of its chain's clock, and in shift mode the functional ports
 # as in func
+# (the least input delay, 0.1 ns in the constraints, is 1.8% of the
+# 5.714 ns period, where 1.6% was 0.1 ns of 6.4 ns)
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_pct = [1.6, 50.0]
+input_pct = [1.8, 50.0]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
