@@ -1047,7 +1047,7 @@ while the cells stay ``tse_top`` and ``tse_stripe``.
      - 860, 859, 859 registers
      - 895, 894, 894 registers
 
-The figures are from sign-off runs top175-signoff-2 and
+The figures are from sign-off runs top175-signoff-3 and
 stripe175-signoff-4, and the taps from ``scripts/tap_currents.py`` on the
 first of them. A register access of a partition takes two more clk
 cycles than in 1.3, since the bus has a register stage each way; the ring

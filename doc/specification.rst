@@ -1238,5 +1238,5 @@ The partition grew by its synthesis at the shorter period and by six
 more spare clusters; the top by the register stage (47 registers with
 u_cfg's registered return) and repair. Figures from sign-off runs
 stripe-spares-signoff-2, stall-flag-signoff-1, stripe175-signoff-4 and
-top175-signoff-2.
+top175-signoff-3.
 
