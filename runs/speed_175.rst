@@ -394,9 +394,11 @@ pin with a slew of 1.08 ns, where the view's setup table is a poor fit;
 the top's repair met the path's slack (+0.30 ns) and no slew limit bound
 it. A try in a scratch clone with set_max_transition on the partitions'
 input pins stopped at once: the timer takes a slew limit on ports, clocks
-or the design only. A limit over the whole top, or a buffer at each
-partition input, is the next step, to be judged at global route; the
-tolerance stays.
+or the design only. A limit of 0.6 ns over the whole top (scratch clone,
+judged on the top's flow) raised the global-route overflow from 231 to
+4,002 tracks, 272 edges short, and the spare stage then found a cell out
+of every cluster's reach; dropped. A buffer at each partition input is
+the next step; the tolerance stays.
 G1: the 1.3 grid holds at the 175 MHz virus, 0.404% at the top and 0.050%
 in a partition, as the design review expected (about 0.40% and 0.07%).
 
