@@ -19,3 +19,9 @@ export ROUTED_SETUP_MARGIN = 0.2
 # the FIFO pair's halo, between partitions 1 and 2's bus pins
 export PRE_GLOBAL_PLACE_TCL = flow/tse_top_175/bus_stage.tcl
 export BUS_STAGE_REGION = 2100 120 2400 300
+
+# after the tree, a buffer before each partition input whose slew at the
+# slow corner exceeds 0.4 ns (see the hook), then repair again
+export POST_CTS_TCL = flow/tse_top_175/clock_partition_inputs.tcl
+export PARTITION_INPUT_SLEW = 0.4
+export PARTITION_INPUT_BUFFER = sg13g2_buf_8
