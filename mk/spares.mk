@@ -15,7 +15,8 @@ PARTITION_tse_top_spares = tse_stripe_spares
 spare_inputs = $(call results,$(SPARE_START_$(1)))/6_final.odb $(call results,$(SPARE_START_$(1)))/6_final.sdc \
 	flow/common/spares.tcl flow/$(1)/config.mk $(call settings,$(call spare_flow,$(1))) constraints/$(call spare_flow,$(1)).sdc \
 	tools/routed_repair.tcl flow/common/final_extraction.tcl flow/common/report_stage.tcl flow/common/clock_report.tcl \
-	flow/common/write_def.tcl $(if $(PARTITION_$(1)),build/$(PARTITION_$(1))/final.gds $(call partition_views,$(1)))
+	flow/common/write_def.tcl $(if $(PARTITION_$(1)),build/$(PARTITION_$(1))/final.gds $(call partition_views,$(1))) \
+	$(if $(ROUTE_OPEN_LEFS_$(1)),scripts/route_extract.tcl scripts/spef_opens.py scripts/def_path_order.py)
 $(foreach level,$(SPARE_LEVELS),$(eval $(call stamp_rule,$(level),spares,$(call spare_inputs,$(level)))))
 
 .PHONY: spares spares-layout $(addprefix spares-,$(SPARE_LEVELS))
@@ -27,6 +28,32 @@ spares-tse_top_spares: build/tse_top_spares/final.gds $(ECO_DIR)/synth.v
 # the stage on the start's routed database, then the flow's final report,
 # extraction and GDS, as for the levels; the start netlist is the level's
 # synthesis netlist
+# A level with ROUTE_OPEN_LEFS_LEVEL (the LEFs that its DEF needs) has its
+# final DEF extracted as sign-off extracts it. Where a net's pins are left
+# off its driver there (scripts/spef_opens.py), although the database's
+# wires reach them, that net's paths are put in an order that the reader
+# joins (scripts/def_path_order.py, the shapes unchanged), and the DEF is
+# extracted again; the stage fails if a net is still open. A DEF with no
+# such net is left as written.
+route_open_extract = LEFS="$(ROUTE_OPEN_LEFS_$(1))" DEF=build/$(1)/final.def SPEF=build/$(1)/opens.spef \
+	$(CHECK_OPENROAD) scripts/route_extract.tcl > build/$(1)/opens_extract.log 2>&1 \
+	|| { tail -20 build/$(1)/opens_extract.log; echo "FAIL route opens $(1): no extraction"; exit 1; }
+define route_opens
+	@$(call route_open_extract,$(1)); \
+	python3 scripts/spef_opens.py build/$(1)/opens.spef --out build/$(1)/opens.txt > build/$(1)/opens.log; \
+	status=$$$$?; cat build/$(1)/opens.log; \
+	if [ $$$$status -eq 1 ] && [ -s build/$(1)/opens.txt ]; then \
+	  python3 scripts/def_path_order.py --def build/$(1)/final.def --nets build/$(1)/opens.txt --out build/$(1)/final.def.new \
+	    | tee build/$(1)/def_path_order.log && mv build/$(1)/final.def.new build/$(1)/final.def || exit 1; \
+	  $(call route_open_extract,$(1)); \
+	  python3 scripts/spef_opens.py build/$(1)/opens.spef --out build/$(1)/opens.txt | tee -a build/$(1)/opens.log \
+	    || { echo "FAIL route opens $(1): open after the paths' order"; exit 1; }; \
+	elif [ $$$$status -ne 0 ]; then \
+	  echo "FAIL route opens $(1)"; exit 1; \
+	fi
+	rm -f build/$(1)/opens.spef
+endef
+
 define spares_rule
 $(call results,$(1))/6_1_fill.odb: build/$(1)/stamps/spares
 	rm -rf $(call results,$(1)) build/$(1)/final.*
@@ -44,6 +71,7 @@ build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.sp
 	cp $(call results,$(1))/6_1_fill.sdc $(call results,$(1))/6_final.sdc
 	$(call orfs,$(1)) do-6_report do-gds > build/$(1)/finish.log 2>&1 || (tail -20 build/$(1)/finish.log; exit 1)
 	ODB=$(call results,$(1))/6_final.odb DEF=build/$(1)/final.def $(call pnr_session,flow/common/write_def.tcl) > /dev/null
+$(if $(ROUTE_OPEN_LEFS_$(1)),$(call route_opens,$(1)))
 	cp $(call results,$(1))/6_final.v build/$(1)/final.v
 	cp $(call results,$(1))/6_final.spef build/$(1)/final.spef
 	cp $(call results,$(1))/6_final.sdc build/$(1)/final.sdc

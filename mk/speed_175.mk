@@ -29,6 +29,14 @@ DESIGN_FILE_tse_stripe_175_spares = tse_stripe_175
 DESIGN_FILE_tse_top_175_spares = tse_top_175
 VIEW_SDC_tse_stripe_175_spares = constraints/tse_stripe_175.sdc
 SPEED_VIEWS = build/tse_stripe_175_spares/views
+# The spare stage of each level ends with its final DEF extracted as
+# sign-off extracts it, and the paths of a net left open there put in an
+# order that the reader joins (mk/spares.mk): in one run of the top
+# (top175-9) a tie net's DEF listed a Metal2 segment before the collinear
+# one that reaches it, and sign-off's parasitics check failed on it.
+ROUTE_OPEN_LEFS_tse_stripe_175_spares = $(CHECK_LEFS_tse_stripe)
+ROUTE_OPEN_LEFS_tse_top_175_spares = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(CHECK_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SPEED_VIEWS)/tse_stripe.lef
 
 .PHONY: speed-src speed-layout speed-route $(foreach stage,$(STAGES),$(foreach level,$(SPEED_LEVELS),$(stage)-$(level)))
 
