@@ -235,7 +235,7 @@ VIEWS_ONE_SIDED = rst_n:hold:the partition constraints give rst_n no hold check 
 define views_run
 $(handoff_flat_$(3))/views_$(1)_$(2).log: scripts/views_vs_flat.tcl $(HANDOFF)/$(3)/$(3).v $(HANDOFF)/$(3)/$(3)_$(2).spef \
 		$(HANDOFF)/$(3)/$(3)_$(1).sdc $(handoff_lefs_$(3)) $(call handoff_libs_$(3),$(1),$(2))
-	@mkdir -p $$(@D) && rm -f $$@.failed
+	@mkdir -p $$(@D) && rm -f $$@ $$@.failed
 	@echo "views timing $(1) $(2)$(if $(DESIGN_$(3)), of $(3))"
 	@SIDE=views MODE=$(1) CORNER=$(2) LEFS="$(handoff_lefs_$(3))" NETLIST=$(HANDOFF)/$(3)/$(3).v \
 	  LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(call cell_corner,$(2)).lib $(call handoff_libs_$(3),$(1),$(2))" \
@@ -247,7 +247,7 @@ endef
 define flat_run
 $(handoff_flat_$(3))/flat_$(1)_$(2).log: scripts/views_vs_flat.tcl scripts/flat_timing.tcl $(HANDOFF)/$(3)/$(3)_$(1).sdc \
 		$(foreach level,$(handoff_block_$(3)) $(3),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level)_$(2).spef)
-	@mkdir -p $(foreach level,$(handoff_block_$(3)) $(3),$(handoff_flat_$(3))/$(level)) && rm -f $$@.failed
+	@mkdir -p $(foreach level,$(handoff_block_$(3)) $(3),$(handoff_flat_$(3))/$(level)) && rm -f $$@ $$@.failed
 	@$(foreach level,$(handoff_block_$(3)) $(3),ln -sf ../../$(level)/$(level)_$(2).spef $(handoff_flat_$(3))/$(level)/$(call cell_corner,$(2)).spef &&) true
 	@echo "flat timing $(1) $(2)$(if $(DESIGN_$(3)), of $(3))"
 	@SIDE=flat MODE=$(1) CORNER=$(2) TOP_NETLIST=$(HANDOFF)/$(3)/$(3).v TOP_PARASITICS=$(handoff_flat_$(3))/$(3) \

@@ -12,11 +12,12 @@ def number(text):
 
 
 def read(path, side, mode, corner):
+    # a failed run's log stands beside the last good one, which is then stale
+    failed = path.with_name(path.name + ".failed")
+    if failed.is_file():
+        lines = [line for line in failed.read_text().splitlines() if line.startswith(("FAIL", "Error"))]
+        return f"failed ({lines[-1] if lines else 'no message'}, log {failed})"
     if not path.is_file():
-        failed = path.with_name(path.name + ".failed")
-        if failed.is_file():
-            lines = [line for line in failed.read_text().splitlines() if line.startswith(("FAIL", "Error"))]
-            return f"failed ({lines[-1] if lines else 'no message'}, log {failed})"
         return f"{path} is missing"
     text = path.read_text()
     end = re.search(rf"^figures of {side} timing {mode} {corner}: (\d+) ports$", text, re.MULTILINE)
