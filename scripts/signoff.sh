@@ -5,11 +5,16 @@
 # both levels of the release 1.4 speed grade at 175 MHz with their spares,
 # runs the sign-off command on all eight, and the project's own checks on
 # each. It ends with a line of counts, and fails if anything failed.
+#
+# After the layouts, the sign-off runs go one at a time in one lane, and
+# the checks that read only the layouts (the tops' views against flat
+# timing among them) in a second lane beside it. What reads sign-off's
+# reports follows both: the hand-off (the virus activity), the IR between
+# the levels and the trial (the sign-off netlists and parasitics). Each
+# step's verdict is kept in build/signoff-logs.
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-logs
-passed=0
-failed=0
-names=()
+rm -f build/signoff-logs/*.verdict
 
 step() {
   local name=$1
@@ -17,12 +22,11 @@ step() {
   echo "== $name"
   if "$@" > "build/signoff-logs/$name.log" 2>&1; then
     echo "PASS $name"
-    passed=$((passed + 1))
+    echo PASS > "build/signoff-logs/$name.verdict"
   else
     echo "FAIL $name (build/signoff-logs/$name.log)"
     tail -15 "build/signoff-logs/$name.log"
-    failed=$((failed + 1))
-    names+=("$name")
+    echo FAIL > "build/signoff-logs/$name.verdict"
   fi
 }
 
@@ -37,37 +41,53 @@ release=()
 if [ "${RELEASE:-0}" = 1 ]; then
   release=(--release)
 fi
-step signoff-tse_stripe signoff run signoff/tse_stripe.toml -j 8 "${release[@]}"
-step signoff-tse_top signoff run signoff/tse_top.toml -j 8 "${release[@]}"
-step signoff-tse_top_pixel_mask signoff run signoff/tse_top_pixel_mask.toml -j 8 "${release[@]}"
-step signoff-tse_stripe_spares signoff run signoff/tse_stripe_spares.toml -j 8 "${release[@]}"
-step signoff-tse_top_spares signoff run signoff/tse_top_spares.toml -j 8 "${release[@]}"
-step signoff-tse_top_stall_flag signoff run signoff/tse_top_stall_flag.toml -j 8 "${release[@]}"
-step signoff-tse_stripe_175 signoff run signoff/tse_stripe_175.toml -j 8 "${release[@]}"
-step signoff-tse_top_175 signoff run signoff/tse_top_175.toml -j 8 "${release[@]}"
+signoff_lane() {
+  step signoff-tse_stripe signoff run signoff/tse_stripe.toml -j 8 "${release[@]}"
+  step signoff-tse_top signoff run signoff/tse_top.toml -j 8 "${release[@]}"
+  step signoff-tse_top_pixel_mask signoff run signoff/tse_top_pixel_mask.toml -j 8 "${release[@]}"
+  step signoff-tse_stripe_spares signoff run signoff/tse_stripe_spares.toml -j 8 "${release[@]}"
+  step signoff-tse_top_spares signoff run signoff/tse_top_spares.toml -j 8 "${release[@]}"
+  step signoff-tse_top_stall_flag signoff run signoff/tse_top_stall_flag.toml -j 8 "${release[@]}"
+  step signoff-tse_stripe_175 signoff run signoff/tse_stripe_175.toml -j 8 "${release[@]}"
+  step signoff-tse_top_175 signoff run signoff/tse_top_175.toml -j 8 "${release[@]}"
+}
+
+layout_lane() {
+  step views-vs-flat make -j 2 views-vs-flat views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares \
+    views-vs-flat-tse_top_stall_flag views-vs-flat-tse_top_175
+  step equivalence make equivalence EQUIVALENCE_STAGE=6_final
+  step gatesim make gatesim
+  step floorplan make check-floorplan
+  step bist-resets make bist-resets
+  step eco-equivalence make equivalence-tse_top_pixel_mask EQUIVALENCE_STAGE=6_final
+  step eco-bench make eco-bench
+  step spares-equivalence make equivalence-tse_stripe_spares equivalence-tse_top_spares EQUIVALENCE_STAGE=6_final
+  step stall-equivalence make equivalence-tse_top_stall_flag
+  step stall-model make stall-model-test
+  step stall-cases make stall-check-cases
+  step stall-bench make stall-bench
+  step mask-changes-test make mask-changes-test
+}
+
+signoff_lane > build/signoff-logs/signoff-lane.txt 2>&1 &
+signoff_pid=$!
+layout_lane > build/signoff-logs/layout-lane.txt 2>&1 &
+layout_pid=$!
+wait $signoff_pid $layout_pid
+cat build/signoff-logs/signoff-lane.txt build/signoff-logs/layout-lane.txt
 
 step handoff make -j 3 handoff
-step equivalence make equivalence EQUIVALENCE_STAGE=6_final
-step gatesim make gatesim
-step floorplan make check-floorplan
-step bist-resets make bist-resets
 step layout-checks make hold-buffers tm2-spacing flat-timing ir-between-levels
-step eco-equivalence make equivalence-tse_top_pixel_mask EQUIVALENCE_STAGE=6_final
-step eco-bench make eco-bench
 step eco-checks make eco-checks
-step spares-equivalence make equivalence-tse_stripe_spares equivalence-tse_top_spares EQUIVALENCE_STAGE=6_final
 step spares-checks make spares-checks
-step stall-equivalence make equivalence-tse_top_stall_flag
-step stall-model make stall-model-test
-step stall-cases make stall-check-cases
-step stall-bench make stall-bench
 step stall-checks make stall-checks
-step mask-changes-test make mask-changes-test
 step speed-trial make trial
 step speed-checks make speed-checks
 
+passed=$(grep -l PASS build/signoff-logs/*.verdict | wc -l)
+failed=$(grep -l FAIL build/signoff-logs/*.verdict | wc -l)
 if [ "$failed" -ne 0 ]; then
-  echo "failed: ${names[*]}"
+  echo "failed: $(grep -l FAIL build/signoff-logs/*.verdict | xargs -n1 basename | sed 's/\.verdict$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
