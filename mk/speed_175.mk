@@ -110,3 +110,23 @@ runs/tse_stripe_175_layout.png runs/tse_top_175_layout.png: runs/%_layout.png: b
 	  openroad -gui -no_init -no_splash scripts/eco_cells_image.tcl > build/$*_spares/picture.log 2>&1 \
 	  || (tail -20 build/$*_spares/picture.log; exit 1)
 	test -s $@
+
+# The spare stage's extraction check (scripts/spef_opens.py) on a
+# hand-written net: it passes with the net joined, and fails with one
+# resistor moved off the driver's side and with no net at all; the broken
+# copies are made here from the joined one.
+ROUTE_OPENS_TEST = build/route_opens_test
+.PHONY: route-opens-test
+route-opens-test:
+	@mkdir -p $(ROUTE_OPENS_TEST)
+	@sed 's/^3 \*1:1 \*1:2 10$$/3 *1:2 *1:3 10/' tests/route_opens/joined.spef > $(ROUTE_OPENS_TEST)/open.spef
+	@grep -v '^\*D_NET\|^\*CONN\|^\*I \|^\*CAP\|^[0-9]\|^\*RES\|^\*END' tests/route_opens/joined.spef > $(ROUTE_OPENS_TEST)/empty.spef
+	@failed=0; \
+	python3 scripts/spef_opens.py tests/route_opens/joined.spef --out $(ROUTE_OPENS_TEST)/joined.txt \
+	  > $(ROUTE_OPENS_TEST)/joined.log || { echo "FAIL route opens test: the joined net failed"; failed=1; }; \
+	python3 scripts/spef_opens.py $(ROUTE_OPENS_TEST)/open.spef --out $(ROUTE_OPENS_TEST)/open.txt \
+	  > $(ROUTE_OPENS_TEST)/open.log && { echo "FAIL route opens test: the open net passed"; failed=1; }; \
+	grep -qx tie_net $(ROUTE_OPENS_TEST)/open.txt || { echo "FAIL route opens test: tie_net not listed"; failed=1; }; \
+	python3 scripts/spef_opens.py $(ROUTE_OPENS_TEST)/empty.spef --out $(ROUTE_OPENS_TEST)/empty.txt \
+	  > $(ROUTE_OPENS_TEST)/empty.log && { echo "FAIL route opens test: a SPEF without nets passed"; failed=1; }; \
+	[ $$failed = 0 ] && echo "PASS route opens test" || echo "FAIL route opens test"; exit $$failed

@@ -87,6 +87,7 @@ step speed-floorplan make check-floorplan-tse_stripe_175 check-floorplan-tse_top
 step early-tse_stripe_175 signoff_early tse_stripe_175
 step early-tse_top_175 signoff_early tse_top_175
 step speed-pins make speed-pins
+step route-opens-test make route-opens-test
 step equivalence make equivalence EQUIVALENCE_STAGE=6_final
 step eco-equivalence make equivalence-tse_top_pixel_mask EQUIVALENCE_STAGE=6_final
 step spares-equivalence make equivalence-tse_stripe_spares equivalence-tse_top_spares EQUIVALENCE_STAGE=6_final

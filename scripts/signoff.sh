@@ -67,6 +67,7 @@ layout_lane() {
   step stall-cases make stall-check-cases
   step stall-bench make stall-bench
   step mask-changes-test make mask-changes-test
+  step route-opens-test make route-opens-test
 }
 
 signoff_lane > build/signoff-logs/signoff-lane.txt 2>&1 &
