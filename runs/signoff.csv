@@ -71,19 +71,19 @@ tse_top_175,bench_cycles,46562
 tse_top_175,bench_event_rate_meps,140.01
 tse_top_175,bench_window_start_ns,185774
 tse_top_175,bench_window_stop_ns,242914
-tse_top_175,cell_area_um2,308116
+tse_top_175,cell_area_um2,315905
 tse_top_175,core_area_um2,1.15643e+06
 tse_top_175,die_area_um2,8.86677e+06
 tse_top_175,excepted_endpoints,1322
 tse_top_175,exceptions,11
-tse_top_175,hold_slack_ns,0.136026
+tse_top_175,hold_slack_ns,0.138892
 tse_top_175,max_delays_ns,95.714
 tse_top_175,period_ns,5.714
-tse_top_175,power_mw,224.887
-tse_top_175,setup_slack_ns,0.202326
+tse_top_175,power_mw,225.219
+tse_top_175,setup_slack_ns,0.283979
 tse_top_175,synth_cells,12035
 tse_top_175,timed_endpoints,12948
-tse_top_175,wire_length_um,1.81132e+06
+tse_top_175,wire_length_um,1.82649e+06
 tse_top_pixel_mask,bench_cycles,44916
 tse_top_pixel_mask,bench_event_rate_meps,125
 tse_top_pixel_mask,bench_window_start_ns,200096
