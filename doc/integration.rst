@@ -1035,10 +1035,10 @@ while the cells stay ``tse_top`` and ``tse_stripe``.
      - 140 Mevent/s (140.01 in the workload run)
    * - power at the virus, typical corner
      - 197.69 mW
-     - 224.89 mW
+     - 225.22 mW
    * - supply taps, each rail: in all, largest tap
      - 164.74 mA, 49.04 mA
-     - 187.4 mA, 55.60 mA (VDD, north tap at x 701 um)
+     - 187.67 mA, 55.70 mA (VDD, north tap at x 701 um)
    * - partition access through the ring, from the request taken to the
        acknowledge
      - 6 clk cycles
@@ -1047,9 +1047,15 @@ while the cells stay ``tse_top`` and ``tse_stripe``.
      - 860, 859, 859 registers
      - 895, 894, 894 registers
 
-The figures are from sign-off runs top175-signoff-3 and
-stripe175-signoff-4, and the taps from ``scripts/tap_currents.py`` on the
-first of them. A register access of a partition takes two more clk
+The figures are from sign-off runs top175-signoff-8 and
+stripe175-signoff-5, and the taps from ``scripts/tap_currents.py`` on the
+first of them. The top drives each partition input whose slew would
+exceed 0.4 ns through a buf_8 beside the pin (243 partition pins, and
+one FIFO SRAM input), since the partition's input nets run on
+to their buffers inside it and its timing view lumps them into the pin
+(up to 0.28 pF); a top that places this partition elsewhere should drive
+its inputs as firmly, or its timing on the views reads pessimistic
+against flat timing. A register access of a partition takes two more clk
 cycles than in 1.3, since the bus has a register stage each way; the ring
 sees only a later acknowledge, which its handshake waits for. A program
 that polls the BIST or reads INPUT_STALL needs no change; during a BIST,
@@ -1138,6 +1144,13 @@ points of the *hallway-tse interface* and the sections above.
    * - INPUT_STALL during a BIST (1.4)
      - The capture may come up to two clk edges later than in 1.3, and
        the testbench does not judge that window.
+   * - Views against flat timing (1.4)
+     - The comparison passes (every figure and the ten worst ports of each
+       check within 0.05 ns), but 64 of 1,232 port checks at func slow
+       differ by more: up to 0.072 ns, the views pessimistic on setup
+       (ev_data, feat_valid, feat_data) and up to 0.055 ns optimistic on
+       hold where over 2 ns of hold slack remains. The partition's inputs
+       have no buffer at the pin.
    * - Interface, open points
      - the counting of frames of a wrong length, the response word for a
        frame that starts while an earlier access waits for the core, and

@@ -1231,12 +1231,14 @@ Sizes
      - 624,440 / 639,665 um2
    * - top
      - 11,933 / 12,035
-     - 17,249 / 17,520
-     - 306,577 / 308,116 um2
+     - 17,249 / 17,910
+     - 306,577 / 315,905 um2
 
 The partition grew by its synthesis at the shorter period and by six
 more spare clusters; the top by the register stage (47 registers with
-u_cfg's registered return) and repair. Figures from sign-off runs
-stripe-spares-signoff-2, stall-flag-signoff-1, stripe175-signoff-4 and
-top175-signoff-3.
+u_cfg's registered return), repair, and a buf_8 before each of 243
+partition inputs and one SRAM input that its repair had left weakly
+driven (run top175-7).
+Figures from sign-off runs stripe-spares-signoff-2, stall-flag-signoff-1,
+stripe175-signoff-5 and top175-signoff-8.
 

@@ -545,6 +545,36 @@ without fill. Each run's record is named in the last column.
      - 0
      - 304,110
      - Release 1.4 speed grade
+   * - top175-7
+     - tse_top_175
+     - detailed route, spare stage; a buf_8 before each partition input over 0.4 ns
+     - +0.228 flow
+     - 0
+     - +0.146 flow
+     - 202 (8)
+     - 0
+     - 304,181
+     - Release 1.4 speed grade
+   * - top175-8
+     - tse_top_175
+     - as top175-7, with the port buffers kept through the repairs
+     - +0.218 flow
+     - 0
+     - +0.142 flow
+     - 186 (8)
+     - 0
+     - 305,574
+     - Release 1.4 speed grade
+   * - top175-9
+     - tse_top_175
+     - as top175-8, with the partition-input buffers kept as buf_8; the DEF's paths of one tie net reordered
+     - +0.283 flow
+     - 0
+     - +0.139 flow
+     - 188 (8)
+     - 0
+     - 311,861
+     - Release 1.4 speed grade
    * - stripe175-signoff-4
      - tse_stripe_175
      - stripe175-spares-6, whole sign-off again after the top's RTL patch changed the partition's bench sources, PASS
@@ -585,6 +615,66 @@ without fill. Each run's record is named in the last column.
      - 0
      - 308,116
      - Release 1.4 speed grade
+   * - top175-signoff-4
+     - tse_top_175
+     - top175-7, whole sign-off, FAIL (electrical: scan_in[14] meets logic with no buffer)
+     - +0.257
+     - 0
+     - +0.146
+     - --
+     - 0
+     - 308,190
+     - Release 1.4 speed grade
+   * - top175-signoff-5
+     - tse_top_175
+     - top175-8, whole sign-off, PASS; the hand-off's views against flat timing then failed on three ev_data ports
+     - +0.218
+     - 0
+     - +0.142
+     - --
+     - 0
+     - 309,590
+     - Release 1.4 speed grade
+   * - top175-signoff-6
+     - tse_top_175
+     - top175-9 before the reorder, FAIL (parasitics: spare_net_02_tie_2 partly off its driver); stopped in its rule checks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 1.4 speed grade
+   * - top175-signoff-7
+     - tse_top_175
+     - top175-9, stopped in its rule checks: the partition's GDS had been written again since stripe175-signoff-4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 1.4 speed grade
+   * - stripe175-signoff-5
+     - tse_stripe_175
+     - stripe175-spares-6 with its GDS written again, whole sign-off, PASS
+     - +0.248
+     - 0
+     - +0.140
+     - --
+     - 0
+     - 639,665
+     - Release 1.4 speed grade
+   * - top175-signoff-8
+     - tse_top_175
+     - top175-9, whole sign-off, PASS; views against flat timing pass
+     - +0.284
+     - 0
+     - +0.139
+     - --
+     - 0
+     - 315,905
+     - Release 1.4 speed grade
 
 Records:
 
@@ -614,7 +704,7 @@ Records:
   stall-2, stripe-spares-signoff-2, stall-flag-signoff-1)
 * *Release 1.3*
 * *Release 1.4: the 175 MHz speed grade* (the trial, runs stripe175-1 to
-  stripe175-signoff-4, top175-1 to top175-6, top175-signoff-1 to -3)
+  stripe175-signoff-5, top175-1 to top175-9, top175-signoff-1 to -8)
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names, the release 1.1 top of
@@ -622,7 +712,9 @@ mask-signoff-1, built on top-signoff-5's database, and the release 1.2
 levels of stripe-spares-signoff-1 and top-spares-signoff-1, built on
 stripe-signoff-6's and mask-signoff-1's databases, and the release 1.3
 top of stall-flag-signoff-1, built on top-spares-signoff-1's database;
-the whole sign-off ran on all six. An ECO's overflow is that of its incremental global route
+the whole sign-off ran on all six. The release 1.4 levels are those of
+stripe175-signoff-5 (stripe175-spares-6) and top175-signoff-8 (top175-9),
+each with its spare stage. An ECO's overflow is that of its incremental global route
 (GRT-9010 in the stage's log, tracks over the adjusted capacities with the
 edges short of tracks in brackets), after the router has rerouted the
 changed nets and their neighbours. In mask-signoff-1 the repair on the

@@ -276,8 +276,59 @@ partitions 1 and 2, so the partitions' data meet halfway and one word
 runs west. Global route -0.012 ns with 231 tracks over on 226 edges, 8
 short; detailed route with no marker; +0.200 ns setup and +0.136 ns hold
 on the extracted routes (flow's timing); 168 hold buffers, 0.78% of the
-cell area (1.3: 0.82%); 292,485 um2 of cells at global route. This is the
-signed-off top.
+cell area (1.3: 0.82%); 292,485 um2 of cells at global route. Signed off
+as top175-signoff-3, but the hand-off's views against flat timing failed
+on one port (below).
+
+top175-7: the hand-off's comparison had read u_stripe0/ev_data[3] 0.056 ns
+worse on the partition's views than flat. A partition input's net runs on
+inside the partition to its input buffer without one at the pin, and the
+view lumps that net into the pin as up to 0.28 pF; the top's repair had met
+the slack with weak drivers there (u_queue0.out_data[3], an inv_1 and an
+inv_2: 1.08 ns at the pin), and with the lumped load the views read both
+the driver's delay and the view's setup table pessimistically. 240 of the
+268 partition inputs of top175-6 had over 0.4 ns of slew at the slow
+corner, 96 over 1 ns. The top's hook after the tree
+(``flow/tse_top_175/clock_partition_inputs.tcl``) now runs the common steps,
+then puts a buf_8 beside each block input whose slew exceeds 0.4 ns
+(placement estimate, slow corner) and repairs again. As written, the hook
+takes every block, so the FIFO SRAMs' inputs count with the partitions'
+(872 pins; 244 over 0.4 ns, worst 1.19 ns, 0.39 ns after): 243 of the
+buffers stand at partition pins (124 ev_data, 64 cfg_wdata, 32 cfg_addr,
+5 scan_in, and the valid, write, ready and reset pins) and one at
+u_ev_fifo.u_ram0's A_BIST_ADDR[5]; its log calls them all partition
+inputs. Global route +0.322 ns (top175-6: -0.012) with
+201 tracks over, 8 edges short. The views against flat timing passed, but
+sign-off (top175-signoff-4) failed its port-buffer check on scan_in[14]:
+the global-route repair had taken the inverter behind the port out.
+
+top175-8: the buffer or inverter at each signal port (172) is kept through
+the repairs that follow. Global route +0.324 ns, 186 tracks over, 8 short;
+sign-off passed (top175-signoff-5: setup +0.218 ns, hold +0.142 ns), but
+the views against flat timing failed on three ev_data ports of partition 0,
+0.064 to 0.079 ns pessimistic: the repairs had sized 241 of the 244 new
+buffers down to buf_1 and buf_2, and 127 pins were over 0.4 ns again.
+
+top175-9: the new buffers keep their cell as well (all 244 buf_8 in the
+final netlist). Global route +0.330 ns, 188 tracks over, 8 short; flow's
+timing on the extracted routes +0.283 ns setup, +0.139 ns hold. Sign-off
+(top175-signoff-6) then failed its parasitics check on one net,
+spare_net_02_tie_2, and the hand-off's extraction read the same: two
+pins of a spare o21ai off the tie cell's resistors. The router's database
+joins them; its DEF lists a net's paths by layer and place, and here a
+Metal2 segment from a via came before the collinear one that reaches that
+via, which the timer's DEF reader does not join. Written in the other
+order, the same shapes extract whole. The spare stage of both 175 MHz
+levels now extracts its final DEF as sign-off does
+(``scripts/route_extract.tcl``), lists every net with a pin off its
+driver (``scripts/spef_opens.py``: 1 of 17,221 nets here, none in the
+partition or in the 1.3 top's hand-off), puts those nets' paths in an
+order where each starts at a point of the ones before
+(``scripts/def_path_order.py``, shapes unchanged) and fails unless a new
+extraction finds none. Routing the net again, with another seed each
+round, had given the same wires in the same order three times. The
+partition's DEF is unchanged (3ae53c6a62c9); the top's is 02828e01487b.
+This is the signed-off top (top175-signoff-7).
 
 Spare stages
 ~~~~~~~~~~~~
@@ -314,10 +365,10 @@ stage's report and then sign-off's clock and electrical checks:
 
 On the signed-off layouts the partition took 46 clusters (690 spares,
 230 tie cells and 78 leaf buffers; the repair on the extracted routes
-added 46 cells), the top 32 clusters (480, 160 and 12; none from
-repair), with every placed cell within 199.6 um and 198.9 um of a
-cluster. The flow's timing after the stage: partition +0.230 / +0.140 ns,
-top +0.200 / +0.136 ns.
+added 46 cells), the top 34 clusters (510, 170 and 15; none from
+repair), with every placed cell within 199.6 um and 195.7 um of a
+cluster (top175-6: 32 clusters, 198.9 um). The flow's timing after the
+stage: partition +0.230 / +0.140 ns, top +0.283 / +0.139 ns.
 
 Sign-off
 --------
@@ -332,7 +383,20 @@ top then failed its constraints check: the scan inputs' least input delay,
 0.1 ns in the constraints, was over the configuration's 1.6% of the
 period, which was 0.1 ns at 6.4 ns but is 0.091 ns at 5.714 ns. The
 configuration now gives 1.8% (0.103 ns), and the top ran again
-(top175-signoff-3). Excerpts are in ``runs/signoff/``.
+(top175-signoff-3).
+
+The partition-input buffers then gave top175-signoff-4 (top175-7, FAIL
+on the port buffer), top175-signoff-5 (top175-8, PASS, but the hand-off's
+comparison failed) and top175-signoff-6 (top175-9 before the reorder, FAIL
+on the tie net's parasitics, stopped in its rule checks). The reorder's
+change to the spare stage had run the partition's spare stage again as
+well: its DEF came out the same (3ae53c6a62c9), but its GDS not byte for
+byte, and sign-off's levels check takes the top's partition to be the GDS
+that the partition's own run passed. top175-signoff-7 was stopped once
+that showed (its rule checks were reading the whole partition, 184 MB
+against 128 MB, and had run 50 minutes against 17), the partition ran
+again (stripe175-signoff-5, PASS, every figure as in stripe175-signoff-4)
+and then the top (top175-signoff-8). Excerpts are in ``runs/signoff/``.
 
 .. list-table:: Before and after, sign-off
    :header-rows: 1
@@ -340,13 +404,13 @@ configuration now gives 1.8% (0.103 ns), and the top ran again
 
    * - Figure
      - 1.3 at 156.25 MHz (stall-flag-signoff-1, stripe-spares-signoff-2)
-     - 1.4 at 175 MHz (top175-signoff-3, stripe175-signoff-4; both PASS)
+     - 1.4 at 175 MHz (top175-signoff-8, stripe175-signoff-5; both PASS)
    * - top setup / hold, func slow
      - +0.252 / +0.314 ns
-     - +0.202 / +0.245 ns
+     - +0.284 / +0.299 ns
    * - top setup / hold, func fast
      - +2.107 / +0.143 ns
-     - +1.493 / +0.136 ns
+     - +1.567 / +0.139 ns
    * - partition setup / hold, func slow
      - +0.197 / +0.301 ns
      - +0.248 / +0.335 ns
@@ -355,20 +419,21 @@ configuration now gives 1.8% (0.103 ns), and the top ran again
      - +2.034 / +0.140 ns
    * - worst setup path of the top
      - u_stripe3/cfg_rdata[0] to u_cfg.ring_read_data[0]
-     - u_ev_fifo.u_ram1.u_macro/A_DOUT[17] to u_bist.capture[49] (FIFO
-       read, SRAM clocks 1.2 ns early)
+     - the port scan_in[11] into u_stripe3's scan input, +0.284 ns
+       (top175-signoff-3: u_ev_fifo.u_ram1.u_macro/A_DOUT[17] to
+       u_bist.capture[49], a FIFO read, +0.202 ns)
    * - worst setup path of the partition
      - not recorded in 1.3
      - an SRAM read, +0.235 ns by the trial script on its parasitics
    * - IR drop, top VSS / VDD
      - 4.255 / 3.660 mV (0.355%)
-     - 4.85 / 4.16 mV (0.404%)
+     - 4.875 / 4.315 mV (0.406%)
    * - IR drop, partition VSS / VDD
      - 0.737 / 0.460 mV
      - 0.596 / 0.547 mV
    * - power at the virus, top / partition
      - 197.69 / 41.39 mW
-     - 224.89 / 47.07 mW
+     - 225.22 / 47.07 mW
    * - event rate
      - 125.00 Mevent/s
      - 140.01 Mevent/s
@@ -380,26 +445,40 @@ configuration now gives 1.8% (0.103 ns), and the top ran again
      - 99.78% / 99.22%
 
 G4: feat_ready's worst path at the slow corner with sign-off's
-parasitics has +0.235 ns from the pin with 3.2 ns outside
-(``scripts/trial_timing.tcl`` on top175-signoff-1's netlist and
-parasitics, its boundary lines), +0.453 ns into u_stripe0's feat_ready.
-Hand-off: the views of both levels were written; the top on the
-partition's views against flat timing (``make views-vs-flat-tse_top_175``)
-failed on one port, func slow setup through u_stripe0/ev_data[3], 0.303
-ns on the views against 0.359 ns flat, 0.006 ns over the tolerance of
-0.05 ns, the views being the pessimistic side (the next port, ev_data[13],
-differs by 0.015 ns). That path, u_queue0.out_data[3] to the pin, comes
-through an inv_1 and an inv_2 driving 0.12 and 0.31 pF and reaches the
-pin with a slew of 1.08 ns, where the view's setup table is a poor fit;
-the top's repair met the path's slack (+0.30 ns) and no slew limit bound
-it. A try in a scratch clone with set_max_transition on the partitions'
-input pins stopped at once: the timer takes a slew limit on ports, clocks
-or the design only. A limit of 0.6 ns over the whole top (scratch clone,
-judged on the top's flow) raised the global-route overflow from 231 to
-4,002 tracks, 272 edges short, and the spare stage then found a cell out
-of every cluster's reach; dropped. A buffer at each partition input is
-the next step; the tolerance stays.
-G1: the 1.3 grid holds at the 175 MHz virus, 0.404% at the top and 0.050%
+parasitics has +0.467 ns from the pin with 3.2 ns outside
+(``scripts/trial_timing.tcl`` on top175-signoff-8's netlist and
+parasitics, its boundary lines; +0.235 ns on top175-signoff-1's), +0.952
+ns into u_stripe0's feat_ready.
+Hand-off: the views of both levels were written. On top175-6 the top on
+the partition's views against flat timing (``make views-vs-flat-tse_top_175``)
+failed on one port, func slow setup through u_stripe0/ev_data[3], 0.303 ns
+on the views against 0.359 ns flat, 0.006 ns over the tolerance of 0.05
+ns, the views being the pessimistic side. Three tries followed. A slew
+limit on the partitions' input pins stopped at once: the timer takes a
+slew limit on ports, clocks or the design only. A limit of 0.6 ns over the
+whole top (scratch clone, judged on the top's flow) raised the global-route
+overflow from 231 to 4,002 tracks, 272 edges short, and the spare stage
+then found a cell out of every cluster's reach; dropped. The buffers at the
+partition inputs of top175-7 to top175-9 (above) closed it: on the
+signed-off layout (DEFs 3ae53c6a62c9 and 02828e01487b) the comparison
+passed, every figure and the ten worst ports of each check within 0.05
+ns. Its worst port at func slow is u_stripe3/scan_in[2], +0.291 ns on the
+views and +0.288 ns flat; the nearest ev_data port, u_stripe0/ev_data[30],
+reads 0.438 against 0.484 ns (0.046 ns pessimistic). Away from the ten
+worst, 64 of 1,232 port checks at func slow are still over 0.05 ns apart
+(88 on top175-6), up to 0.072 ns: 55 setup checks, on ev_data, feat_valid
+and feat_data, with the views pessimistic in each and at least 0.707 ns of
+slack, and 9 hold checks, with the views up to 0.055 ns optimistic but at
+least 2.01 ns of hold slack at that corner; at func fast none is over. On
+the ev_data inputs the view counts the partition's input net once as the
+driver's lumped load and again inside its setup table, which a strong
+driver shortens but does not remove; a buffer at each of the partition's
+own input pins would, which is a change to the signed-off partition and
+is left open.
+The report now also fails where a run of a mode and corner failed beside
+an older log: after top175-9's failed extraction it had read the previous
+layout's logs under the new layout's hash.
+G1: the 1.3 grid holds at the 175 MHz virus, 0.406% at the top and 0.050%
 in a partition, as the design review expected (about 0.40% and 0.07%).
 
 G1 to G4
