@@ -481,6 +481,20 @@ layout's logs under the new layout's hash.
 G1: the 1.3 grid holds at the 175 MHz virus, 0.406% at the top and 0.050%
 in a partition, as the design review expected (about 0.40% and 0.07%).
 
+CI and the release
+------------------
+
+CI (``.ci/run`` with an empty HOME) from a fresh clone of commit b8ea1fd
+passed, 37 passed and 0 failed, in 23 minutes 49 seconds, with the spare
+stage's open-net check and ``make route-opens-test`` among its steps. Its
+build routed every level again at eight threads, and each routed DEF
+equals the working build's: 3cd693b4614e, e9d25af37b9d, 6f608dc68fc2,
+56aec15749b2, 02d8d16f2abb and 087287108a76 for the 1.0 to 1.3 levels (the
+released hashes), c836dcd554ef and b80f261dbec2 for the 175 MHz levels
+before their spare stage, and 3ae53c6a62c9 and 02828e01487b with it.
+``make signoff RELEASE=1`` from a fresh clone has not been run on these
+commits.
+
 G1 to G4
 --------
 
