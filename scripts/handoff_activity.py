@@ -34,10 +34,14 @@ for path in (report_path, activity_path, command_path, log_path, pathlib.Path(ar
 # the run read this layout, and its power check passed
 report = json.loads(report_path.read_text())
 layout_hash = hashlib.sha256(pathlib.Path(arguments.layout).read_bytes()).hexdigest()
+# the hand-off's DEF among the run's inputs, by its path: a level's layout
+# may stand in another level's folder (tse_stripe_175 in
+# build/tse_stripe_175_spares), so the level's name does not find it
+wanted = pathlib.Path(arguments.layout).resolve()
 run_layouts = {path: digest for path, digest in report["inputs"].items()
-               if path.endswith(f"{arguments.level}/final.def")}
+               if pathlib.Path(path).resolve() == wanted}
 if len(run_layouts) != 1:
-    fail(f"{report_path} names no final DEF of {arguments.level}")
+    fail(f"{report_path} names no input {arguments.layout}, the final DEF of {arguments.level}")
 run_layout, run_hash = run_layouts.popitem()
 if run_hash != layout_hash:
     fail(f"the run in {folder} read another {run_layout} (sha256 {run_hash[:12]}), "
