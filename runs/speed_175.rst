@@ -495,6 +495,16 @@ before their spare stage, and 3ae53c6a62c9 and 02828e01487b with it.
 ``make signoff RELEASE=1`` from a fresh clone has not been run on these
 commits.
 
+``make handoff`` had stopped at the 175 MHz levels' virus activity: the
+script looked for the sign-off run's DEF by the level's name, and these
+levels' layouts stand in their spare levels' folders. It now looks by the
+hand-off's own DEF path, and still fails on a DEF that the run did not
+read (shown with an older top's DEF). With that, ``make -j 3 handoff`` in
+the working build (after top175-signoff-8) completed in 31 minutes 29
+seconds, the views of all five tops against flat timing passing, and
+``build/handoff/tse_top_175/`` and ``build/handoff/tse_stripe_175/`` hold
+every view that the integration notes list.
+
 G1 to G4
 --------
 
