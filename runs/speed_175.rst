@@ -503,7 +503,9 @@ read (shown with an older top's DEF). With that, ``make -j 3 handoff`` in
 the working build (after top175-signoff-8) completed in 31 minutes 29
 seconds, the views of all five tops against flat timing passing, and
 ``build/handoff/tse_top_175/`` and ``build/handoff/tse_stripe_175/`` hold
-every view that the integration notes list.
+every view that the integration notes list. ``make speed-checks`` (PASS
+speed checks) and ``make trial`` then ran whole on the same build in 7
+minutes 12 seconds together.
 
 G1 to G4
 --------
