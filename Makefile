@@ -334,3 +334,4 @@ include mk/mask_changes.mk
 include mk/trial_175.mk
 include mk/speed_175.mk
 include mk/speed_checks.mk
+include mk/speed_tests.mk

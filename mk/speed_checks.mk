@@ -97,7 +97,7 @@ speed-equivalence:
 # Every check runs even after an earlier miss. The IR check between the
 # levels comes last, as it waits for both sign-off runs.
 SPEED_CHECK_STEPS = speed-gatesim speed-layout-checks speed-flat-timing speed-spare-checks speed-floorplan \
-	speed-equivalence speed-pins speed-ir
+	speed-equivalence speed-pins speed-ir speed-bist-test
 speed-checks:
 	@failed=0; for step in $(SPEED_CHECK_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed=1; \

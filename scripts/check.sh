@@ -70,6 +70,7 @@ step stall-model make stall-model-test
 step stall-cases make stall-check-cases
 step function-tse_top_stall_flag signoff_function tse_top_stall_flag
 step stall-bench make stall-bench
+step speed-bist make speed-bist-test
 step layout layout_result layout
 step route scripts/check_route.sh tse_stripe tse_top
 step eco-layout layout_result eco-layout
