@@ -494,7 +494,9 @@ premise that the design does not share.
        sequencer's longer bus access, so there the capture may come up to
        two cycles later; the interface states it.
      - the locked stall_flag and stall_window runs on the grade's RTL and
-       its final netlist (sign-off's bench and gate runs)
+       its final netlist (sign-off's bench and gate runs); the capture
+       window during a BIST in ``make speed-bist-test`` (test plan, BIST
+       start and input stall)
    * - G3
      - The feature output deadlocks with a consumer that raises feat_ready
        only after feat_valid: the output stage loads only while feat_ready

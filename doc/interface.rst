@@ -823,7 +823,9 @@ at the ports:
 #. Every beat taken before ev_ready fell is processed, and its features are
    sent on the output before the march starts. The BIST waits for
    feat_ready as long as features are pending.
-#. The march runs on all 30 macros at once.
+#. The march runs on all 30 macros together. The partitions' macros start
+   10 clk cycles after the top's FIFO macros, since each partition first
+   drains its state loop.
 #. The memories are cleared, the FIFO and queues are emptied and the time
    base is unset. ev_ready rises when every partition has finished
    clearing.

@@ -732,11 +732,15 @@ Memory BIST
 
 Writing 1 to bit 0 of the top's CONTROL register starts the BIST. The top
 drops ev_ready, lets the FIFO and queues drain into the partitions, waits
-until every partition is idle, and then starts the march in all five
-controllers (four partitions and the top) in the same cycle, through a
-broadcast write to the partitions' CONTROL register whose fixed latency the
-top's controller matches. Each controller holds MEN low for one cycle before
-and one after A_BIST_EN changes, with the SRAM clock running.
+until every partition is idle, and then starts all five controllers (four
+partitions and the top) in the same cycle, through a broadcast write to the
+partitions' CONTROL register whose fixed latency the top's controller
+matches. Each controller holds MEN low for one cycle before and one after
+A_BIST_EN changes, with the SRAM clock running. A partition's controller
+first waits eight cycles for its state loop to drain before it starts its
+SRAM clock, so the partitions' macros see their first march access 10
+cycles after the top's (cycles 56 and 46 after the starting frame's end at
+175 MHz, 47 and 37 in release 1.3; ``make speed-bist-test``).
 
 That rule holds from the first clock edge after a reset has acted. A core
 reset in mid-BIST stops the march at once, because it acts asynchronously:
@@ -1152,8 +1156,8 @@ INPUT_STALL's capture and clear keep their cycle outside a BIST; during a
 BIST a ring request waits for the sequencer's bus access, which holds the
 bus seven cycles instead of five (interface, 175 MHz speed grade). The
 BIST sequencer waits one cycle more before its own march, so that the
-partitions, whose start write reaches them a cycle later, still start in
-the same cycle as the top's macros.
+partitions' controllers, whose start write reaches them a cycle later,
+still start in the same cycle as the top's (Memory BIST).
 
 SRAM clocks
 -----------

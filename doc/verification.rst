@@ -1868,6 +1868,48 @@ Runs on the grade's RTL
   BIST on all 30 macros, unknowns after reset on both netlists and the RTL)
   on the grade's final netlists, with the grade's RTL.
 
+BIST start and input stall
+--------------------------
+
+``make speed-bist-test`` (``tests/speed_175``) runs the project's own
+testbench ``speed_bist_tb`` on the grade's RTL at 5.714 ns. Probes bound
+to both SRAM types and to ``tse_stripe`` see only macro pins and the
+partitions' register-bus pins. Each test is run on a broken copy of the
+RTL or with a wrong bound as well, and must fail there.
+
+.. list-table:: Tests of make speed-bist-test, figures of its last run
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Test
+     - Checks
+     - Result and broken input
+   * - march
+     - every controller starts its BIST in one clk cycle: the top with
+       the first cycle of the FIFO macros' clock, a partition three cycles
+       after the CONTROL write at its pins (interface, Register bus); the
+       first access of every macro is w D0 at address 0, with MEN and
+       A_BIST_EN low on its first clock
+     - all five start in cycle 44 after E of the starting frame; first
+       access cycle 46 at the top and 56 in every partition. With the
+       sequencer's ALIGN wait at its 1.3 count the top starts in cycle 43
+       and the test fails.
+   * - stall
+     - a swept stalled beat between two reads of INPUT_STALL, outside a
+       BIST (offsets -2 to 8 edges after E) and during one (-2 to 14,
+       16 times each): exactly one read reports each stall, the first one
+       for a stall ending at or before edge 2, the second for one ending
+       after edge 4, or edge 11 during a BIST (interface, Input stall and
+       175 MHz speed grade)
+     - outside a BIST the capture is always at edge 3; during a BIST the
+       captures fall between edges 3 and 10. A bound of 5 during a BIST
+       fails at edges 6 to 8, and a read that leaves the flag set fails
+       every offset.
+
+The simulation has no delays, so the request synchronizer always
+resolves at the third edge, and the capture at the fourth edge that the
+bounds allow for is never exercised.
+
 Mutants in 1.4
 --------------
 
@@ -1910,13 +1952,11 @@ sources, so it differs from 1.3's.
 Not checked in 1.4
 ------------------
 
-* The BIST's march alignment: a variant that leaves the sequencer's ALIGN
-  wait at its 1.3 count passes all twelve runs, since no check sees the
-  partitions' marches start a cycle after the top's. A probe outside the
-  project saw the one-cycle offset, and the patch's wait removes it.
-* INPUT_STALL's capture window during a BIST, which the grade moves by up
-  to two clk edges (interface, 175 MHz speed grade): the monitor accepts a
-  capture anywhere up to the next frame, as in 1.3.
+* In the locked runs, the BIST's start alignment and INPUT_STALL's
+  capture window during a BIST: a variant that leaves the ALIGN wait at
+  its 1.3 count passes all twelve, and the monitor accepts a capture
+  anywhere up to the next frame, as in 1.3. ``make speed-bist-test``
+  checks both (BIST start and input stall), outside sign-off.
 * The project's gate-level testbenches run their clocks at 6.4 ns; they are
   zero-delay runs, where the period does not matter, and timing is left to
   sign-off.

@@ -194,9 +194,14 @@ failed all twelve runs (reads returned 0); the stage dropped on the way
 back, with the return at 6 or 5, stopped every run at the six-cycle
 assertion; and a final-form stage that takes partition 0's data whatever
 the select failed seven runs (handshake, ring, resets, the BIST runs). A
-variant with the ALIGN wait left at 2 passed all twelve runs: the
-testbench does not see the marches' alignment, which a probe outside the
-project showed one cycle apart.
+variant with the ALIGN wait left at 2 passed all twelve runs: the locked
+testbench does not see the controllers' start alignment. The project's
+``make speed-bist-test``, added after the sign-off runs, checks it on the
+grade's RTL (all five controllers start in cycle 44 after the starting
+frame) and fails on that variant (the top in cycle 43). It also showed
+that the partitions' macros get their first access 10 cycles after the
+top's, as in 1.3, because each partition drains its state loop for eight
+cycles first; the specification now says so.
 
 Closure runs
 ------------
