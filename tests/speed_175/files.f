@@ -30,4 +30,6 @@ build/speed_175/src/rtl/tse_top.sv
 tests/speed_175/speed_probe_pkg.sv
 tests/speed_175/march_probe.sv
 tests/speed_175/control_probe.sv
+tests/speed_175/sequence_probe.sv
+tests/speed_175/ready_probe.sv
 tests/speed_175/speed_bist_tb.sv

@@ -84,6 +84,41 @@ module speed_bist_tb;
     .bist_din(A_BIST_DIN)
   );
 
+  bind RM_IHPSG13_1P_256x64_c2_bm_bist sequence_probe #(.WIDTH(64), .CLEARED(1'b1)) sequence_probe_1p (
+    .clk(A_CLK),
+    .men(A_MEN),
+    .bist_en(A_BIST_EN),
+    .bist_men(A_BIST_MEN),
+    .bist_wen(A_BIST_WEN),
+    .bist_ren(A_BIST_REN),
+    .bist_addr(A_BIST_ADDR),
+    .bist_din(A_BIST_DIN),
+    .bist_bm(A_BIST_BM),
+    .port_b_men(1'b0),
+    .port_b_bist_en(1'b0),
+    .port_b_bist_men(1'b0)
+  );
+
+  bind RM_IHPSG13_2P_256x32_c2_bm_bist sequence_probe #(.WIDTH(32), .CLEARED(1'b0)) sequence_probe_2p (
+    .clk(A_CLK),
+    .men(A_MEN),
+    .bist_en(A_BIST_EN),
+    .bist_men(A_BIST_MEN),
+    .bist_wen(A_BIST_WEN),
+    .bist_ren(A_BIST_REN),
+    .bist_addr(A_BIST_ADDR),
+    .bist_din(A_BIST_DIN),
+    .bist_bm(A_BIST_BM),
+    .port_b_men(B_MEN),
+    .port_b_bist_en(B_BIST_EN),
+    .port_b_bist_men(B_BIST_MEN)
+  );
+
+  bind tse_stripe ready_probe stripe_ready_probe (
+    .clk(clk),
+    .ev_ready(ev_ready)
+  );
+
   bind tse_stripe control_probe control_write_probe (
     .clk(clk),
     .cfg_valid(cfg_valid),
@@ -107,7 +142,7 @@ module speed_bist_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "march";
     end
-    verdict_name = test == "stall" ? "input stall window" : "march alignment";
+    verdict_name = test == "stall" ? "input stall window" : (test == "sequence" ? "march sequence" : "march alignment");
     if (!$value$plusargs("period_ns=%f", clock_period_ns)) begin
       clock_period_ns = 5.714;
     end
@@ -315,6 +350,24 @@ module speed_bist_tb;
     end
   endtask
 
+  // the 30 macros and their levels
+  task automatic list_macros(output string paths[$], output string levels[$]);
+    paths.push_back("u_ev_fifo.u_ram0");
+    paths.push_back("u_ev_fifo.u_ram1");
+    levels.push_back("top");
+    levels.push_back("top");
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      for (int bank = 0; bank < 5; bank++) begin
+        paths.push_back($sformatf("u_stripe%0d.u_surface.u_bank%0d", stripe, bank));
+        levels.push_back($sformatf("stripe%0d", stripe));
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        paths.push_back($sformatf("u_stripe%0d.u_state.u_bank%0d", stripe, bank));
+        levels.push_back($sformatf("stripe%0d", stripe));
+      end
+    end
+  endtask
+
   // march alignment
   function automatic string macro_name(input string path);
     return $sformatf("speed_bist_tb.u_top.%s.u_macro.%s", path,
@@ -350,21 +403,7 @@ module speed_bist_tb;
     ring_frame(top_write(TOP_CONTROL, 16'h0001), 1'b0, 0, 0, response);
     start_edges = frame_end_edges;
     wait_bist_done(status);
-
-    paths.push_back("u_ev_fifo.u_ram0");
-    paths.push_back("u_ev_fifo.u_ram1");
-    levels.push_back("top");
-    levels.push_back("top");
-    for (int stripe = 0; stripe < 4; stripe++) begin
-      for (int bank = 0; bank < 5; bank++) begin
-        paths.push_back($sformatf("u_stripe%0d.u_surface.u_bank%0d", stripe, bank));
-        levels.push_back($sformatf("stripe%0d", stripe));
-      end
-      for (int bank = 0; bank < 2; bank++) begin
-        paths.push_back($sformatf("u_stripe%0d.u_state.u_bank%0d", stripe, bank));
-        levels.push_back($sformatf("stripe%0d", stripe));
-      end
-    end
+    list_macros(paths, levels);
 
     if (march_edge.num() != MACRO_COUNT) begin
       error($sformatf("%0d macros made a BIST access, not %0d", march_edge.num(), MACRO_COUNT));
@@ -450,6 +489,147 @@ module speed_bist_tb;
     if (!aligned) begin
       error($sformatf("the five marches do not start in one clk cycle (%s)", judged));
     end
+  endtask
+
+  // March C- sequence
+  function automatic string sequence_name(input string path);
+    return $sformatf("speed_bist_tb.u_top.%s.u_macro.%s", path,
+                     path.substr(0, 8) == "u_ev_fifo" ? "sequence_probe_2p" : "sequence_probe_1p");
+  endfunction
+
+  // Every BIST access at the pins of all 30 macros against March C-, then the partitions' clear,
+  // a write of 0 to each address once in any order (specification, Memory BIST and Time base and
+  // ages). ev_ready at a partition's pins is low from the cycle after the CONTROL write takes
+  // effect to the last clear write (interface, Entries). +ready_first_cycle judges the cycle of the
+  // write's effect as well, in which ev_ready is still high.
+  task automatic run_sequence();
+    logic [17:0] response;
+    logic [15:0] status;
+    string paths[$];
+    string levels[$];
+    longint start_edges;
+    int level_macros[string];
+    int level_accesses[string];
+    int level_clears[string];
+    int level_changes[string];
+    int level_errors[string];
+    longint level_last[string];
+    bit judge_first;
+
+    judge_first = $test$plusargs("ready_first_cycle");
+    feat_ready = 1'b1;
+    reset_all();
+    wait_ready();
+    march_armed = 1'b1;
+    sequence_armed = 1'b1;
+    ring_frame(top_write(TOP_CONTROL, 16'h0001), 1'b0, 0, 0, response);
+    start_edges = frame_end_edges;
+    wait_bist_done(status);
+    sequence_armed = 1'b0;
+    list_macros(paths, levels);
+
+    // every macro's sequence complete
+    foreach (paths[index]) begin
+      string name;
+      string level;
+      int position;
+      int cleared;
+      int changes;
+      name = sequence_name(paths[index]);
+      level = levels[index];
+      position = sequence_position.exists(name) ? sequence_position[name] : 0;
+      cleared = sequence_cleared.exists(name) ? sequence_cleared[name] : 0;
+      changes = sequence_changes.exists(name) ? sequence_changes[name] : 0;
+      if (position != MARCH_ACCESSES) begin
+        error($sformatf("%s: %0d of the %0d March C- accesses", paths[index], position, MARCH_ACCESSES));
+      end
+      if (level != "top" && cleared != WORDS) begin
+        error($sformatf("%s: %0d of the %0d addresses cleared after the march", paths[index], cleared, WORDS));
+      end
+      if (changes < 2) begin
+        error($sformatf("%s: A_BIST_EN changed %0d times, not into BIST and out", paths[index], changes));
+      end
+      if (!sequence_last_en.exists(name) || !sequence_en_now.exists(name) || sequence_last_en[name] !== 1'b0 ||
+          sequence_en_now[name] !== 1'b0) begin
+        error($sformatf("%s: A_BIST_EN not back to 0 at the clock's last edge and after it", paths[index]));
+      end
+      if (!level_macros.exists(level)) begin
+        level_macros[level] = 0;
+        level_accesses[level] = 0;
+        level_clears[level] = 0;
+        level_changes[level] = 0;
+        level_errors[level] = 0;
+        level_last[level] = 0;
+      end
+      level_macros[level]++;
+      level_accesses[level] += position;
+      level_clears[level] += sequence_clear_writes.exists(name) ? sequence_clear_writes[name] : 0;
+      level_changes[level] += changes;
+      level_errors[level] += sequence_errors.exists(name) ? sequence_errors[name] : 0;
+      if (sequence_last_access.exists(name) && sequence_last_access[name] > level_last[level]) begin
+        level_last[level] = sequence_last_access[name];
+      end
+    end
+    if (march_off_grid != 0) begin
+      error($sformatf("%0d probe samples off the clk grid", march_off_grid));
+    end
+    foreach (level_macros[level]) begin
+      $display("sequence %s: %0d macros, %0d March C- accesses checked, %0d clear writes, %0d A_BIST_EN changes, %0d errors",
+               level, level_macros[level], level_accesses[level], level_clears[level], level_changes[level],
+               level_errors[level]);
+    end
+
+    // ev_ready at each partition's pins
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      string level;
+      string control_name;
+      string ready_name;
+      longint effect;
+      longint first;
+      longint last;
+      int high;
+      longint first_high;
+      bit effect_high;
+      longint high_edges[$];
+      level = $sformatf("stripe%0d", stripe);
+      control_name = $sformatf("speed_bist_tb.u_top.u_stripe%0d.control_write_probe", stripe);
+      ready_name = $sformatf("speed_bist_tb.u_top.u_stripe%0d.stripe_ready_probe", stripe);
+      if (!control_edge.exists(control_name) || !level_last.exists(level) || level_last[level] == 0) begin
+        error($sformatf("%s: no CONTROL write or no BIST access, so ev_ready was not judged", level));
+        continue;
+      end
+      effect = control_edge[control_name] + 3;
+      first = judge_first ? effect : effect + 1;
+      last = level_last[level];
+      high = 0;
+      first_high = 0;
+      effect_high = 1'b0;
+      high_edges.delete();
+      if (ready_high.exists(ready_name)) begin
+        high_edges = ready_high[ready_name];
+      end
+      foreach (high_edges[index]) begin
+        if (high_edges[index] == effect) begin
+          effect_high = 1'b1;
+        end
+        if (high_edges[index] >= first && high_edges[index] <= last) begin
+          if (high == 0) begin
+            first_high = high_edges[index];
+          end
+          high++;
+        end
+      end
+      $display("sequence %s: ev_ready judged from cycle %0d to the last clear write in cycle %0d after E, not low in %0d",
+               level, first - start_edges, last - start_edges, high);
+      $display("sequence %s: ev_ready %s in cycle %0d, the first of the march, %s", level,
+               effect_high ? "not low" : "low", effect - start_edges,
+               judge_first ? "judged" : "judged only with +ready_first_cycle");
+      if (high != 0) begin
+        error($sformatf("%s: ev_ready not low in %0d cycles of the march and clear, first in cycle %0d after E", level,
+                        high, first_high - start_edges));
+      end
+    end
+    errors += sequence_error_total;
   endtask
 
   // input stall window
@@ -625,12 +805,15 @@ module speed_bist_tb;
     beats_taken = 0;
     stalls_seen = 0;
     march_armed = 1'b0;
+    sequence_armed = 1'b0;
     march_off_grid = 0;
     #0;
     if (test == "march") begin
       run_march();
     end else if (test == "stall") begin
       run_stall();
+    end else if (test == "sequence") begin
+      run_sequence();
     end else begin
       error($sformatf("unknown test %s", test));
     end
