@@ -629,7 +629,10 @@ ev_ready comes from a flip-flop. The partition takes at most one entry per
 cycle and processes entries in the order taken. ev_ready is low during
 reset, while the memories are cleared, while the march runs, and whenever
 the partition cannot take an entry (slot spacing, no free feature credit,
-the scrub's hold on the entry stream).
+the scrub's hold on the entry stream). For the march it falls one cycle
+after the CONTROL write that starts it takes effect (cycle n+4 of
+Register bus), and the top offers no entry from the start write on, since
+it sends that write only once every partition is idle.
 
 .. list-table:: Entry
    :header-rows: 1

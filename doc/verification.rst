@@ -1894,6 +1894,19 @@ RTL or with a wrong bound as well, and must fail there.
        access cycle 46 at the top and 56 in every partition. With the
        sequencer's ALIGN wait at its 1.3 count the top starts in cycle 43
        and the test fails.
+   * - sequence
+     - every BIST access at the pins of all 30 macros, in order, against
+       March C- (element, direction, address, read or write, D0 or D1 at
+       the macro's width, full byte mask), then each partition's clear (a
+       write of 0 to every address once); MEN low for one cycle before and
+       after each A_BIST_EN change with the SRAM clock running; the
+       functional ports and a FIFO macro's port B idle; a partition's
+       ev_ready low from the cycle after its start write takes effect to
+       its last clear write (interface, Entries)
+     - 5,120 accesses at the top and 17,920 with 1,792 clear writes in
+       each partition, no error. Fails with a partition's A_BIST_EN raised
+       in ENTER, with its element 3 run upwards, and with march_start left
+       out of its ev_ready.
    * - stall
      - a swept stalled beat between two reads of INPUT_STALL, outside a
        BIST (offsets -2 to 8 edges after E) and during one (-2 to 14,
@@ -1931,23 +1944,36 @@ sources, so it differs from 1.3's.
      - 3, 9
      - a clock gate's clock inverted; the BIST write step's element test
        stuck at 1
-     - the 1.0 survivors 3 and 9 of the Survivors table, same reasons
+     - the 1.0 survivors 3 and 9 of the Survivors table, same reasons; 9
+       gives the same access sequence at every macro, since only elements
+       1 to 4 read the write step, and ``make speed-bist-test`` passes on
+       it
    * - tse_top
      - 25
      - partition 3's sum valid (u_sum.total_valid) stuck at 1
-     - not analysed; the locked testbench may not change for the grade,
-       so no test was added
+     - survives ``make speed-bist-test`` as well: the total and shift stages then reload
+       unchanged values, and the sum valid leaves the partition at no pin
+       (read in the RTL)
    * - tse_stripe
      - 17, 28
      - the partition BIST's START compare and its element counter's
        direction decode
-     - not analysed; as above
+     - caught by ``make speed-bist-test`` (sequence; 17 by march as well)
+       on a copy of the RTL with the same change; sign-off's figure stays,
+       since its runs are the locked ones
    * - tse_stripe
-     - 96, 99, 102, 105 (control)
+     - 102 (control)
+     - the march start held off at the slot scheduler's ev_ready
+     - caught by ``make speed-bist-test`` (sequence: ev_ready high in the
+       cycle after the start write takes effect), as above
+   * - tse_stripe
+     - 96, 99, 105 (control)
      - a bank port's read enable stuck at 1; the tap values' valid and a
-       bank port's scrub check without reset; the march start held off
-       at the slot scheduler's ev_ready
-     - not analysed; as above
+       bank port's scrub check without reset
+     - survive ``make speed-bist-test`` as well: with MEN low an SRAM ignores REN, and a write
+       with REN high is a write-through whose data no cycle uses; the two
+       registers without reset take 0 at the first clk edge of the reset,
+       which lasts at least 24 cycles (read in the RTL)
 
 Not checked in 1.4
 ------------------
