@@ -1951,9 +1951,9 @@ sources, so it differs from 1.3's.
    * - tse_top
      - 25
      - partition 3's sum valid (u_sum.total_valid) stuck at 1
-     - survives ``make speed-bist-test`` as well: the total and shift stages then reload
-       unchanged values, and the sum valid leaves the partition at no pin
-       (read in the RTL)
+     - survives ``make speed-bist-test`` as well: the total and shift
+       stages then reload unchanged values, and the sum valid leaves the
+       partition at no pin (read in the RTL)
    * - tse_stripe
      - 17, 28
      - the partition BIST's START compare and its element counter's
@@ -1970,10 +1970,11 @@ sources, so it differs from 1.3's.
      - 96, 99, 105 (control)
      - a bank port's read enable stuck at 1; the tap values' valid and a
        bank port's scrub check without reset
-     - survive ``make speed-bist-test`` as well: with MEN low an SRAM ignores REN, and a write
-       with REN high is a write-through whose data no cycle uses; the two
-       registers without reset take 0 at the first clk edge of the reset,
-       which lasts at least 24 cycles (read in the RTL)
+     - survive ``make speed-bist-test`` as well: with MEN low an SRAM
+       ignores REN, and a write with REN high is a write-through whose
+       data no cycle uses; the two registers without reset take 0 at the
+       first clk edge of the reset, which lasts at least 24 cycles (read
+       in the RTL)
 
 Not checked in 1.4
 ------------------
