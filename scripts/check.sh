@@ -56,6 +56,8 @@ layout_job() {
 }
 mkdir -p build/check
 rm -f build/check/*.status
+# the patched source trees first, since both jobs read them
+step sources make stall-src speed-src
 layout_job &
 layout=$!
 
