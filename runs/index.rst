@@ -705,6 +705,7 @@ Records:
 * *Release 1.3*
 * *Release 1.4: the 175 MHz speed grade* (the trial, runs stripe175-1 to
   stripe175-signoff-5, top175-1 to top175-9, top175-signoff-1 to -8)
+* *Release 1.4*
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names, the release 1.1 top of

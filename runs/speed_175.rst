@@ -497,8 +497,10 @@ equals the working build's: 3cd693b4614e, e9d25af37b9d, 6f608dc68fc2,
 56aec15749b2, 02d8d16f2abb and 087287108a76 for the 1.0 to 1.3 levels (the
 released hashes), c836dcd554ef and b80f261dbec2 for the 175 MHz levels
 before their spare stage, and 3ae53c6a62c9 and 02828e01487b with it.
-``make signoff RELEASE=1`` from a fresh clone has not been run on these
-commits.
+``make signoff RELEASE=1`` from a fresh clone of the release commit
+069b2ca passed in 123 minutes, all eight configurations signed off and
+every project check passing, with the same eight DEFs (record *Release
+1.4*).
 
 ``make handoff`` had stopped at the 175 MHz levels' virus activity: the
 script looked for the sign-off run's DEF by the level's name, and these
