@@ -146,4 +146,6 @@ five BIST controllers start in one cycle, the partitions' macros begin
 their march 10 cycles after the top's (as in every release), the March C-
 sequence at all 30 macros, and INPUT_STALL's capture window during a
 BIST. ``make speed-bist-test`` passed on its own in 53 seconds; the release
-run above did not include it.
+run above did not include it. CI from a fresh clone of commit 03c719a,
+with the patched source trees made first and ``make speed-bist-test``
+among its steps, passed: 39 passed, 0 failed, in 27 minutes 24 seconds.
