@@ -21,6 +21,13 @@ DESIGN_tse_stripe_175_spares = tse_stripe
 DESIGN_tse_top_175_spares = tse_top
 # the release 1.2 levels, with spare cells
 SPARE_LEVELS = tse_stripe_spares tse_top_spares
+# the release 1.5 tops of both grades (mk/feat_stage.mk), with the table of
+# the spares that each uses: at 156.25 MHz the 1.3 rows and the 1.5 rows
+# together. They stand here, since the hand-off's rules read them.
+DESIGN_tse_top_feat_stage = tse_top
+DESIGN_tse_top_175_feat_stage = tse_top
+FEAT_USED_tse_top_feat_stage = build/tse_top_feat_stage/used_spares.csv
+FEAT_USED_tse_top_175_feat_stage = flow/tse_top_175_feat_stage/connections.csv
 # the design description of a level: the 1.2 levels keep those of their
 # start, since their RTL does not change
 design_file = designs/$(or $(DESIGN_FILE_$(1)),$(1)).json
@@ -335,3 +342,6 @@ include mk/trial_175.mk
 include mk/speed_175.mk
 include mk/speed_checks.mk
 include mk/speed_tests.mk
+include mk/feat_stage.mk
+include mk/feat_pictures.mk
+include mk/feat_tests.mk

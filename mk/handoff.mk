@@ -21,10 +21,11 @@ $(2)/$(call design_of,$(1)).lef: $(2)/$(call design_of,$(1))_slow.lib ;
 endef
 $(eval $(call views_rule,tse_stripe,build/tse_stripe/views))
 
-# Hand-off of both levels, of the release 1.1 top and of both release 1.2
-# levels under build/handoff/LEVEL: GDS, LEF, netlist, parasitics of each
-# corner, constraints and Liberty of each mode, the virus activity, the IR
-# maps and, for 1.2, the spare map.
+# Hand-off of both levels, of the release 1.1 top, of both release 1.2
+# levels, of the release 1.3 top, of both 1.4 levels and of the release 1.5
+# top of each grade under build/handoff/LEVEL: GDS, LEF, netlist, parasitics
+# of each corner, constraints and Liberty of each mode, the virus activity,
+# the IR maps and, from 1.2 on, the spare map.
 # Everything but the activity and the maps is made from the level's final
 # DEF and GDS, which the flow's rules never rebuild from here.
 # HANDOFF_LAYOUT_LEVEL names another folder of the same form, and
@@ -32,7 +33,8 @@ $(eval $(call views_rule,tse_stripe,build/tse_stripe/views))
 # their module names, so their files take the level's name and their
 # netlists, views and constraints the module's.
 HANDOFF = build/handoff
-HANDOFF_LEVELS = $(LEVELS) tse_top_pixel_mask tse_stripe_spares tse_top_spares tse_top_stall_flag tse_stripe_175 tse_top_175
+HANDOFF_LEVELS = $(LEVELS) tse_top_pixel_mask tse_stripe_spares tse_top_spares tse_top_stall_flag tse_stripe_175 tse_top_175 \
+	tse_top_feat_stage tse_top_175_feat_stage
 HANDOFF_MODES = func shift
 HANDOFF_RAILS = VDD VSS
 HANDOFF_RUN ?= handoff
@@ -53,13 +55,22 @@ HANDOFF_LAYOUT_tse_stripe_175 ?= build/tse_stripe_175_spares
 HANDOFF_SIGNOFF_tse_stripe_175 ?= build/signoff/tse_stripe_175
 HANDOFF_LAYOUT_tse_top_175 ?= build/tse_top_175_spares
 HANDOFF_SIGNOFF_tse_top_175 ?= build/signoff/tse_top_175
+# the release 1.5 tops, each on the partition that its start was routed
+# against
+HANDOFF_LAYOUT_tse_top_feat_stage ?= build/tse_top_feat_stage
+HANDOFF_SIGNOFF_tse_top_feat_stage ?= build/signoff/tse_top_feat_stage
+HANDOFF_LAYOUT_tse_top_175_feat_stage ?= build/tse_top_175_feat_stage
+HANDOFF_SIGNOFF_tse_top_175_feat_stage ?= build/signoff/tse_top_175_feat_stage
 
-# the partition level that each top places
+# the tops, and the partition level that each places
+HANDOFF_TOPS = tse_top tse_top_pixel_mask tse_top_spares tse_top_stall_flag tse_top_175 tse_top_feat_stage tse_top_175_feat_stage
 handoff_block_tse_top = tse_stripe
 handoff_block_tse_top_pixel_mask = tse_stripe
 handoff_block_tse_top_spares = tse_stripe_spares
 handoff_block_tse_top_stall_flag = tse_stripe_spares
 handoff_block_tse_top_175 = tse_stripe_175
+handoff_block_tse_top_feat_stage = tse_stripe_spares
+handoff_block_tse_top_175_feat_stage = tse_stripe_175
 HANDOFF_THREADS = 4
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA ?= sta -no_splash -exit
@@ -77,6 +88,8 @@ handoff_lefs_tse_top_stall_flag = $(handoff_lefs_tse_top_spares)
 handoff_lefs_tse_stripe_175 = $(handoff_lefs_tse_stripe)
 handoff_lefs_tse_top_175 = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF)/tse_stripe_175/tse_stripe_175.lef
+handoff_lefs_tse_top_feat_stage = $(handoff_lefs_tse_top_spares)
+handoff_lefs_tse_top_175_feat_stage = $(handoff_lefs_tse_top_175)
 
 # macro views of a level at a mode and corner
 handoff_libs_tse_stripe = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(2)).lib
@@ -90,14 +103,22 @@ handoff_libs_tse_top_stall_flag = $(call handoff_libs_tse_top_spares,$(1),$(2))
 handoff_libs_tse_stripe_175 = $(call handoff_libs_tse_stripe,$(1),$(2))
 handoff_libs_tse_top_175 = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call corner_suffix,$(2)).lib \
 	$(HANDOFF)/tse_stripe_175/tse_stripe_175_$(1)_$(2).lib
+handoff_libs_tse_top_feat_stage = $(call handoff_libs_tse_top_spares,$(1),$(2))
+handoff_libs_tse_top_175_feat_stage = $(call handoff_libs_tse_top_175,$(1),$(2))
 cell_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc $(foreach corner,$(CORNERS),_$(mode)_$(corner).lib)))
-handoff_products = $(addprefix $(HANDOFF)/$(1)/$(1),_virus_activity.tcl _virus_activity.txt \
-	$(foreach rail,$(HANDOFF_RAILS),$(foreach map,$(HANDOFF_MAPS_$(1)),_$(rail)_$(map).png)) \
-	$(if $(filter $(SPARE_LEVELS) tse_top_stall_flag tse_stripe_175 tse_top_175,$(1)),_spare_map.csv _spare_clusters.csv) \
-	$(if $(filter tse_top_stall_flag,$(1)),_mask_changes.txt))
+# The products split into those of the layout alone and those that read the
+# level's sign-off run.
+HANDOFF_SPARE_LEVELS = $(SPARE_LEVELS) tse_top_stall_flag tse_stripe_175 tse_top_175 tse_top_feat_stage tse_top_175_feat_stage
+HANDOFF_MASK_LEVELS = tse_top_stall_flag tse_top_feat_stage tse_top_175_feat_stage
+handoff_layout_products = $(addprefix $(HANDOFF)/$(1)/$(1), \
+	$(if $(filter $(HANDOFF_SPARE_LEVELS),$(1)),_spare_map.csv _spare_clusters.csv) \
+	$(if $(filter $(HANDOFF_MASK_LEVELS),$(1)),_mask_changes.txt))
+handoff_signoff_products = $(addprefix $(HANDOFF)/$(1)/$(1),_virus_activity.tcl _virus_activity.txt \
+	$(foreach rail,$(HANDOFF_RAILS),$(foreach map,$(HANDOFF_MAPS_$(1)),_$(rail)_$(map).png)))
+handoff_products = $(call handoff_signoff_products,$(1)) $(call handoff_layout_products,$(1))
 
 # IR maps of each level, from runs/ir: the 1.0 levels before and after the
 # hot-spot work, the 1.1 top and the 1.2 levels on the 1.0 levels' scales
@@ -109,19 +130,34 @@ HANDOFF_MAPS_tse_top_spares = spares
 HANDOFF_MAPS_tse_top_stall_flag = stall_flag
 HANDOFF_MAPS_tse_stripe_175 = 175
 HANDOFF_MAPS_tse_top_175 = 175
+HANDOFF_MAPS_tse_top_feat_stage = feat_stage
+HANDOFF_MAPS_tse_top_175_feat_stage = feat_stage
 
 # module name of a level's scripts, where it is not the level's, and the
 # constraints' name, where they are the level's own
 handoff_design = $(if $(DESIGN_$(1)),DESIGN=$(DESIGN_$(1)) )$(if $(HANDOFF_CONSTRAINTS_$(1)),CONSTRAINTS=$(HANDOFF_CONSTRAINTS_$(1)) )
 HANDOFF_CONSTRAINTS_tse_stripe_175 = tse_stripe_175
 HANDOFF_CONSTRAINTS_tse_top_175 = tse_top_175
+HANDOFF_CONSTRAINTS_tse_top_175_feat_stage = tse_top_175
 handoff_constraints = $(or $(HANDOFF_CONSTRAINTS_$(1)),$(call design_of,$(1)))
 
 .PHONY: handoff handoff-views views-vs-flat views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares \
-	views-vs-flat-tse_top_stall_flag views-vs-flat-tse_top_175
+	views-vs-flat-tse_top_stall_flag views-vs-flat-tse_top_175 views-vs-flat-tse_top_feat_stage \
+	views-vs-flat-tse_top_175_feat_stage
 handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 handoff: handoff-views $(foreach level,$(HANDOFF_LEVELS),$(call handoff_products,$(level))) views-vs-flat \
-	views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares views-vs-flat-tse_top_stall_flag views-vs-flat-tse_top_175
+	views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares views-vs-flat-tse_top_stall_flag views-vs-flat-tse_top_175 \
+	views-vs-flat-tse_top_feat_stage views-vs-flat-tse_top_175_feat_stage
+
+# One level's hand-off: handoff-layout-LEVEL makes all that the layouts
+# alone give (views, spare map, mask changes and, for a top, its views
+# against flat timing), handoff-LEVEL adds what reads the sign-off run.
+views_vs_flat_target = $(if $(filter tse_top,$(1)),views-vs-flat,views-vs-flat-$(1))
+handoff_layout_targets = $(call handoff_views,$(1)) $(call handoff_layout_products,$(1)) \
+	$(if $(filter $(HANDOFF_TOPS),$(1)),$(call views_vs_flat_target,$(1)))
+.PHONY: $(foreach level,$(HANDOFF_LEVELS),handoff-layout-$(level) handoff-$(level))
+$(foreach level,$(HANDOFF_LEVELS),$(eval handoff-layout-$(level): $$(call handoff_layout_targets,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval handoff-$(level): handoff-layout-$(level) $$(call handoff_signoff_products,$(level))))
 
 # A level's stamp holds the sha256 of its final DEF and GDS and changes only
 # with them.
@@ -166,13 +202,22 @@ $(HANDOFF)/$(1)/$(1)_spare_map.csv $(HANDOFF)/$(1)/$(1)_spare_clusters.csv &: $(
 	  $(addprefix --used ,$(HANDOFF_USED_$(1))) --cells $(HANDOFF)/$(1)/$(1)_spare_map.csv --clusters $(HANDOFF)/$(1)/$(1)_spare_clusters.csv
 endef
 HANDOFF_USED_tse_top_stall_flag = flow/tse_top_stall_flag/connections.csv
+# at 156.25 MHz the 1.3 and 1.5 rows together (design review H1)
+HANDOFF_USED_tse_top_feat_stage = $(FEAT_USED_tse_top_feat_stage)
+HANDOFF_USED_tse_top_175_feat_stage = $(FEAT_USED_tse_top_175_feat_stage)
 
-# the masks that the metal-only change touched, against the 1.2 top
-$(HANDOFF)/tse_top_stall_flag/tse_top_stall_flag_mask_changes.txt: $(HANDOFF)/stamps/tse_top_stall_flag \
-		$(HANDOFF)/stamps/tse_top_spares scripts/mask_changes.py
-	mkdir -p $(@D)
-	$(MAKE) --no-print-directory mask-changes MASK_BEFORE=$(HANDOFF_LAYOUT_tse_top_spares)/final.gds \
-	  MASK_AFTER=$(HANDOFF_LAYOUT_tse_top_stall_flag)/final.gds MASK_REPORT=$@
+# The masks that each metal-only change touched, against its start: the
+# 1.2 top for 1.3, the 1.3 top and the 1.4 top for the 1.5 tops.
+handoff_mask_start_tse_top_stall_flag = tse_top_spares
+handoff_mask_start_tse_top_feat_stage = tse_top_stall_flag
+handoff_mask_start_tse_top_175_feat_stage = tse_top_175
+define handoff_mask_rule
+$(HANDOFF)/$(1)/$(1)_mask_changes.txt: $(HANDOFF)/stamps/$(1) $(HANDOFF)/stamps/$(handoff_mask_start_$(1)) scripts/mask_changes.py
+	mkdir -p $$(@D)
+	$$(MAKE) --no-print-directory mask-changes MASK_BEFORE=$(HANDOFF_LAYOUT_$(handoff_mask_start_$(1)))/final.gds \
+	  MASK_AFTER=$(HANDOFF_LAYOUT_$(1))/final.gds MASK_REPORT=$$@
+endef
+$(foreach level,$(HANDOFF_MASK_LEVELS),$(eval $(call handoff_mask_rule,$(level))))
 
 define handoff_map_rule
 $(HANDOFF)/$(1)/$(1)_$(2).png: $(wildcard runs/ir/$(1)_$(2).png)
@@ -214,7 +259,7 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/stamps/$(1) $(HANDOFF)/stamps/$(handoff_blo
 	$(HANDOFF_KLAYOUT_PYTHON) scripts/handoff_gds.py --top $(HANDOFF_LAYOUT_$(1))/final.gds \
 	  --block $(HANDOFF_LAYOUT_$(handoff_block_$(1)))/final.gds --cell tse_stripe --out $$@
 endef
-$(foreach top,tse_top tse_top_pixel_mask tse_top_spares tse_top_stall_flag tse_top_175,$(eval $(call handoff_top_gds_rule,$(top))))
+$(foreach top,$(HANDOFF_TOPS),$(eval $(call handoff_top_gds_rule,$(top))))
 
 # The partition's views against flat timing, at each mode and corner. The
 # views side reads the top's hand-off netlist, parasitics and constraints
@@ -265,13 +310,14 @@ $(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(handoff_flat
 	  --layouts $(foreach level,$(handoff_block_$(2)) $(2),$(HANDOFF_LAYOUT_$(level))/final.def)
 endef
 
-# The 1.1, 1.2 and 1.3 tops' runs and reports stand beside the 1.0 top's.
-HANDOFF_TOPS = tse_top tse_top_pixel_mask tse_top_spares tse_top_stall_flag tse_top_175
+# The later tops' runs and reports stand beside the 1.0 top's.
 handoff_flat_tse_top = $(HANDOFF)/flat
 handoff_flat_tse_top_pixel_mask = $(HANDOFF)/flat_tse_top_pixel_mask
 handoff_flat_tse_top_spares = $(HANDOFF)/flat_tse_top_spares
 handoff_flat_tse_top_stall_flag = $(HANDOFF)/flat_tse_top_stall_flag
 handoff_flat_tse_top_175 = $(HANDOFF)/flat_tse_top_175
+handoff_flat_tse_top_feat_stage = $(HANDOFF)/flat_tse_top_feat_stage
+handoff_flat_tse_top_175_feat_stage = $(HANDOFF)/flat_tse_top_175_feat_stage
 $(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_run,$(mode),$(corner),$(top))))))
 $(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner),$(top))))))
 $(eval $(call views_vs_flat_rule,views-vs-flat,tse_top,$(HANDOFF)/views_vs_flat.txt))
@@ -279,3 +325,5 @@ $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_pixel_mask,tse_top_pixel_
 $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_spares,tse_top_spares,$(HANDOFF)/views_vs_flat_tse_top_spares.txt))
 $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_stall_flag,tse_top_stall_flag,$(HANDOFF)/views_vs_flat_tse_top_stall_flag.txt))
 $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_175,tse_top_175,$(HANDOFF)/views_vs_flat_tse_top_175.txt))
+$(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_feat_stage,tse_top_feat_stage,$(HANDOFF)/views_vs_flat_tse_top_feat_stage.txt))
+$(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_175_feat_stage,tse_top_175_feat_stage,$(HANDOFF)/views_vs_flat_tse_top_175_feat_stage.txt))

@@ -192,6 +192,19 @@ IR_LEFS_tse_top_175 ?= $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/l
 	$(CHECK_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/tse_stripe_175_spares/views/tse_stripe.lef
 IR_SCALE_LEVEL_tse_stripe_175 ?= tse_stripe
 IR_SCALE_LEVEL_tse_top_175 ?= tse_top
+# the release 1.5 tops, on the 1.0 top's scale
+IR_RUN_tse_top_feat_stage ?= $(IR_RUN)
+IR_RUN_tse_top_175_feat_stage ?= $(IR_RUN)
+IR_DIR_tse_top_feat_stage ?= build/signoff/tse_top_feat_stage/ir
+IR_DIR_tse_top_175_feat_stage ?= build/signoff/tse_top_175_feat_stage/ir
+IR_DEF_tse_top_feat_stage ?= $(firstword $(wildcard $(IR_DIR_tse_top_feat_stage:%/ir=%/layout/final.def)) \
+	build/tse_top_feat_stage/final.def)
+IR_DEF_tse_top_175_feat_stage ?= $(firstword $(wildcard $(IR_DIR_tse_top_175_feat_stage:%/ir=%/layout/final.def)) \
+	build/tse_top_175_feat_stage/final.def)
+IR_LEFS_tse_top_feat_stage ?= $(IR_LEFS_tse_top_spares)
+IR_LEFS_tse_top_175_feat_stage ?= $(IR_LEFS_tse_top_175)
+IR_SCALE_LEVEL_tse_top_feat_stage ?= tse_top
+IR_SCALE_LEVEL_tse_top_175_feat_stage ?= tse_top
 ir_scale_option = $(if $(filter save,$(IR_SCALE)),--save-scale $(IR_SCALE_FILE),$(if $(filter saved,$(IR_SCALE)),--scale-file $(IR_SCALE_FILE) \
 	$${scale_level:+--scale-level $$scale_level}))
 ir_map_inputs = def="$(IR_DEF_$(1))"; lefs="$(addprefix --lef ,$(IR_LEFS_$(1)))"; run="$(IR_RUN_$(1))"; \
@@ -209,6 +222,8 @@ ir-maps:
 	    tse_top_stall_flag) $(call ir_map_inputs,tse_top_stall_flag);; \
 	    tse_stripe_175) $(call ir_map_inputs,tse_stripe_175);; \
 	    tse_top_175) $(call ir_map_inputs,tse_top_175);; \
+	    tse_top_feat_stage) $(call ir_map_inputs,tse_top_feat_stage);; \
+	    tse_top_175_feat_stage) $(call ir_map_inputs,tse_top_175_feat_stage);; \
 	    *) echo "FAIL ir maps: no level $$level"; exit 1;; \
 	  esac; \
 	  [ -n "$$run" ] || { echo "FAIL ir maps: name the sign-off run of $$level, as IR_RUN=NAME or IR_RUN_$$level=NAME"; exit 1; }; \

@@ -20,6 +20,8 @@ SPARE_HOLD_LOGS_tse_top_spares ?= $(HOLD_LOGS_tse_top) $(ECO_DIR)/eco.log build/
 SPARE_PLAN_tse_stripe_spares ?= build/tse_stripe_spares/spares.txt
 SPARE_PLAN_tse_top_spares ?= build/tse_top_spares/spares.txt
 
+# The 1.5 levels' variables stand in mk/feat_stage.mk; at 156.25 MHz
+# their table of used spares holds the 1.3 and 1.5 rows together.
 # Release 1.3 changes the 1.2 top in metal alone, on its spares, so it
 # keeps their clusters and the 1.2 partition. Its connection table lists
 # the spares that it uses; the 1.2 levels have none.
@@ -51,6 +53,10 @@ spare-check:
 	      used="$(SPARE_USED_tse_stripe_175_spares)";; \
 	    tse_top_175_spares) arguments="--top tse_top $(SPARE_NETLIST_tse_top_175_spares) $(SPARE_NETLIST_tse_stripe_175_spares)"; \
 	      used="$(SPARE_USED_tse_top_175_spares)";; \
+	    tse_top_feat_stage) arguments="--top tse_top $(SPARE_NETLIST_tse_top_feat_stage) $(SPARE_NETLIST_tse_stripe_spares)"; \
+	      used="$(FEAT_USED_tse_top_feat_stage)";; \
+	    tse_top_175_feat_stage) arguments="--top tse_top $(SPARE_NETLIST_tse_top_175_feat_stage) $(SPARE_NETLIST_tse_stripe_175_spares)"; \
+	      used="$(FEAT_USED_tse_top_175_feat_stage)";; \
 	    *) echo "FAIL spare check: no level $$level"; exit 1;; \
 	  esac; \
 	  ( python3 scripts/spare_check.py --level $$level $${used:+--used $$used} $$arguments > $(SPARE_CHECKS)/spare_check_$$level.log 2>&1; \
@@ -74,6 +80,10 @@ spare-coverage:
 	      plan="$(SPARE_PLAN_tse_stripe_175_spares)"; used="$(SPARE_USED_tse_stripe_175_spares)";; \
 	    tse_top_175_spares) def="$(SPARE_DEF_tse_top_175_spares)"; lefs="$(SPARE_LEFS_tse_top_175_spares)"; \
 	      plan="$(SPARE_PLAN_tse_top_175_spares)"; used="$(SPARE_USED_tse_top_175_spares)";; \
+	    tse_top_feat_stage) def="$(SPARE_DEF_tse_top_feat_stage)"; lefs="$(SPARE_LEFS_tse_top_feat_stage)"; \
+	      plan="$(SPARE_PLAN_tse_top_feat_stage)"; used="$(FEAT_USED_tse_top_feat_stage)";; \
+	    tse_top_175_feat_stage) def="$(SPARE_DEF_tse_top_175_feat_stage)"; lefs="$(SPARE_LEFS_tse_top_175_feat_stage)"; \
+	      plan="$(SPARE_PLAN_tse_top_175_feat_stage)"; used="$(FEAT_USED_tse_top_175_feat_stage)";; \
 	    *) echo "FAIL spare coverage: no level $$level"; exit 1;; \
 	  esac; \
 	  ( LEVEL=$$level DEF=$$def LEFS="$$lefs" PLAN=$$plan USED="$$used" $(CHECK_OPENROAD) scripts/spare_coverage.tcl \

@@ -176,6 +176,49 @@ dict for {name net} $touched {
   }
 }
 
+# Where the change cuts a port's net (CUT_PORT), the net that the port's
+# buffer drives keeps only loads of spares that the table connects: a sink
+# left on the port side fails the change.
+if {[info exists ::env(CUT_PORT)] && $::env(CUT_PORT) ne ""} {
+  set port [$block findBTerm $::env(CUT_PORT)]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "no port $::env(CUT_PORT)"
+  }
+  set buffers {}
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] != 1} {
+    error "$::env(CUT_PORT) has [llength $buffers] loads, not one port buffer"
+  }
+  set root NULL
+  foreach iterm [[lindex $buffers 0] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root [$iterm getNet]
+    }
+  }
+  if {$root eq "NULL"} {
+    error "the port buffer of $::env(CUT_PORT) drives no net"
+  }
+  set left {}
+  set kept {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [[$iterm getInst] getName]
+    if {[dict exists $used $name]} {
+      lappend kept $name/[[$iterm getMTerm] getName]
+    } else {
+      lappend left $name/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $left] || ![llength $kept]} {
+    error "[$root getName] of $::env(CUT_PORT)'s buffer keeps sinks on the port side: [join $left {, }]"
+  }
+  note "cut: [$root getName] of $::env(CUT_PORT)'s buffer [[lindex $buffers 0] getName] keeps only [join $kept {, }]"
+}
+
 # The touched nets lose their wires and are routed again; the router
 # keeps the rest and moves neighbours only where it must.
 set rerouted 0
