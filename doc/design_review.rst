@@ -517,3 +517,111 @@ premise that the design does not share.
      - The plan gives the input buffer, wire and enable tree about
        1.5 ns; the output stage stays at the feature pins.
      - the feat_ready path in the trial and in the top's sign-off
+
+Release 1.5: feature output that loads while empty
+==================================================
+
+The plan that lets the output stage load while it is empty, at both
+speed grades in metal (specification, Release 1.5; interface, Feature
+output), had the same review. It read the output stage and skid, the
+testbench's output checks, the 1.3 and 1.4 changes, the spare checks'
+make rules and the run records of 1.3 and 1.4, and worked ordinary
+operation, resets, the BIST and back-pressure through the plan against
+the budgets. It reported two serious faults and two minor ones, all
+confirmed, and the plan was fixed. The numbers H1 to H4 of this section
+are those of release 1.5, not the findings of the same numbers on the
+hot-pixel mask above. The change closes finding G3 of release 1.4.
+
+.. list-table:: Findings on the feature output stage
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The 156.25 MHz start already uses 15 spares. With only the 1.5
+       rows in the table, the spare check finds the INPUT_STALL
+       register's D on a functional net, equivalence drops the flag
+       register as an unused spare, chain 12 loses a link, and spare
+       coverage counts the 15 as free. With the 1.3 rows repeated in the
+       table, the stage stops at the first of them, whose input is not on
+       a tie cell.
+     - high
+     - The stage applies only the 1.5 rows. Every check that reads used
+       spares (spare check, chain check, hold-buffer share, equivalence
+       with the flag register's pairing, spare coverage, the hand-off's
+       spare map) reads the 1.3 and 1.5 tables together.
+     - ``make feat-spare-check-alone``: the spare check of
+       tse_top_feat_stage is seen failing on the 1.5 table alone; the
+       spare, chain, hold-buffer, equivalence and coverage checks of
+       ``make checks-tse_top_feat_stage`` and ``make feat-equivalence``
+       on both tables
+   * - H2
+     - Withdrawing the connection rule admits a consumer with feat_ready
+       = feat_valid and room, without a register. That closes a loop from
+       the feat_valid register through the consumer into the load's
+       enable tree, for which the budgets leave 6.4 - 3.0 - 3.0 - 0.2 =
+       0.2 ns at 156.25 MHz (0.9 ns at 175 MHz) for two crossings of the
+       die and the consumer's logic.
+     - medium
+     - The rule is replaced, not withdrawn: the consumer may wait for
+       feat_valid, but only through a register of its own, and feat_ready
+       must not depend on feat_valid in the same cycle. The 1.3 and 1.4
+       rule stays for those tops. The interface and the integration notes
+       say which consumer the testbench's waiting mode stands for.
+     - the waiting consumer (ready_after_valid, with the workload, the
+       BIST and a core reset in mid-record) on both grades' RTL, ``make
+       feat-g3-test``: the 1.5 RTL passes and the 1.3 and 1.4 RTL
+       deadlock; the same consumer on the final netlists, ``make
+       feat-gate``: both 1.5 tops pass, and the 1.3 and 1.4 tops deadlock
+       at clk cycles 15,891 and 17,138
+   * - H3
+     - Two more metal stages of about five minutes each, run one after
+       another, take CI from 27 to about 37 minutes, past its 30 minute
+       aim.
+     - low
+     - CI runs the two metal stages in a second layout lane on four
+       threads: the 156.25 MHz stage beside the 175 MHz layout, the
+       175 MHz stage after it.
+     - CI time on the release commit, not yet measured
+   * - H4
+     - The 175 MHz start named the build before the spare stage. The
+       routed 1.4 top is the spare stage's output, and the layout before
+       it has no spare cell, so the frozen check would count every spare
+       as added.
+     - low
+     - The start is the routed 1.4 top after its spare stage, and the
+       partitions are the tse_stripe_175 views after theirs.
+     - sign-off's frozen check of tse_top_175_feat_stage on that start,
+       9 of 9 in a partial run and in the whole run feat175-signoff-1,
+       with cells added, removed, moved and resized at 0
+
+These were checked and found to hold:
+
+* With load = feat_ready or not feat_valid, and ready_seen taking the
+  load, the skid still holds the beat offered in the cycle before. A
+  traced case with a beat loaded while the stage is empty and feat_ready
+  low for two cycles sends its beats in order, none lost or repeated.
+  With feat_ready held high the stage is the 1.4 stage.
+* feat_data and feat_last change only on an edge at which a valid beat is
+  loaded, so the check that they keep the last beat sent still holds.
+* A core reset drives feat_valid low, so the load is high in reset and an
+  unknown feat_ready does not spread in the four-state run.
+* The BIST's drain waits until the merge is empty, feat_valid included,
+  so no beat rises after the march starts.
+* The partition's feat_ready path starts at registers and does not
+  change.
+* feat_ready's setup stays positive after the extra gate and its detour:
+  about +0.15 ns at 175 MHz and +0.9 ns at 156.25 MHz by the review's
+  estimate. The new path from the feat_valid register through the
+  inverter has about 2.4 ns more than the path from the pin.
+* Every cluster has an or2_2, two inv_2 and a buf_4, and no register is
+  used, so the chains do not change.
+
+Whether the 175 MHz netlist had a ready-made decode of 0x05, the slack of
+feat_valid's output and the mutant counts after the narrowed hold check
+were not judged. The 175 MHz change forms the read of 0x05 from the two
+address terms of REVISION's bit 1 term, joined by a spare and2_2.

@@ -13,8 +13,10 @@ SDC of the block under ``build/handoff/tse_top/``, those of release 1.1,
 with the hot-pixel mask, under ``build/handoff/tse_top_pixel_mask/``
 (section Release 1.1), and those of release 1.2, with spare cells at both
 levels, under ``build/handoff/tse_top_spares/`` and
-``build/handoff/tse_stripe_spares/`` (section Release 1.2). Release 1.2 is
-the one to take.
+``build/handoff/tse_stripe_spares/`` (section Release 1.2). Each later
+release's section names its folders. Release 1.5 (section Release 1.5)
+takes the place of the 1.3 top at 156.25 MHz and of the 1.4 top at
+175 MHz.
 
 The behaviour at the pins is defined in the *hallway-tse interface*
 document, and the reasons for the floorplan, clocks and grid in the
@@ -464,10 +466,12 @@ driver and every output with a 10 fF load.
      - 20.0 / 0.0
 
 feat_ready is the load enable of the output stage and the only
-combinational input path, with about 2.6 ns inside. rst_n and ring_rst_n
-have no budget: each is bounded inside to one period of its domain from
-the pin and has no hold check. test_mode and scan_en are static, 0 in func
-and 1 in shift.
+combinational input path, with about 2.6 ns inside. From release 1.5 a
+spare gate that also takes feat_valid's register joins that path ahead of
+the enable tree (section Release 1.5), within the same budget. rst_n and
+ring_rst_n have no budget: each is bounded inside to one period of its
+domain from the pin and has no hold check. test_mode and scan_en are
+static, 0 in func and 1 in shift.
 
 Resets
 ======
@@ -1070,7 +1074,8 @@ feat_valid. The output stage loads only in a cycle with feat_ready high,
 so feat_valid rises only after such a cycle; a consumer that waits for
 feat_valid before raising feat_ready never sees it, and the partitions'
 credits, the queues and the event FIFO fill until ev_ready stays low.
-This holds for every release, the 156.25 MHz levels included.
+This holds for releases 1.0 to 1.4, the 156.25 MHz levels included.
+Release 1.5 replaces the rule for its own tops (section Release 1.5).
 
 .. list-table:: Views of release 1.4
    :header-rows: 1
@@ -1084,6 +1089,91 @@ This holds for every release, the 156.25 MHz levels included.
        each mode at 5.714 ns, virus activity, IR maps, spare map
    * - ``tse_stripe_175/``
      - the same for the partition, with its spare map
+
+Release 1.5
+===========
+
+Release 1.5 changes the output stage at the feature pins of both speed
+grades so that it loads while it is empty: it loads in every cycle with
+feat_ready high or feat_valid low, and feat_valid can rise in any cycle
+(interface, Feature output). REVISION reads 0x0003 at both grades. The
+change is made in metal alone, on spare cells of each grade's released
+top, and the partitions are those of the start, views and GDS as built.
+Every cell of the start keeps its master and place, fill included, and
+ports, pins, pin order, outline, supply taps and the grid's TopMetal
+layers are those of the start, as sign-off's frozen check holds them, so
+a chip that takes the 1.3 or 1.4 top can take the 1.5 top of the same
+grade in its place. The clocks, the port budgets (section Port budgets,
+and Release 1.4 at 175 MHz), the BIST procedure and its signatures and
+the reset lengths stay. No spare register is used, so the scan chains
+keep their 1.3 and 1.4 lengths.
+
+.. list-table:: Register change from 1.3 and 1.4 to 1.5 (target 5)
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Address
+     - 1.3 and 1.4
+     - 1.5
+   * - 0x05
+     - REVISION, reads 0x0002
+     - REVISION, reads 0x0003 at both grades
+
+A driver tells a 1.5 top from a 1.3 or 1.4 top by REVISION, and the
+connection rule of the feature output follows from it:
+
+.. list-table:: Connection rule of the feature output
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Top
+     - Rule
+   * - REVISION 0x0002 or lower (1.0 to 1.4)
+     - The consumer must raise feat_ready whenever it can take a beat, not
+       after it sees feat_valid, or the block deadlocks (Release 1.4
+       above, design review G3).
+   * - REVISION 0x0003 (1.5)
+     - The consumer may wait for feat_valid before it raises feat_ready,
+       but only through a register of its own. feat_ready must not depend
+       on feat_valid in the same cycle (design review H2 of release 1.5).
+
+A feat_ready formed from feat_valid in logic closes a loop from the
+feat_valid register through the consumer into the load's enable tree.
+The port budgets leave about 0.2 ns for that loop at 156.25 MHz
+(6.4 - 3.0 - 3.0 - 0.2 ns) and 0.9 ns at 175 MHz, for two crossings of the
+die and the consumer's logic, so it is not supported. The testbench's
+waiting consumer is the one that the rule admits: a register that takes
+feat_valid and not feat_ready at each rising edge drives feat_ready, so
+each beat waits exactly one cycle and the stream carries one beat every
+two cycles. On the final netlists this consumer passes the workload on
+both 1.5 tops (91.63 Mevent/s at 175 MHz), while the 1.3 and 1.4 tops
+deadlock with it (``make feat-gate``). A consumer that holds feat_ready
+high gets the event rate of 1.3 and 1.4 (125.00 Mevent/s at 156.25 MHz
+and 140.01 at 175 MHz in the workload run).
+
+.. list-table:: Views of release 1.5
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Folder under ``build/handoff/``
+     - Note
+   * - ``tse_top_feat_stage/``
+     - the 156.25 MHz top, named ``tse_top_feat_stage*`` (the cell stays
+       ``tse_top``); its GDS holds the 1.2 partitions and its Liberty
+       takes the 1.2 partition's views, as for the 1.3 top
+   * - ``tse_top_175_feat_stage/``
+     - the 175 MHz top, named ``tse_top_175_feat_stage*``; its GDS holds
+       the 1.4 partitions and its Liberty takes the ``tse_stripe_175``
+       views
+   * - ``LEVEL/LEVEL_spare_map.csv``
+     - every spare cell with its use: at 156.25 MHz the 15 spares of 1.3
+       and the 2 of 1.5, 17 in all; at 175 MHz the 4 of 1.5
+   * - ``LEVEL/LEVEL_mask_changes.txt``
+     - the masks that change against the start, the 1.3 top or the 1.4
+       top, layer by layer
+
+The specification, section Release 1.5, lists the spares that each grade
+uses.
 
 Open items
 ==========
@@ -1138,9 +1228,19 @@ points of the *hallway-tse interface* and the sections above.
        simulation), glitches on clocks and resets, the partition inside
        the top (proved at its own level) and the SRAM contents.
    * - Feature output connection (G3)
-     - The consumer must raise feat_ready whenever it can take a beat
-       (Release 1.4 above); a stage that loads while empty is a change
-       for a later release.
+     - On the 1.0 to 1.4 tops the consumer must raise feat_ready whenever
+       it can take a beat (Release 1.4 above). Release 1.5 removes the
+       deadlock with a stage that loads while empty, and a consumer may
+       wait for feat_valid through a register (Release 1.5 above). A
+       consumer whose feat_ready depends on feat_valid in the same cycle
+       is not admitted by either rule.
+   * - Release 1.5 figures
+     - Both 1.5 tops passed sign-off (runs feat156-signoff-1 and
+       feat175-signoff-1); their figures stand in the README and in the
+       record *Release 1.5: feature output that loads while empty, in
+       metal at both grades*. Metal5 and Via4 change at both grades, since
+       the nets that the change touches were routed on Metal5 in the
+       start. The CI time on the release commit stands in the README.
    * - INPUT_STALL during a BIST (1.4)
      - The capture may come up to two clk edges later than in 1.3, and
        the testbench does not judge that window.

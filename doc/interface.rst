@@ -114,7 +114,8 @@ tse_top ports
      - 1
      - clk
      - ignored
-     - load enable of the output stage
+     - load enable of the output stage, from release 1.5 together with
+       feat_valid low (Feature output)
    * - feat_data
      - out
      - 64
@@ -230,18 +231,65 @@ Feature output
 
 feat_valid, feat_ready, feat_data and feat_last form a valid/ready stream.
 A beat is taken in each cycle in which feat_valid and feat_ready are both
-high. feat_ready is the load enable of the output stage itself and reaches
-it through about 2.6 ns of logic, the only combinational input path of the
-top. In a cycle with feat_ready high the stage loads, so the next beat, or
-feat_valid low, appears in the following cycle. While feat_ready is low,
-feat_valid, feat_data and feat_last hold. feat_valid can therefore rise only
-in a cycle that follows one with feat_ready high.
+high. feat_valid, feat_data and feat_last come from the flip-flops of the
+output stage. feat_ready reaches the stage's load enable through about
+2.6 ns of logic, the only combinational input path of the top. While
+feat_valid is low, feat_data and feat_last keep the last beat sent, or 0
+after a core reset. The stage loads as follows.
 
-Connection rule: the consumer must raise feat_ready whenever it can take
-a beat, whether feat_valid is high or not. A consumer that raises
-feat_ready only after it sees feat_valid never sees it, and the partitions'
-credits, queues and the event FIFO then fill until ev_ready stays low.
-This holds for every release and both speed grades (design review G3).
+.. list-table:: Output stage by release
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Release (REVISION)
+     - Load and hold
+   * - 1.0 to 1.4 (0 to 0x0002)
+     - feat_ready is the load enable itself. In a cycle with feat_ready
+       high the stage loads, so the next beat, or feat_valid low, appears
+       in the following cycle. While feat_ready is low, feat_valid,
+       feat_data and feat_last hold. feat_valid can therefore rise only in
+       a cycle that follows one with feat_ready high.
+   * - 1.5 (0x0003)
+     - The stage loads in every cycle in which feat_ready is high or
+       feat_valid is low (load = feat_ready or not feat_valid). feat_valid
+       can therefore rise in any cycle, whatever feat_ready is. Once high,
+       feat_valid, feat_data and feat_last hold until the beat is taken in
+       a cycle with feat_ready high, and the next beat, or feat_valid low,
+       appears in the following cycle.
+
+With feat_ready held high the 1.5 stage is cycle for cycle the 1.4 stage.
+Only a cycle with feat_valid and feat_ready both low differs: the 1.5
+stage then loads the beat that the merge offers. feat_valid is low while
+rst_n is asserted, and in release 1.5 the first beat may rise in any
+cycle after the release.
+
+The connection rule depends on the release, which firmware reads from
+REVISION (Top registers).
+
+* Releases 1.0 to 1.4 (design review G3): the consumer must raise
+  feat_ready whenever it can take a beat, whether feat_valid is high or
+  not. A consumer that raises feat_ready only after it sees feat_valid
+  never sees it, and the partitions' credits, queues and the event FIFO
+  then fill until ev_ready stays low. This holds for the 1.3 and 1.4 tops
+  at both speed grades.
+* Release 1.5 (design review H2 of release 1.5): the consumer may wait for
+  feat_valid before it raises feat_ready, but only through a register of
+  its own. feat_ready must not depend on feat_valid in the same cycle. A
+  consumer that forms feat_ready from feat_valid in logic closes a loop
+  from the feat_valid register through the consumer into the load's
+  enable tree. The port budgets leave that loop about 0.2 ns at
+  156.25 MHz (6.4 - 3.0 - 3.0 - 0.2 ns) and 0.9 ns at 175 MHz for two
+  crossings of the die and the consumer's logic, so it is not supported.
+  A consumer that meets the 1.0 to 1.4 rule works with the 1.5 stage as
+  well.
+
+The consumer that the 1.5 rule admits, and that the testbench's waiting
+mode stands for, holds feat_valid and not feat_ready in a register at
+each rising edge and drives feat_ready from it. When feat_valid is first
+high in cycle k with feat_ready low, feat_ready is high in cycle k+1, in
+which the beat is taken, and low again in cycle k+2, in which the next
+beat waits. Each beat waits exactly one cycle, and the stream carries one
+beat every two cycles.
 
 A feature record R has 25 + 12 x KERNELS bits and is sent as 64-bit
 beats, beat i carrying R[64i+63:64i] with the bits above R's width at 0.
@@ -418,8 +466,9 @@ The top's registers are reached with target 5.
      - REVISION
      - constant
      - read
-     - 0x0002 in release 1.3 (0x0001 in releases 1.1 and 1.2, 0 in release
-       1.0, where the address is unused)
+     - 0x0003 in release 1.5 at both speed grades, 0x0002 in releases 1.3
+       and 1.4, 0x0001 in releases 1.1 and 1.2, and 0 in release 1.0,
+       where the address is unused
    * - 0x06
      - INPUT_STALL
      - 0
@@ -975,7 +1024,9 @@ partitions' feature buffers, the cell state and the events in the FIFO and
 queues are lost as well. After the reset the output is idle until new
 events complete a feature, and the next beat sent is the first beat of a
 record. The consumer discards the beats that it received since the last
-feat_last before the reset.
+feat_last before the reset. This holds for every release, also in release
+1.5 for a record whose next beat waits with feat_ready low when rst_n is
+asserted.
 
 First entry after a clear
 -------------------------
@@ -1036,6 +1087,44 @@ the third or fourth (not five), and a stall in a cycle that ends after the
 eleventh clk edge after E (not the ninth) goes to the next read. The
 figures at the top's pins for the event rate, latency and power of the
 grade are in the *hallway-tse specification*, section 175 MHz speed grade.
+
+Release 1.5: feature output that loads while empty
+==================================================
+
+Release 1.5 changes the output stage at the feature pins of both speed
+grades, so that a consumer may wait for feat_valid through a register
+(Feature output), and sets REVISION to 0x0003. It is a change in metal on
+each grade's released top. The partitions do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Grade
+     - Top
+     - Built on
+   * - 156.25 MHz
+     - ``tse_top_feat_stage``
+     - the release 1.3 top, with the 1.2 partitions
+   * - 175 MHz
+     - ``tse_top_175_feat_stage``
+     - the release 1.4 top, with the 1.4 partitions
+
+Ports, pins, outline, clocks, port budgets and every register but
+REVISION are those of the grade's earlier top, and so are the feature
+record, the beat order, the round robin of the merge, the event rate and
+the pin-to-state latency. INPUT_STALL keeps the capture window of its
+grade (Input stall, and 175 MHz speed grade above).
+
+The change uses spare cells of the top and adds, removes, moves or resizes
+no cell. At 156.25 MHz the net that feat_ready's port inverter drives
+carries feat_ready low, so one spare AND of that net and feat_valid forms
+the complement of the load and drives the inverter that feeds the
+enable tree. At 175 MHz a spare OR of the port buffer's net and feat_valid
+inverted drives the enable tree beside the output stage. REVISION bit 0
+joins the top's own side of the read OR at 0x05, off the partitions' read
+paths, as the flag of release 1.3 does. The *hallway-tse specification*,
+section Release 1.5, gives the cells.
 
 Open points
 ===========

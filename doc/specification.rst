@@ -444,10 +444,12 @@ Port protocols
 
 At the top's pins both streams use valid/ready: a beat moves in every
 cycle in which valid and ready are both high at the rising edge of clk.
-feat_ready is the load enable of the output stage, so feat_valid, feat_data
-and feat_last hold while feat_ready is low. While feat_valid is low,
-feat_data and feat_last keep the last beat sent. ev_ready comes from a
-flip-flop.
+In releases 1.0 to 1.4 feat_ready is the load enable of the output stage,
+so feat_valid, feat_data and feat_last hold while feat_ready is low. From
+release 1.5 the stage loads while feat_ready is high or feat_valid is low,
+so they hold while feat_valid is high and feat_ready low, and feat_valid
+can rise in any cycle (Release 1.5). While feat_valid is low, feat_data
+and feat_last keep the last beat sent. ev_ready comes from a flip-flop.
 
 After a core reset feat_valid, feat_last, feat_data, cfg_rvalid and
 cfg_rdata are 0 and ev_ready is low.
@@ -722,7 +724,9 @@ that same cycle. A stall in the capture cycle wins over the clear, so each
 stall is reported by exactly one read. A core reset clears the flag, a
 ring reset and the BIST leave it, and writes to 0x06 are ignored. STATUS
 keeps its 1.2 bits, and the event rate and latency do not change. The
-interface gives the window in which the capture cycle falls.
+interface gives the window in which the capture cycle falls. Release 1.4
+keeps REVISION at 0x0002, and release 1.5 sets it to 0x0003 at both speed
+grades.
 
 A register write takes effect for slots that start after the write reaches
 the partition; for a slot in flight during the write the order is free.
@@ -841,6 +845,68 @@ interface's pin order (ev_valid, ev_ready, ev_data[63] to ev_data[0]) under
 the FIFO, clk at the centre of the south edge, then feat_valid, feat_ready,
 feat_last and feat_data[63] to feat_data[0]. The ring, test, scan and reset
 pins are on the west edge.
+
+Area
+----
+
+The requirements estimated 27,000 cells and seven SRAMs per partition and
+24,000 cells and two SRAMs at the top, under 7 mm2 in all. The die is
+4211.12 x 2105.56 um, 8.87 mm2 (8,866,766 um2). The table gives the
+measured areas of the 156.25 MHz levels of release 1.3, whose cells the
+1.5 top keeps, from sign-off runs stripe-spares-signoff-2 and
+stall-flag-signoff-1 and from the rows of the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 12 20 24 12
+
+   * - Level
+     - Cells: estimate, synthesized, placed
+     - Standard-cell area
+     - Macros
+     - Area that holds them
+     - Utilization
+   * - partition, each of four
+     - 27,000, 35,277, 42,388
+     - 624,440 um2
+     - 7 x 784.48 x 118.78 um = 652,264 um2
+     - outline 1,829,260 um2, with 951,000 um2 of rows outside the
+       macros and halos
+     - 66% of those rows
+   * - top
+     - 24,000, 11,933, 17,249
+     - 306,577 um2
+     - 2 x 702.83 x 136.97 um = 192,533 um2
+     - spine core 4190.88 x 275.94 um (1,156,431 um2), with 886,623 um2
+       of rows outside the FIFO macros and halos
+     - 35% of those rows
+   * - whole die
+     -
+     - 2,804,337 um2
+     - 2,801,589 um2
+     - 8,866,766 um2
+     - 63% cells and macros
+
+Cells and macros together take 5.61 mm2, within the estimate, although a
+partition synthesized 31% over its cell estimate. The die is larger
+because the estimate left out the room around them (design review R4),
+and the outline grows from the partition outward:
+
+* A partition's seven SRAMs stand upright in columns with halos of 20 um
+  and pin channels of 106 to 160 um, which hold the banks' registers and
+  tap lanes (Partition above). Its cells fill 62% of the rows outside the
+  macros and halos, and 66% with the spares of release 1.2, so the
+  partition outline is 1.83 mm2, of which cells and macros take 70%.
+* Four partition widths, three 30 um channels and two 10 um margins set
+  the die's width (4211.12 um). The 2:1 outline sets its height at half
+  the width, so the spine below the partitions gets the 321 um that
+  remain (2105.56 - 1784.16 um). The spine's cells fill 35% of its rows.
+  Its height follows from the partition's width and the 2:1 rule, not from
+  its own need.
+
+Four partition outlines alone come to 7.32 mm2. The 175 MHz grade has the
+same outline, with 639,665 um2 of cells in a partition (67% of the rows)
+and 315,905 um2 at the top (36%).
 
 Clock
 =====
@@ -1246,3 +1312,115 @@ driven (run top175-7).
 Figures from sign-off runs stripe-spares-signoff-2, stall-flag-signoff-1,
 stripe175-signoff-5 and top175-signoff-8.
 
+Release 1.5: feature output that loads while empty
+==================================================
+
+Up to release 1.4 the output stage at the feature pins loads only in a
+cycle with feat_ready high, so a consumer that waits for feat_valid before
+it raises feat_ready deadlocks the block (design review G3). Release 1.5
+lets the stage load while it is empty, at both speed grades, in metal
+alone on the spare cells of the top, and sets REVISION to 0x0003. The
+partitions do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 36 26
+
+   * - Grade
+     - Configuration
+     - Routed start
+     - Partitions
+   * - 156.25 MHz
+     - ``tse_top_feat_stage``
+     - ``tse_top_stall_flag`` (release 1.3), with its 15 used spares
+     - ``tse_stripe_spares`` views
+   * - 175 MHz
+     - ``tse_top_175_feat_stage``
+     - ``tse_top_175`` after its spare stage (release 1.4)
+     - ``tse_stripe_175`` views after its spare stage
+
+Function
+--------
+
+The output stage loads in every cycle in which feat_ready is high or
+feat_valid is low (load = feat_ready or not feat_valid). Every earlier use
+of feat_ready in u_feat_merge becomes this load: the enable of the valid
+register, the enable of the data and last registers (load and offer
+valid), and the skid's ready_seen register, which records that the stage
+took the offer. The skid therefore still holds the beat offered in the
+cycle before, and beats leave in order, none lost or repeated.
+
+feat_valid can rise in any cycle. Once high, feat_valid, feat_data and
+feat_last hold until the beat is taken in a cycle with feat_ready high.
+While feat_valid is low, feat_data and feat_last keep the last beat sent,
+since they load only with a valid offer. With feat_ready held high the
+stage is cycle for cycle that of release 1.4. Only a cycle with
+feat_valid and feat_ready both low differs, in which the stage now loads
+the offered beat. The record format, the beat order, the round robin, the
+credits, the event rate and the pin-to-state latency do not change.
+
+A core reset holds feat_valid low, so the load is high while rst_n is
+asserted and an unknown feat_ready reaches no register. The first beat
+may rise in any cycle after the release. The BIST's drain waits until the
+merge is empty, feat_valid included, so no beat rises after the march
+starts.
+
+The connection rule of release 1.5 replaces that of releases 1.0 to 1.4:
+the consumer may wait for feat_valid, but only through a register of its
+own (interface, Feature output). REVISION tells a 1.5 top from a 1.3 or
+1.4 top.
+
+The change in metal
+-------------------
+
+The rules are those of release 1.3: only spare cells and their tie cells
+are used, no cell is added, removed, moved or resized, and fill stays, so
+ports, pins, outline and the base layers do not change. Each grade has its
+own table of connections, derived from its start's routed netlist and
+DEF. A net is cut only where a spare goes into it, and the change fails if
+a sink of feat_ready's port net stays on the port side of the cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 32 12
+
+   * - Grade
+     - Load
+     - REVISION bit 0
+     - Spares used
+   * - 156.25 MHz
+     - feat_ready's port driver is an inverter (sg13g2_inv_8), so its net
+       carries feat_ready low. An and2_2 of that net and feat_valid gives
+       the complement of the load, from cluster 28, the cluster nearest
+       the port driver. The cut moves the net's one sink, the second
+       inverter that drives the enable tree, onto the and2_2.
+     - an or2_2 of cluster 15 joins the 1.3 flag's read data with the 1.1
+       change's read of 0x05, on the top's side of the read OR
+     - 2 (17 with those of 1.3)
+   * - 175 MHz
+     - The port buffer (sg13g2_buf_8) drives a net about 1,000 um east to
+       four sinks beside u_feat_merge. An or2_2 of that net and feat_valid,
+       inverted by an inv_2 at its register's output, gives the load. Both
+       come from cluster 15, the cluster nearest the sinks and the
+       register, so the buffer still drives the long wire. The cut moves
+       the four sinks onto the or2_2.
+     - an and2_2 of the two address terms of REVISION's bit 1 term, and an
+       or2_2 into the top side's bit 0 input of the read OR, both of
+       cluster 25
+     - 4
+
+Both REVISION terms stay off the partitions' read paths. No spare
+register is used, so the scan chains keep their lengths. At 156.25 MHz
+the start already uses 15 spares, so the stage applies only the 1.5 rows,
+and every check that reads used spares (the spare check, the chain check,
+the hold-buffer share, equivalence with the flag register's pairing,
+spare coverage and the hand-off's spare map) reads the 1.3 and 1.5 tables
+together (design review H1 of release 1.5).
+
+The patched RTL's synthesized netlist is the reference of each grade's
+equivalence proof. Each configuration has the locked limits of its start
+(tse_top_stall_flag and tse_top_175) and a frozen table that starts from
+its routed start and keeps ports, base layers, pins, pin order, outline
+and the supply grid's layers, with cells_added, cells_removed, cells_moved
+and cells_resized at 0. The *hallway-tse test plan*, section Release 1.5,
+gives the testbench's consumers and checks.

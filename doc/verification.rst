@@ -599,9 +599,10 @@ Checks
        ring_rst_n is low.
    * - Output stage
      - After a cycle with feat_ready low, feat_valid, feat_last and
-       feat_data are unchanged, whether feat_valid is high or not. While
-       feat_valid is low, feat_last and feat_data equal the last beat sent,
-       or 0 after a core reset.
+       feat_data are unchanged, whether feat_valid is high or not (to
+       release 1.4; narrowed in release 1.5, section Output checks in
+       1.5). While feat_valid is low, feat_last and feat_data equal the
+       last beat sent, or 0 after a core reset.
    * - Latency
      - The features owed at a BEAT record with a latency limit arrive
        within 34 cycles of the beat being taken (26 cycles to the state
@@ -1988,3 +1989,279 @@ Not checked in 1.4
   zero-delay runs, where the period does not matter, and timing is left to
   sign-off.
 * Everything listed under Not checked in 1.3 holds for the grade as well.
+
+Release 1.5: feature output that loads while empty
+==================================================
+
+Release 1.5 lets the output stage at the feature pins load while it is
+empty, at both speed grades, and sets REVISION to 0x0003 (*hallway-tse
+interface*, section Feature output). Its RTL, model, testbench and case
+changes are the patches of ``eco/feat_stage``, applied to a copy of each
+grade's sources after the grade's own patches: after those of 1.1 and 1.3
+at 156.25 MHz, and after those of 1.1, 1.3 and the speed grade at 175 MHz
+(``make feat-src``, into ``build/LEVEL/src``). The model and the case
+files change only in REVISION, which the ring, mask_regs, stall_flag and
+stall_window cases read, and the testbench's REVISION check now requires
+0x0003. ``make feat-model-test`` runs the patched model's tests and
+``make feat-check-cases`` compares the case files with a fresh run of the
+patched generator, at both grades.
+
+Runs of 1.5
+-----------
+
+Sign-off takes at most twelve bench runs. Six short runs of 1.3 are
+therefore merged into three, and the three consumer runs below take their
+places. Every earlier case still runs. ``make feat-bench`` runs the
+twelve runs of each grade at its period and fails unless the workload run
+measures at least 125.00 Mevent/s at 6.4 ns and 140.00 at 5.714 ns.
+
+.. list-table:: Runs of the 1.5 design files
+   :header-rows: 1
+   :widths: 42 58
+
+   * - +test
+     - Note
+   * - workload
+     - feat_ready held high: 125.00 Mevent/s at 6.4 ns and 140.01 at
+       5.714 ns, as in 1.3 and 1.4
+   * - halo,timebase,ring,mask_regs
+     - two 1.3 runs in one; REVISION reads 0x0003
+   * - backpressure,resets
+     - two 1.3 runs in one
+   * - time,arithmetic
+     - two 1.3 runs in one
+   * - toggle,bist, handshake, random, the mask run, stall_flag,stall_window
+     - as in 1.3
+   * - ready_after_valid,ready_after_valid_bist,ready_after_valid_reset
+     - the waiting consumer (below)
+   * - ready_held_low,ready_held_low_bist,ready_held_low_reset
+     - the pausing consumer
+   * - ready_drop_at_rise,ready_drop_at_rise_bist,ready_drop_at_rise_reset
+     - the consumer that drops feat_ready as feat_valid rises
+
+Consumers of 1.5
+----------------
+
+A consumer run replaces the case file's feat_ready modes with a consumer
+of the testbench. The bare name plays the workload case, ``_bist`` the
+bist case, and ``_reset`` a core reset in mid-record followed by the halo
+case. Every beat is checked against the model in every mode. As in every
+run, the consumer changes feat_ready on the falling edge of clk, and
+cycles are counted as in the interface, a signal being high in cycle n
+when it is sampled high at rising edge n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 18 16
+
+   * - Consumer
+     - feat_ready
+     - Fails when
+     - Event rate at 156.25 / 175 MHz
+   * - ready_after_valid (waiting)
+     - A register takes feat_valid and not feat_ready at each rising edge
+       and drives feat_ready after that edge, so it never sees feat_valid
+       in the same cycle. On 1.5, when feat_valid is first high in cycle k
+       with feat_ready low, feat_ready is high in cycle k+1, in which the
+       beat is taken, and low in cycle k+2, in which the next beat waits:
+       one beat every two cycles, each waiting exactly one cycle. This is
+       the consumer that the 1.5 connection rule admits. On the 1.3 and
+       1.4 RTL feat_valid never rises, and the block deadlocks.
+     - no beat is taken, or fewer waiting cycles than beats taken
+     - 81.81 / 91.63 Mevent/s
+   * - ready_held_low (pausing)
+     - From a counter alone, with nothing of the output in its decision:
+       low for 200 to 599 cycles, then high for 100 to 499, the lengths
+       drawn from the seed. Beats rise into the pauses and wait there.
+     - fewer than two pauses, or none of at least 200 cycles
+     - 67.47 / 72.83 Mevent/s
+   * - ready_drop_at_rise (dropping)
+     - A register on the falling edge compares feat_valid with its value
+       a cycle earlier. In the cycle in which feat_valid first rises,
+       feat_ready is low, and in about half the cases it stays low one
+       cycle more (1,747 such drops in the workload run). The register
+       reads feat_valid half a cycle after it changes, so this consumer
+       tests the function only and is not one that the rule admits.
+     - feat_ready is never low as feat_valid rises
+     - 125.00 / 140.02 Mevent/s
+
+The rates are those of the workload case's window, which counts the
+events taken at the pins. For the waiting consumer the output limits
+them: one beat every two cycles is 78.1 Mbeat/s at 156.25 MHz and
+87.5 at 175 MHz, and the window reads a little above that because the FIFO
+fills during it. The figure of the design stays the workload run's, with
+feat_ready held high, and a consumer run prints its rate as a line of its
+own, not as a FIGURE.
+
+In a ``_reset`` run the testbench writes THRESHOLD 1 to all four
+partitions and runs random traffic until a record is part sent: its first
+beat taken and the next one offered, and in the waiting and pausing runs
+also held with feat_ready low. It then asserts rst_n for 150 ns from
+1.3 ns after that falling edge of clk, stops the traffic, which is not
+checked, and plays the halo case with every check. The run fails if no
+record is in progress within 20,000 cycles of traffic.
+
+Deadlock monitor
+----------------
+
+In consumer runs the testbench counts the clk cycles in which, at the
+rising edge, a beat waits at the event pins (ev_valid high) with ev_ready
+low and no feature beat is taken. Any other cycle, or rst_n low, clears
+the count, and at 5,000 the run fails with the cycle that detected it.
+The longest legal gaps are shorter: a pause of at most 599 cycles and the
+refill after it, the clearing after a core reset, which the Core reset
+check holds within 1,000 cycles, and a BIST with its drain and clearing,
+about 3,100 cycles.
+
+Output checks in 1.5
+--------------------
+
+The 1.5 stage loads while feat_valid is low, whatever feat_ready is, so
+it breaks the old hold rule of the Checks table on purpose. The hold
+check is narrowed: if feat_valid is high and feat_ready low at a rising
+edge, feat_valid, feat_data and feat_last are unchanged at the next edge.
+The check that feat_data and feat_last equal the last beat sent while
+feat_valid is low, or 0 after a core reset, is kept as it was, and so are
+the feature beat, unknown value and core reset checks.
+
+The waiting consumer on the earlier releases
+--------------------------------------------
+
+``make feat-g3-test`` builds the 1.5 testbench on the 1.3 RTL and on the
+1.4 RTL, whose output stage loads only with feat_ready high, and plays the
+three waiting-consumer runs on each, whose case files read no REVISION.
+Each of those six runs passes only when its first and only error is the
+deadlock. The same three runs must pass on the 1.5 RTL of both grades.
+
+.. list-table:: make feat-g3-test, clk cycle at which the monitor detects the deadlock
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - RTL, period
+     - ready_after_valid
+     - ready_after_valid_bist
+     - ready_after_valid_reset
+   * - 1.3, 6.4 ns
+     - 15,891
+     - 12,537
+     - 5,976
+   * - 1.4, 5.714 ns
+     - 17,138
+     - 13,272
+     - 6,058
+   * - 1.5, both grades
+     - pass
+     - pass
+     - pass
+
+No feature beat leaves in these runs, so the count runs from the cycle in
+which the FIFO first holds a beat off and ev_ready stays low, 5,000 cycles
+before the detection (cycle 10,891 in the 1.3 workload run).
+
+``make feat-gate`` plays ready_after_valid on the final netlists, the
+top's netlist with the partition's netlist bound into its four
+instances. Both 1.5 tops pass (91.63 Mevent/s at 175 MHz), and the 1.3 and
+1.4 tops deadlock at clk cycles 15,891 and 17,138, as on their RTL.
+
+Broken copies
+-------------
+
+``make feat-broken`` builds the 1.5 testbench on broken copies of the
+156.25 MHz output stage and passes only when each copy fails each of its
+runs with the error that it stands for first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Copy
+     - Runs
+     - Check that fails
+   * - data and last loaded while a beat waits
+     - ready_held_low_reset, backpressure
+     - the narrowed hold check
+   * - feat_valid withdrawn while the beat is held
+     - ready_after_valid_bist, backpressure
+     - the narrowed hold check
+   * - the skid's ready_seen taking feat_ready instead of the load
+     - ready_after_valid_bist, ready_held_low_bist
+     - the feature beats against the model (a repeated beat)
+   * - the load taken from feat_valid one cycle late
+     - ready_drop_at_rise_bist
+     - the hold check or the feature beats
+
+A load that ignores feat_valid makes the stage that of 1.4, and no check
+of its beats can see that: only the waiting consumer catches it, by the
+deadlock, as ``make feat-g3-test`` shows on the 1.3 and 1.4 RTL.
+
+Checks of the metal change in 1.5
+---------------------------------
+
+Each grade's connection table lists the spares that the 1.5 stage uses.
+At 156.25 MHz the start already uses the 15 spares of 1.3, so every check
+that reads used spares takes the 1.3 and 1.5 tables together, with the
+flag register's pairing for equivalence (*Design review*, H1 of release
+1.5). ``make checks-LEVEL`` runs the project's checks on each 1.5 layout
+as on the 1.3 one: scan shift, the BIST on the netlists, unknowns after
+reset, the hold-buffer share, TopMetal2 spacing, IR between the levels,
+flat timing, the spare check, spare coverage, the mask change list and
+the layers of the rerouted nets. ``make feat-equivalence`` proves each 1.5
+netlist equal to its grade's 1.5 RTL, and ``make feat-equivalence-start``
+requires the start's own netlist to differ from that RTL, so that the
+proof is seen to judge the change. ``make feat-spare-check-alone`` runs
+the spare check of tse_top_feat_stage with the 1.5 table alone and passes
+only when it fails, since the 1.3 flag register's D then sits on a
+functional net and its spares count as free. It does fail, as it must.
+
+CI runs ``make feat-bench``, ``make feat-g3-test``, sign-off's function
+checks of tse_top_feat_stage, both metal stages with their route check,
+``make feat-equivalence`` and ``make feat-equivalence-start``, the spare
+check of both 1.5 tops, ``make feat-spare-check-alone`` and ``make
+feat-gate``.
+
+Mutants in 1.5
+--------------
+
+Sign-off's mutant check on the 1.5 sources with the twelve runs of each
+grade (runs feat156-signoff-1 and feat175-signoff-1) drew the same
+mutants as in 1.3 and 1.4. The 1.3 top stood at 26 of 30 over all
+modules, the least that its bar allows, so a mutant that survived the
+narrowed hold check would get a better test; none did.
+
+* 156.25 MHz: 26 of 30 over all modules and 20 of 20 in control logic,
+  with survivors 3, 9, 24 and 30, as in 1.3. The mutant drawn in
+  u_feat_merge (7, ``take_next && next_valid`` inverted) is caught, and
+  16, 22 and 100, which hung the 1.3 runs, now end with a failed check in
+  the merged runs.
+* 175 MHz: 26 of 30 and 20 of 20, with survivors 3, 9, 10 and 25. In
+  1.4, mutant 10 (``!pin_write_q`` stuck at 1 in a partition's
+  ``u_cfg.read_q``) was proved equivalent and left out, so 1.4 read 27 of
+  30; in feat175-signoff-1 its proof had not ended when the prover
+  stopped, while the project's checks ran beside the sign-off, and it
+  counts as a survivor. It changes no function at a pin, and no test can
+  catch it.
+
+Not checked in 1.5
+------------------
+
+* The mid-record reset lands in the first part-sent record of each
+  ``_reset`` run only, at one phase of clk.
+* The BIST runs of the pausing and dropping consumers did not catch the
+  copy that withdraws feat_valid while the beat is held. The workload run
+  of the pausing consumer and the waiting consumer's runs do.
+* The checks that a consumer was exercised, and the one that a record is
+  in progress before the mid-record reset, were not seen failing.
+* The deadlock monitor runs in consumer runs only.
+* A stage that ignores feat_valid in its load passes every run but the
+  waiting consumer's.
+* The dropping consumer reads feat_valid on the falling edge, which the
+  1.5 rule does not admit, and covers the function only.
+* On the final netlists only the waiting consumer's workload run is
+  played outside sign-off (``make feat-gate``).
+* Sign-off of both 1.5 tops passed (runs feat156-signoff-1 and
+  feat175-signoff-1, record *Release 1.5: feature output that loads while
+  empty, in metal at both grades*), with its bench, gate-level runs of
+  every bench run from three random starts and from all ones, coverage
+  (lines 99.78%, branches 99.21% and 99.22%) and mutants above.
+* Everything listed under Not checked in 1.3 and 1.4 holds for 1.5 as
+  well.

@@ -83,7 +83,7 @@ $(foreach level,$(FEAT_LEVELS),$(eval $(call feat_table_rule,$(level))))
 # The stage on each grade's routed start applies the connection table,
 # reroutes the touched nets and writes the final database; the flow's last
 # steps then report, extract and stream it out as for the other levels.
-feat_inputs = mk/feat_stage.mk scripts/feat_stage_table.py scripts/route_extract.tcl scripts/spef_opens.py scripts/def_path_order.py $(call feat_start_results,$(1))/6_final.odb $(call feat_start_results,$(1))/6_final.sdc \
+feat_inputs = scripts/feat_stage_table.py scripts/route_extract.tcl scripts/spef_opens.py scripts/def_path_order.py $(call feat_start_results,$(1))/6_final.odb $(call feat_start_results,$(1))/6_final.sdc \
 	flow/common/metal_change.tcl flow/$(1)/connections.csv flow/$(1)/config.mk $(wildcard flow/$(FEAT_START_$(1))/config.mk) \
 	$(call settings,$(FEAT_START_$(1))) $(call settings,$(or $(SPARE_FLOW_$(FEAT_START_$(1))),tse_top)) \
 	constraints/tse_top.sdc constraints/tse_top_175.sdc flow/common/final_extraction.tcl flow/common/report_stage.tcl \

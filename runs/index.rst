@@ -676,6 +676,80 @@ without fill. Each run's record is named in the last column.
      - 315,905
      - Release 1.4 speed grade
 
+   * - feat156-1
+     - tse_top_feat_stage
+     - 1.5 change on stall-flag-signoff-1's database (2 spares), 8 threads
+     - +0.253 flow
+     - 0
+     - +0.143 flow
+     - 0 (GRT-1279)
+     - 0
+     - 302,598
+     - Release 1.5 in metal
+   * - feat175-1
+     - tse_top_175_feat_stage
+     - 1.5 change on top175-signoff-8's database, load and inverter by the
+       port buffer, 8 threads
+     - -0.063 flow
+     - -0.063
+     - +0.139 flow
+     - 0 (GRT-1279)
+     - 0
+     - 311,861
+     - Release 1.5 in metal
+   * - feat175-2
+     - tse_top_175_feat_stage
+     - load by the sinks, inverter by feat_valid's register; sign-off
+       partial: parasitics failed on a tie net's DEF order
+     - +0.274 flow
+     - 0
+     - +0.139 flow
+     - 0 (GRT-1279)
+     - 0
+     - 311,861
+     - Release 1.5 in metal
+   * - feat156-3
+     - tse_top_feat_stage
+     - feat156-1 with the route-open step, 4 threads
+     - +0.253 flow
+     - 0
+     - +0.143 flow
+     - 0 (GRT-1279)
+     - 0
+     - 302,598
+     - Release 1.5 in metal
+   * - feat175-3
+     - tse_top_175_feat_stage
+     - feat175-2 with the route-open step (the tie net reordered), 4
+       threads
+     - +0.274 flow
+     - 0
+     - +0.139 flow
+     - 0 (GRT-1279)
+     - 0
+     - 311,861
+     - Release 1.5 in metal
+   * - feat156-signoff-1
+     - tse_top_feat_stage
+     - feat156-3, whole sign-off, PASS; views against flat timing pass
+     - +0.254
+     - 0
+     - +0.143
+     - --
+     - 0
+     - 306,577
+     - Release 1.5 in metal
+   * - feat175-signoff-1
+     - tse_top_175_feat_stage
+     - feat175-3, whole sign-off, PASS; views against flat timing pass
+     - +0.273
+     - 0
+     - +0.139
+     - --
+     - 0
+     - 315,905
+     - Release 1.5 in metal
+
 Records:
 
 * *Partition floorplan: stacked banks against upright columns*
@@ -706,6 +780,9 @@ Records:
 * *Release 1.4: the 175 MHz speed grade* (the trial, runs stripe175-1 to
   stripe175-signoff-5, top175-1 to top175-9, top175-signoff-1 to -8)
 * *Release 1.4*
+* *Release 1.5: feature output that loads while empty, in metal at both
+  grades* (runs feat156-1, feat175-1 to feat175-3, feat156-3,
+  feat156-signoff-1, feat175-signoff-1)
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names, the release 1.1 top of
@@ -715,7 +792,9 @@ stripe-signoff-6's and mask-signoff-1's databases, and the release 1.3
 top of stall-flag-signoff-1, built on top-spares-signoff-1's database;
 the whole sign-off ran on all six. The release 1.4 levels are those of
 stripe175-signoff-5 (stripe175-spares-6) and top175-signoff-8 (top175-9),
-each with its spare stage. An ECO's overflow is that of its incremental global route
+each with its spare stage. The release 1.5 tops are those of
+feat156-signoff-1 (feat156-3, on stall-flag-signoff-1's database) and
+feat175-signoff-1 (feat175-3, on top175-signoff-8's database). An ECO's overflow is that of its incremental global route
 (GRT-9010 in the stage's log, tracks over the adjusted capacities with the
 edges short of tracks in brackets), after the router has rerouted the
 changed nets and their neighbours. In mask-signoff-1 the repair on the

@@ -84,6 +84,40 @@ tse_top_175,setup_slack_ns,0.283979
 tse_top_175,synth_cells,12035
 tse_top_175,timed_endpoints,12948
 tse_top_175,wire_length_um,1.82649e+06
+tse_top_175_feat_stage,bench_cycles,46562
+tse_top_175_feat_stage,bench_event_rate_meps,140.01
+tse_top_175_feat_stage,bench_window_start_ns,185774
+tse_top_175_feat_stage,bench_window_stop_ns,242914
+tse_top_175_feat_stage,cell_area_um2,315905
+tse_top_175_feat_stage,core_area_um2,1.15643e+06
+tse_top_175_feat_stage,die_area_um2,8.86677e+06
+tse_top_175_feat_stage,excepted_endpoints,1322
+tse_top_175_feat_stage,exceptions,11
+tse_top_175_feat_stage,hold_slack_ns,0.13877
+tse_top_175_feat_stage,max_delays_ns,95.714
+tse_top_175_feat_stage,period_ns,5.714
+tse_top_175_feat_stage,power_mw,225.22
+tse_top_175_feat_stage,setup_slack_ns,0.272892
+tse_top_175_feat_stage,synth_cells,11955
+tse_top_175_feat_stage,timed_endpoints,12948
+tse_top_175_feat_stage,wire_length_um,1.82712e+06
+tse_top_feat_stage,bench_cycles,44916
+tse_top_feat_stage,bench_event_rate_meps,125
+tse_top_feat_stage,bench_window_start_ns,200096
+tse_top_feat_stage,bench_window_stop_ns,264096
+tse_top_feat_stage,cell_area_um2,306577
+tse_top_feat_stage,core_area_um2,1.15643e+06
+tse_top_feat_stage,die_area_um2,8.86677e+06
+tse_top_feat_stage,excepted_endpoints,1280
+tse_top_feat_stage,exceptions,11
+tse_top_feat_stage,hold_slack_ns,0.142672
+tse_top_feat_stage,max_delays_ns,96.4
+tse_top_feat_stage,period_ns,6.4
+tse_top_feat_stage,power_mw,197.69
+tse_top_feat_stage,setup_slack_ns,0.253692
+tse_top_feat_stage,synth_cells,11950
+tse_top_feat_stage,timed_endpoints,12722
+tse_top_feat_stage,wire_length_um,1.72425e+06
 tse_top_pixel_mask,bench_cycles,44916
 tse_top_pixel_mask,bench_event_rate_meps,125
 tse_top_pixel_mask,bench_window_start_ns,200096
