@@ -369,6 +369,48 @@ The waiting consumer on the final netlists (``make feat-gate``, H2):
 91.63 Mevent/s) and deadlocks the 1.3 and 1.4 tops, detected at clk cycles
 15,891 and 17,138, as at RTL.
 
+The testbench
+-------------
+
+``make feat-g3-test`` runs the waiting consumer (``ready_after_valid``:
+feat_ready from a register that holds feat_valid and not feat_ready, so
+it never depends on feat_valid in the same cycle) with the workload, the
+BIST and a core reset in mid-record on the 1.3, 1.4 and 1.5 RTL. The
+deadlock monitor fails a run after 5,000 clk cycles in which a beat waits
+at the event pins with ev_ready low and no feature beat is taken; the
+longest legal gaps are shorter (a pause of up to 599 cycles and its
+refill, the clear after a core reset within 1,000 cycles, a BIST with its
+drain and clear about 3,100 cycles). The run passes only when the
+deadlock is its first and only error.
+
+.. list-table:: The waiting consumer at RTL (clk cycle of the deadlock's detection)
+   :header-rows: 1
+
+   * - RTL
+     - workload
+     - BIST
+     - mid-record reset
+   * - 1.3, 6.4 ns
+     - 15,891 (no beat since 10,891)
+     - 12,537
+     - 5,976
+   * - 1.4, 5.714 ns
+     - 17,138
+     - 13,272
+     - 6,058
+   * - 1.5, both grades
+     - passes
+     - passes
+     - passes
+
+With the waiting consumer the 1.5 tops carry 81.81 Mevent/s at 156.25 MHz
+and 91.63 at 175 MHz (a beat every two cycles); with feat_ready held high
+the workload run measures 125.00 and 140.01 Mevent/s, as in 1.3 and 1.4
+(``make feat-bench``, which fails below the grade's goal). ``make
+feat-broken`` plays four broken copies of the 1.5 output stage, each
+failed by the narrowed hold check or the model's compare (test plan,
+Release 1.5).
+
 Not checked or left open
 ------------------------
 
