@@ -118,7 +118,8 @@ $(call results,$(1))/6_1_fill.odb: build/$(1)/stamps/change build/$(1)/connectio
 build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc &: $(call results,$(1))/6_1_fill.odb
 	rm -f $(call results,$(1))/6_final.* build/$(1)/final.*
 	cp $(call results,$(1))/6_1_fill.sdc $(call results,$(1))/6_final.sdc
-	$$(call orfs,$(1)) NUM_CORES=$(FEAT_THREADS) do-6_report do-gds > build/$(1)/finish.log 2>&1 || (tail -20 build/$(1)/finish.log; exit 1)
+	$$(call orfs,$(1)) NUM_CORES=$(FEAT_THREADS) do-6_report > build/$(1)/finish.log 2>&1 || (tail -20 build/$(1)/finish.log; exit 1)
+	$$(call orfs,$(1)) NUM_CORES=$(FEAT_THREADS) do-gds >> build/$(1)/finish.log 2>&1 || (tail -20 build/$(1)/finish.log; exit 1)
 	ODB=$(call results,$(1))/6_final.odb DEF=build/$(1)/final.def $$(call pnr_session,flow/common/write_def.tcl) > /dev/null
 $(call route_opens,$(1))
 	cp $(call results,$(1))/6_final.v build/$(1)/final.v
@@ -233,7 +234,10 @@ feat-spare-check-alone:
 
 
 # both grades' 1.5 layouts and their synthesized 1.5 RTL; with -j 2 the
-# two stages run side by side on four threads each
+# two stages run side by side on four threads each. The flow's final report
+# and its GDS step are two calls, since a call of the flow under -j takes
+# the job slots and started the GDS before the report had written the DEF
+# (release run of commit 4628f7b).
 .PHONY: feat-stage
 feat-stage: $(foreach level,$(FEAT_LEVELS),layout-$(level) build/$(level)/synth.v)
 
