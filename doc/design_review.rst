@@ -586,7 +586,11 @@ hot-pixel mask above. The change closes finding G3 of release 1.4.
      - CI runs the two metal stages in a second layout lane on four
        threads: the 156.25 MHz stage beside the 175 MHz layout, the
        175 MHz stage after it.
-     - CI time on the release commit, not yet measured
+     - CI on the release commit dca3bf0: 49 passed in 51 minutes 6
+       seconds. The layouts in two lanes were done at minute 17, but the
+       1.5 testbench added about 20 minutes to the function checks, which
+       run one after another, so CI misses its 30-minute aim; this stays
+       open (README, Release 1.5)
    * - H4
      - The 175 MHz start named the build before the spare stage. The
        routed 1.4 top is the spare stage's output, and the layout before

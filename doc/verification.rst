@@ -2236,10 +2236,11 @@ narrowed hold check would get a better test; none did.
 * 175 MHz: 26 of 30 and 20 of 20, with survivors 3, 9, 10 and 25. In
   1.4, mutant 10 (``!pin_write_q`` stuck at 1 in a partition's
   ``u_cfg.read_q``) was proved equivalent and left out, so 1.4 read 27 of
-  30; in feat175-signoff-1 its proof had not ended when the prover
-  stopped, while the project's checks ran beside the sign-off, and it
-  counts as a survivor. It changes no function at a pin, and no test can
-  catch it.
+  30. On the 175 MHz 1.5 top, in feat175-signoff-1 and in the release
+  run, both of sign-off's prover steps ran out of their CPU limits (20
+  and 30 s) on it, so it counts as a survivor. The partition's RTL, which
+  holds the mutant, is the one that 1.4 proved; the mutant changes no
+  function at a pin, and no test can catch it.
 
 Not checked in 1.5
 ------------------

@@ -350,12 +350,16 @@ Mutants: the draw is the 1.3 and 1.4 draw. At 156.25 MHz the survivors are
 u_feat_merge mutant (7, ``take_next && next_valid`` inverted) is caught,
 and mutants 16, 22 and 100, which hung the 1.3 runs, now end with a failed
 check in the merged runs (``backpressure,resets`` and ``toggle,bist``). At 175 MHz the survivors are 3, 9, 25 and 10. Mutant 10
-(``!pin_write_q`` stuck at 1 in a partition's ``u_cfg.read_q``) was proved
-equivalent in the 1.4 run (0.32 s) and in the 156.25 MHz run, but in
-feat175-signoff-1 its proof had not ended when the prover stopped (the
-spread log ends at 25 s), while the project's checks ran beside the
-sign-off; it counts as a survivor, so the top reads 26 of 30 against 1.4's
-27 of 30. The mutant changes no function and no test can catch it.
+(``!pin_write_q`` stuck at 1 in a partition's ``u_cfg.read_q``) was
+proved equivalent in the 1.4 run top175-signoff-8 (the first prover
+step, 0.32 s) and in feat156-signoff-1, on the same partition RTL, which
+1.5 does not change. On the 175 MHz 1.5 top both of sign-off's prover
+steps ran out of their CPU limits (20 and 30 s: ``proof10.log`` is empty
+and ``spread10.log`` ends at 25.9 s without a verdict), in
+feat175-signoff-1 and again in the release run, so it counts as a
+survivor and the top reads 26 of 30 against 1.4's 27 of 30, still above
+the bar of 85%. The limits are sign-off's own; the mutant changes no
+function, so no test can catch it.
 
 Equivalence: each grade's 1.5 RTL against its synthesized netlist, and that
 netlist against the routed one with the used spares kept and the 1.3 flag
@@ -415,7 +419,8 @@ Not checked or left open
 ------------------------
 
 * Metal5 and Via4 change at both grades (above).
-* Mutant 10 at 175 MHz counts as a survivor on an unfinished proof.
+* Mutant 10 at 175 MHz counts as a survivor: sign-off's prover ran out of
+  its CPU limits on it, where it proved the same mutant equivalent in 1.4.
 * feat_valid's output lost 0.54 ns at 156.25 MHz (+0.822 ns left).
 * The waiting consumer's mid-record reset lands in one place only, and the
   BIST variants of the other two modes did not catch a stage that

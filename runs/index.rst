@@ -783,6 +783,7 @@ Records:
 * *Release 1.5: feature output that loads while empty, in metal at both
   grades* (runs feat156-1, feat175-1 to feat175-3, feat156-3,
   feat156-signoff-1, feat175-signoff-1)
+* *Release 1.5*
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names, the release 1.1 top of
