@@ -6,6 +6,9 @@ import sys
 import odb
 import openroad
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from grid_em import CheckError, read_currents, solver_resistors, wire_limit  # noqa: E402
+
 RAILS = ("VDD", "VSS")
 
 
@@ -66,6 +69,39 @@ def via_points(block, rail, bottom, top):
     return points
 
 
+def pin_currents(block, copies, rail, folder, factor):
+    # the top run's TopMetal1 segments that lie on each copy's pins
+    micron = block.getDbUnitsPerMicron()
+    layers = {layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"}
+    try:
+        rows = read_currents(os.path.join(folder, f"{rail}.current.csv"), layers, micron)
+        if len(rows) != solver_resistors(os.path.join(folder, f"{rail}.log")):
+            fail(f"{folder}: the {rail} current file holds fewer or more resistors than the solver's log counts")
+    except CheckError as error:
+        fail(str(error))
+    segments = [(x0, y0, x1, y1, current) for layer0, x0, y0, layer1, x1, y1, current in rows
+                if layer0 == "TopMetal1" and layer1 == "TopMetal1"]
+    results = []
+    for inst in copies:
+        worst = None
+        count = 0
+        for box in strap_boxes(inst, rail, "TopMetal1"):
+            width = min(box.dx(), box.dy()) / micron
+            for x0, y0, x1, y1, current in segments:
+                if not (box.xMin() <= min(x0, x1) and max(x0, x1) <= box.xMax()
+                        and box.yMin() <= min(y0, y1) and max(y0, y1) <= box.yMax()):
+                    continue
+                count += 1
+                current_ma = current * 1000 * factor
+                use = current_ma / wire_limit("TopMetal1", width)
+                if worst is None or use > worst[0]:
+                    worst = (use, current_ma, width, (x0 + x1) / 2 / micron, (y0 + y1) / 2 / micron)
+        if worst is None:
+            fail(f"the top run has no {rail} segment on the TopMetal1 pins of {inst.getName()} ({folder})")
+        results.append((inst.getName(), count, worst))
+    return results
+
+
 def segment_drops(low, high, positions):
     # The strap is held at each via and loaded evenly along its length: a
     # span of length g between two vias sags by j r g^2 / 8 in its middle,
@@ -89,7 +125,12 @@ def main():
     parser.add_argument("--top-report", help="the top's sign-off report, for its drop")
     parser.add_argument("--supply", type=float, default=1.08)
     parser.add_argument("--limit-pct", type=float, default=1.6)
+    parser.add_argument("--top-currents", help="the top run's ir folder; by default beside --top-report")
+    parser.add_argument("--current-factor", type=float, default=1.25, help="of the run's current, as for its IR target")
+    parser.add_argument("--current-margin", type=float, default=0.5, help="share of the current limit allowed")
     args = parser.parse_args()
+    if args.top_currents is None and args.top_report:
+        args.top_currents = os.path.join(os.path.dirname(args.top_report), "ir")
 
     for path in args.lef + [args.top_def]:
         if not os.path.isfile(path):
@@ -163,6 +204,20 @@ def main():
         print(f"{rail}: {drop * 1000:.4f} mV, {percent:.4f}% of {args.supply:.2f} V, worst at {where}")
     print(f"drop along the partition's TopMetal1 pins between the top's vias: {between:.4f}%")
 
+    # Current along the pins, which the partition's run holds at the supply:
+    # the top run's, against the TopMetal1 limit of the SG13G2 Process
+    # Specification (Maximum Current Densities) and the project's margin.
+    overloaded = []
+    if args.top_currents:
+        for rail in RAILS:
+            for name, count, (use, current_ma, width, x, y) in pin_currents(block, copies, rail, args.top_currents,
+                                                                             args.current_factor):
+                print(f"{rail} {name} current along its TopMetal1 pins: {current_ma:.4f} mA at {x:.3f}, {y:.3f} "
+                      f"({width:.2f} um wide, {count} segments of the top run), {use:.2%} of the limit "
+                      f"(project margin {args.current_margin:.0%})")
+                if use > args.current_margin:
+                    overloaded.append(f"{rail} {name} {use:.1%} of the TopMetal1 limit at {x:.3f}, {y:.3f}")
+
     # the three terms against the share of the target at the virus load
     top_pct = figure(args.top_report, "ir_drop_pct")
     partition_pct = figure(args.partition_report, "ir_drop_pct")
@@ -172,6 +227,8 @@ def main():
     print(f"top {top_pct:.3f}% + partition {partition_pct:.3f}% + between {between:.4f}% = {total:.3f}% (limit {args.limit_pct}% at the virus load)")
     if total > args.limit_pct:
         fail(f"{total:.3f}% over {args.limit_pct}%")
+    if overloaded:
+        fail(f"current along the pins over {args.current_margin:.0%} of the limit: {'; '.join(overloaded)}")
     print("PASS ir between levels")
 
 
