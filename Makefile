@@ -28,6 +28,12 @@ DESIGN_tse_top_feat_stage = tse_top
 DESIGN_tse_top_175_feat_stage = tse_top
 FEAT_USED_tse_top_feat_stage = build/tse_top_feat_stage/used_spares.csv
 FEAT_USED_tse_top_175_feat_stage = flow/tse_top_175_feat_stage/connections.csv
+# the release 1.6 levels of both grades (mk/fill_stage.mk), whose module
+# names the hand-off's rules read
+DESIGN_tse_stripe_fill = tse_stripe
+DESIGN_tse_stripe_175_fill = tse_stripe
+DESIGN_tse_top_fill = tse_top
+DESIGN_tse_top_175_fill = tse_top
 # the design description of a level: the 1.2 levels keep those of their
 # start, since their RTL does not change
 design_file = designs/$(or $(DESIGN_FILE_$(1)),$(1)).json
@@ -345,3 +351,7 @@ include mk/speed_tests.mk
 include mk/feat_stage.mk
 include mk/feat_pictures.mk
 include mk/feat_tests.mk
+include mk/fill_stage.mk
+include mk/fill_pictures.mk
+include mk/signal_em.mk
+include mk/grid_em.mk

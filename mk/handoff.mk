@@ -22,8 +22,9 @@ endef
 $(eval $(call views_rule,tse_stripe,build/tse_stripe/views))
 
 # Hand-off of both levels, of the release 1.1 top, of both release 1.2
-# levels, of the release 1.3 top, of both 1.4 levels and of the release 1.5
-# top of each grade under build/handoff/LEVEL: GDS, LEF, netlist, parasitics
+# levels, of the release 1.3 top, of both 1.4 levels, of the release 1.5
+# top of each grade and of both release 1.6 levels of each grade under
+# build/handoff/LEVEL: GDS, LEF, netlist, parasitics
 # of each corner, constraints and Liberty of each mode, the virus activity,
 # the IR maps and, from 1.2 on, the spare map.
 # Everything but the activity and the maps is made from the level's final
@@ -34,7 +35,7 @@ $(eval $(call views_rule,tse_stripe,build/tse_stripe/views))
 # netlists, views and constraints the module's.
 HANDOFF = build/handoff
 HANDOFF_LEVELS = $(LEVELS) tse_top_pixel_mask tse_stripe_spares tse_top_spares tse_top_stall_flag tse_stripe_175 tse_top_175 \
-	tse_top_feat_stage tse_top_175_feat_stage
+	tse_top_feat_stage tse_top_175_feat_stage tse_stripe_fill tse_stripe_175_fill tse_top_fill tse_top_175_fill
 HANDOFF_MODES = func shift
 HANDOFF_RAILS = VDD VSS
 HANDOFF_RUN ?= handoff
@@ -61,9 +62,13 @@ HANDOFF_LAYOUT_tse_top_feat_stage ?= build/tse_top_feat_stage
 HANDOFF_SIGNOFF_tse_top_feat_stage ?= build/signoff/tse_top_feat_stage
 HANDOFF_LAYOUT_tse_top_175_feat_stage ?= build/tse_top_175_feat_stage
 HANDOFF_SIGNOFF_tse_top_175_feat_stage ?= build/signoff/tse_top_175_feat_stage
+# the release 1.6 levels, whose GDS holds the fill
+$(foreach level,tse_stripe_fill tse_stripe_175_fill tse_top_fill tse_top_175_fill,\
+	$(eval HANDOFF_LAYOUT_$(level) ?= build/$(level))$(eval HANDOFF_SIGNOFF_$(level) ?= build/signoff/$(level)))
 
 # the tops, and the partition level that each places
-HANDOFF_TOPS = tse_top tse_top_pixel_mask tse_top_spares tse_top_stall_flag tse_top_175 tse_top_feat_stage tse_top_175_feat_stage
+HANDOFF_TOPS = tse_top tse_top_pixel_mask tse_top_spares tse_top_stall_flag tse_top_175 tse_top_feat_stage tse_top_175_feat_stage \
+	tse_top_fill tse_top_175_fill
 handoff_block_tse_top = tse_stripe
 handoff_block_tse_top_pixel_mask = tse_stripe
 handoff_block_tse_top_spares = tse_stripe_spares
@@ -71,6 +76,8 @@ handoff_block_tse_top_stall_flag = tse_stripe_spares
 handoff_block_tse_top_175 = tse_stripe_175
 handoff_block_tse_top_feat_stage = tse_stripe_spares
 handoff_block_tse_top_175_feat_stage = tse_stripe_175
+handoff_block_tse_top_fill = tse_stripe_fill
+handoff_block_tse_top_175_fill = tse_stripe_175_fill
 HANDOFF_THREADS = 4
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA ?= sta -no_splash -exit
@@ -90,6 +97,12 @@ handoff_lefs_tse_top_175 = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/l
 	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF)/tse_stripe_175/tse_stripe_175.lef
 handoff_lefs_tse_top_feat_stage = $(handoff_lefs_tse_top_spares)
 handoff_lefs_tse_top_175_feat_stage = $(handoff_lefs_tse_top_175)
+handoff_lefs_tse_stripe_fill = $(handoff_lefs_tse_stripe)
+handoff_lefs_tse_stripe_175_fill = $(handoff_lefs_tse_stripe)
+handoff_lefs_tse_top_fill = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF)/tse_stripe_fill/tse_stripe_fill.lef
+handoff_lefs_tse_top_175_fill = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF)/tse_stripe_175_fill/tse_stripe_175_fill.lef
 
 # macro views of a level at a mode and corner
 handoff_libs_tse_stripe = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(call corner_suffix,$(2)).lib
@@ -105,14 +118,22 @@ handoff_libs_tse_top_175 = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(cal
 	$(HANDOFF)/tse_stripe_175/tse_stripe_175_$(1)_$(2).lib
 handoff_libs_tse_top_feat_stage = $(call handoff_libs_tse_top_spares,$(1),$(2))
 handoff_libs_tse_top_175_feat_stage = $(call handoff_libs_tse_top_175,$(1),$(2))
+handoff_libs_tse_stripe_fill = $(call handoff_libs_tse_stripe,$(1),$(2))
+handoff_libs_tse_stripe_175_fill = $(call handoff_libs_tse_stripe,$(1),$(2))
+handoff_libs_tse_top_fill = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call corner_suffix,$(2)).lib \
+	$(HANDOFF)/tse_stripe_fill/tse_stripe_fill_$(1)_$(2).lib
+handoff_libs_tse_top_175_fill = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(call corner_suffix,$(2)).lib \
+	$(HANDOFF)/tse_stripe_175_fill/tse_stripe_175_fill_$(1)_$(2).lib
 cell_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
 
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc $(foreach corner,$(CORNERS),_$(mode)_$(corner).lib)))
 # The products split into those of the layout alone and those that read the
 # level's sign-off run.
-HANDOFF_SPARE_LEVELS = $(SPARE_LEVELS) tse_top_stall_flag tse_stripe_175 tse_top_175 tse_top_feat_stage tse_top_175_feat_stage
-HANDOFF_MASK_LEVELS = tse_top_stall_flag tse_top_feat_stage tse_top_175_feat_stage
+HANDOFF_SPARE_LEVELS = $(SPARE_LEVELS) tse_top_stall_flag tse_stripe_175 tse_top_175 tse_top_feat_stage tse_top_175_feat_stage \
+	tse_stripe_fill tse_stripe_175_fill tse_top_fill tse_top_175_fill
+HANDOFF_MASK_LEVELS = tse_top_stall_flag tse_top_feat_stage tse_top_175_feat_stage \
+	tse_stripe_fill tse_stripe_175_fill tse_top_fill tse_top_175_fill
 handoff_layout_products = $(addprefix $(HANDOFF)/$(1)/$(1), \
 	$(if $(filter $(HANDOFF_SPARE_LEVELS),$(1)),_spare_map.csv _spare_clusters.csv) \
 	$(if $(filter $(HANDOFF_MASK_LEVELS),$(1)),_mask_changes.txt))
@@ -132,6 +153,10 @@ HANDOFF_MAPS_tse_stripe_175 = 175
 HANDOFF_MAPS_tse_top_175 = 175
 HANDOFF_MAPS_tse_top_feat_stage = feat_stage
 HANDOFF_MAPS_tse_top_175_feat_stage = feat_stage
+HANDOFF_MAPS_tse_stripe_fill = fill
+HANDOFF_MAPS_tse_stripe_175_fill = fill
+HANDOFF_MAPS_tse_top_fill = fill
+HANDOFF_MAPS_tse_top_175_fill = fill
 
 # module name of a level's scripts, where it is not the level's, and the
 # constraints' name, where they are the level's own
@@ -139,15 +164,17 @@ handoff_design = $(if $(DESIGN_$(1)),DESIGN=$(DESIGN_$(1)) )$(if $(HANDOFF_CONST
 HANDOFF_CONSTRAINTS_tse_stripe_175 = tse_stripe_175
 HANDOFF_CONSTRAINTS_tse_top_175 = tse_top_175
 HANDOFF_CONSTRAINTS_tse_top_175_feat_stage = tse_top_175
+HANDOFF_CONSTRAINTS_tse_stripe_175_fill = tse_stripe_175
+HANDOFF_CONSTRAINTS_tse_top_175_fill = tse_top_175
 handoff_constraints = $(or $(HANDOFF_CONSTRAINTS_$(1)),$(call design_of,$(1)))
 
 .PHONY: handoff handoff-views views-vs-flat views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares \
 	views-vs-flat-tse_top_stall_flag views-vs-flat-tse_top_175 views-vs-flat-tse_top_feat_stage \
-	views-vs-flat-tse_top_175_feat_stage
+	views-vs-flat-tse_top_175_feat_stage views-vs-flat-tse_top_fill views-vs-flat-tse_top_175_fill
 handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 handoff: handoff-views $(foreach level,$(HANDOFF_LEVELS),$(call handoff_products,$(level))) views-vs-flat \
 	views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares views-vs-flat-tse_top_stall_flag views-vs-flat-tse_top_175 \
-	views-vs-flat-tse_top_feat_stage views-vs-flat-tse_top_175_feat_stage
+	views-vs-flat-tse_top_feat_stage views-vs-flat-tse_top_175_feat_stage views-vs-flat-tse_top_fill views-vs-flat-tse_top_175_fill
 
 # One level's hand-off: handoff-layout-LEVEL makes all that the layouts
 # alone give (views, spare map, mask changes and, for a top, its views
@@ -205,12 +232,19 @@ HANDOFF_USED_tse_top_stall_flag = flow/tse_top_stall_flag/connections.csv
 # at 156.25 MHz the 1.3 and 1.5 rows together (design review H1)
 HANDOFF_USED_tse_top_feat_stage = $(FEAT_USED_tse_top_feat_stage)
 HANDOFF_USED_tse_top_175_feat_stage = $(FEAT_USED_tse_top_175_feat_stage)
+HANDOFF_USED_tse_top_fill = $(FEAT_USED_tse_top_feat_stage)
+HANDOFF_USED_tse_top_175_fill = $(FEAT_USED_tse_top_175_feat_stage)
 
 # The masks that each metal-only change touched, against its start: the
-# 1.2 top for 1.3, the 1.3 top and the 1.4 top for the 1.5 tops.
+# 1.2 top for 1.3, the 1.3 top and the 1.4 top for the 1.5 tops, and each
+# grade's 1.5 levels for 1.6.
 handoff_mask_start_tse_top_stall_flag = tse_top_spares
 handoff_mask_start_tse_top_feat_stage = tse_top_stall_flag
 handoff_mask_start_tse_top_175_feat_stage = tse_top_175
+handoff_mask_start_tse_stripe_fill = tse_stripe_spares
+handoff_mask_start_tse_stripe_175_fill = tse_stripe_175
+handoff_mask_start_tse_top_fill = tse_top_feat_stage
+handoff_mask_start_tse_top_175_fill = tse_top_175_feat_stage
 define handoff_mask_rule
 $(HANDOFF)/$(1)/$(1)_mask_changes.txt: $(HANDOFF)/stamps/$(1) $(HANDOFF)/stamps/$(handoff_mask_start_$(1)) scripts/mask_changes.py
 	mkdir -p $$(@D)
@@ -251,7 +285,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rule,$(level))))
 
 # The partition's GDS as it is. Each top's holds the partition merged in by
 # the flow, which must be the partition's present layout.
-$(foreach block,tse_stripe tse_stripe_spares tse_stripe_175,$(eval $(HANDOFF)/$(block)/$(block).gds: $(HANDOFF)/stamps/$(block) ; \
+$(foreach block,tse_stripe tse_stripe_spares tse_stripe_175 tse_stripe_fill tse_stripe_175_fill,$(eval $(HANDOFF)/$(block)/$(block).gds: $(HANDOFF)/stamps/$(block) ; \
 	mkdir -p $$(@D) && cp $(HANDOFF_LAYOUT_$(block))/final.gds $$@))
 define handoff_top_gds_rule
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/stamps/$(1) $(HANDOFF)/stamps/$(handoff_block_$(1)) scripts/handoff_gds.py
@@ -318,6 +352,8 @@ handoff_flat_tse_top_stall_flag = $(HANDOFF)/flat_tse_top_stall_flag
 handoff_flat_tse_top_175 = $(HANDOFF)/flat_tse_top_175
 handoff_flat_tse_top_feat_stage = $(HANDOFF)/flat_tse_top_feat_stage
 handoff_flat_tse_top_175_feat_stage = $(HANDOFF)/flat_tse_top_175_feat_stage
+handoff_flat_tse_top_fill = $(HANDOFF)/flat_tse_top_fill
+handoff_flat_tse_top_175_fill = $(HANDOFF)/flat_tse_top_175_fill
 $(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_run,$(mode),$(corner),$(top))))))
 $(foreach top,$(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner),$(top))))))
 $(eval $(call views_vs_flat_rule,views-vs-flat,tse_top,$(HANDOFF)/views_vs_flat.txt))
@@ -327,3 +363,5 @@ $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_stall_flag,tse_top_stall_
 $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_175,tse_top_175,$(HANDOFF)/views_vs_flat_tse_top_175.txt))
 $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_feat_stage,tse_top_feat_stage,$(HANDOFF)/views_vs_flat_tse_top_feat_stage.txt))
 $(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_175_feat_stage,tse_top_175_feat_stage,$(HANDOFF)/views_vs_flat_tse_top_175_feat_stage.txt))
+$(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_fill,tse_top_fill,$(HANDOFF)/views_vs_flat_tse_top_fill.txt))
+$(eval $(call views_vs_flat_rule,views-vs-flat-tse_top_175_fill,tse_top_175_fill,$(HANDOFF)/views_vs_flat_tse_top_175_fill.txt))

@@ -205,6 +205,20 @@ IR_LEFS_tse_top_feat_stage ?= $(IR_LEFS_tse_top_spares)
 IR_LEFS_tse_top_175_feat_stage ?= $(IR_LEFS_tse_top_175)
 IR_SCALE_LEVEL_tse_top_feat_stage ?= tse_top
 IR_SCALE_LEVEL_tse_top_175_feat_stage ?= tse_top
+# the release 1.6 levels, on the 1.0 levels' scales
+FILL_IR_LEVELS = tse_stripe_fill tse_stripe_175_fill tse_top_fill tse_top_175_fill
+$(foreach level,$(FILL_IR_LEVELS),$(eval IR_RUN_$(level) ?= $$(IR_RUN))$(eval IR_DIR_$(level) ?= build/signoff/$(level)/ir) \
+	$(eval IR_DEF_$(level) ?= $$(firstword $$(wildcard build/signoff/$(level)/layout/final.def) build/$(level)/final.def)))
+IR_LEFS_tse_stripe_fill ?= $(CHECK_LEFS_tse_stripe)
+IR_LEFS_tse_stripe_175_fill ?= $(CHECK_LEFS_tse_stripe)
+IR_LEFS_tse_top_fill ?= $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(CHECK_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/tse_stripe_fill/views/tse_stripe.lef
+IR_LEFS_tse_top_175_fill ?= $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(CHECK_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/tse_stripe_175_fill/views/tse_stripe.lef
+IR_SCALE_LEVEL_tse_stripe_fill ?= tse_stripe
+IR_SCALE_LEVEL_tse_stripe_175_fill ?= tse_stripe
+IR_SCALE_LEVEL_tse_top_fill ?= tse_top
+IR_SCALE_LEVEL_tse_top_175_fill ?= tse_top
 ir_scale_option = $(if $(filter save,$(IR_SCALE)),--save-scale $(IR_SCALE_FILE),$(if $(filter saved,$(IR_SCALE)),--scale-file $(IR_SCALE_FILE) \
 	$${scale_level:+--scale-level $$scale_level}))
 ir_map_inputs = def="$(IR_DEF_$(1))"; lefs="$(addprefix --lef ,$(IR_LEFS_$(1)))"; run="$(IR_RUN_$(1))"; \
@@ -224,6 +238,10 @@ ir-maps:
 	    tse_top_175) $(call ir_map_inputs,tse_top_175);; \
 	    tse_top_feat_stage) $(call ir_map_inputs,tse_top_feat_stage);; \
 	    tse_top_175_feat_stage) $(call ir_map_inputs,tse_top_175_feat_stage);; \
+	    tse_stripe_fill) $(call ir_map_inputs,tse_stripe_fill);; \
+	    tse_stripe_175_fill) $(call ir_map_inputs,tse_stripe_175_fill);; \
+	    tse_top_fill) $(call ir_map_inputs,tse_top_fill);; \
+	    tse_top_175_fill) $(call ir_map_inputs,tse_top_175_fill);; \
 	    *) echo "FAIL ir maps: no level $$level"; exit 1;; \
 	  esac; \
 	  [ -n "$$run" ] || { echo "FAIL ir maps: name the sign-off run of $$level, as IR_RUN=NAME or IR_RUN_$$level=NAME"; exit 1; }; \
