@@ -355,3 +355,4 @@ include mk/fill_stage.mk
 include mk/fill_pictures.mk
 include mk/signal_em.mk
 include mk/grid_em.mk
+include mk/fill_coupling.mk
