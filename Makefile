@@ -29,11 +29,15 @@ DESIGN_tse_top_175_feat_stage = tse_top
 FEAT_USED_tse_top_feat_stage = build/tse_top_feat_stage/used_spares.csv
 FEAT_USED_tse_top_175_feat_stage = flow/tse_top_175_feat_stage/connections.csv
 # the release 1.6 levels of both grades (mk/fill_stage.mk), whose module
-# names the hand-off's rules read
+# names and design descriptions the hand-off's rules read
 DESIGN_tse_stripe_fill = tse_stripe
 DESIGN_tse_stripe_175_fill = tse_stripe
 DESIGN_tse_top_fill = tse_top
 DESIGN_tse_top_175_fill = tse_top
+DESIGN_FILE_tse_stripe_fill = tse_stripe
+DESIGN_FILE_tse_stripe_175_fill = tse_stripe_175
+DESIGN_FILE_tse_top_fill = tse_top_feat_stage
+DESIGN_FILE_tse_top_175_fill = tse_top_175_feat_stage
 # the design description of a level: the 1.2 levels keep those of their
 # start, since their RTL does not change
 design_file = designs/$(or $(DESIGN_FILE_$(1)),$(1)).json
@@ -356,3 +360,4 @@ include mk/fill_pictures.mk
 include mk/signal_em.mk
 include mk/grid_em.mk
 include mk/fill_coupling.mk
+include mk/density_table.mk

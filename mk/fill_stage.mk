@@ -116,11 +116,8 @@ fill-stage: $(foreach level,$(FILL_LEVELS),layout-$(level)) $(call fill_partitio
 
 # equivalence of each 1.6 netlist with its start's RTL, as for the starts:
 # the partitions against the grade's partition RTL, the tops against the
-# grade's 1.5 RTL with the used spares kept
-DESIGN_FILE_$(FILL_STRIPE) = tse_stripe
-DESIGN_FILE_$(FILL_STRIPE175) = tse_stripe_175
-DESIGN_FILE_$(FILL_TOP) = tse_top_feat_stage
-DESIGN_FILE_$(FILL_TOP175) = tse_top_175_feat_stage
+# grade's 1.5 RTL with the used spares kept (the design descriptions are
+# named in the Makefile)
 FILL_SYNTH_$(FILL_STRIPE) = build/tse_stripe/synth.v
 FILL_SYNTH_$(FILL_STRIPE175) = build/tse_stripe_175/synth.v
 FILL_SYNTH_$(FILL_TOP) = build/$(FEAT)/synth.v

@@ -108,13 +108,19 @@ def main():
             for y, height in spans(inner.bottom, inner.height(), side, pitch, smallest):
                 squares.insert(db.Box(x, y, x + width, y + height))
 
-    activ_index = layout.find_layer(*ACTIV)
-    drawn = db.Region(top.begin_shapes_rec(activ_index)) if activ_index is not None else db.Region()
-    drawn.merge()
+    def merged_area(datatype_pair):
+        index = layout.find_layer(*datatype_pair)
+        if index is None:
+            return 0
+        region = db.Region(top.begin_shapes_rec(index))
+        region.merge()
+        return region.area()
+
+    drawn = merged_area(ACTIV)
+    below = merged_area(ACTIV_FILL)
     area = outline.area()
-    before = drawn.area() / area
     if args.target is not None:
-        need = args.target / 100.0 * area - drawn.area()
+        need = args.target / 100.0 * area - drawn - below
         if need <= 0:
             squares = db.Region()
         else:
@@ -126,12 +132,15 @@ def main():
             squares = kept
     fill_index = layout.layer(*ACTIV_FILL)
     top.shapes(fill_index).insert(squares)
-    layout.write(args.out)
+    # no timestamps, so that the same fill gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
 
-    after = (drawn.area() + squares.area()) / area
     print(f"outline {outline.width() * dbu:.2f} x {outline.height() * dbu:.2f} um, room {room.area() * dbu * dbu / 1e6:.4f} mm2")
     print(f"Activ fill: {squares.count()} shapes of {MINIMUM} to {SQUARE} um, {squares.area() * dbu * dbu / 1e6:.4f} mm2")
-    print(f"Activ density over the outline, this cell and all below: {100 * before:.2f}% drawn, {100 * after:.2f}% with fill")
+    print(f"Activ density over the outline: {100 * drawn / area:.2f}% drawn, {100 * below / area:.2f}% fill of the cells below, "
+          f"{100 * (drawn + below + squares.area()) / area:.2f}% with this cell's fill")
     print(f"time {time.time() - start:.0f} s")
 
 

@@ -362,7 +362,10 @@ def main():
         for box in shapes:
             target.insert(kdb.Box(*box))
     try:
-        layout.write(arguments.out)
+        # no timestamps, so that the same fill gives the same file
+        options = kdb.SaveLayoutOptions()
+        options.gds2_write_timestamps = False
+        layout.write(arguments.out, options)
     except RuntimeError as error:
         fail(f"cannot write {arguments.out}: {error}")
     print(f"{'all':10} {total_count:9d} {total_area:12.0f} {'':10} {time.time() - started:7.1f}")
