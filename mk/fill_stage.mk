@@ -142,7 +142,8 @@ fill-equivalence:
 	@$(MAKE) --no-print-directory -k $(foreach level,$(FILL_LEVELS),equivalence-$(level))
 
 # the project's checks on each 1.6 top and its partition, as on the 1.5
-# tops, with the masks changed against the 1.5 GDS
+# tops, with the masks changed against the 1.5 GDS, where the Activ fill
+# is reported and every other base-layer change fails
 SPARE_NETLIST_$(FILL_STRIPE) ?= $(call results,$(FILL_STRIPE))/6_final.v
 SPARE_NETLIST_$(FILL_STRIPE175) ?= $(call results,$(FILL_STRIPE175))/6_final.v
 SPARE_NETLIST_$(FILL_TOP) ?= $(call results,$(FILL_TOP))/6_final.v
@@ -182,7 +183,7 @@ checks-$(1): build/$(FILL_SOURCES_$(1))/src/.patched $(SPARE_USED_$(1))
 	  FINAL_DEF_tse_top=$$(SPARE_DEF_$(1)) CHECK_LEFS_tse_top="$$(SPARE_LEFS_$(1))" \
 	  FLAT_PARTITION_VIEWS=$(FILL_VIEWS_$(FILL_PARTITION_$(1))) FLAT_CONSTRAINTS=$(FILL_FLAT_$(1)) || failed=1; \
 	$$(MAKE) --no-print-directory mask-changes MASK_BEFORE=build/$(FILL_START_$(1))/final.gds MASK_AFTER=build/$(1)/final.gds \
-	  MASK_REPORT=$(FILL_CHECKS_$(1))/mask_changes.txt || failed=1; \
+	  MASK_REPORT=$(FILL_CHECKS_$(1))/mask_changes.txt MASK_FILL_BASE=1/22 || failed=1; \
 	[ $$$$failed = 0 ] && echo "PASS checks $(1)" || echo "FAIL checks $(1)"; exit $$$$failed
 endef
 $(foreach level,$(FILL_TOPS),$(eval $(call fill_checks_rule,$(level))))

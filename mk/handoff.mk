@@ -245,11 +245,13 @@ handoff_mask_start_tse_stripe_fill = tse_stripe_spares
 handoff_mask_start_tse_stripe_175_fill = tse_stripe_175
 handoff_mask_start_tse_top_fill = tse_top_feat_stage
 handoff_mask_start_tse_top_175_fill = tse_top_175_feat_stage
+# the 1.6 levels add Activ fill, reported and not failed
+$(foreach level,tse_stripe_fill tse_stripe_175_fill tse_top_fill tse_top_175_fill,$(eval HANDOFF_MASK_FILL_BASE_$(level) = 1/22))
 define handoff_mask_rule
 $(HANDOFF)/$(1)/$(1)_mask_changes.txt: $(HANDOFF)/stamps/$(1) $(HANDOFF)/stamps/$(handoff_mask_start_$(1)) scripts/mask_changes.py
 	mkdir -p $$(@D)
 	$$(MAKE) --no-print-directory mask-changes MASK_BEFORE=$(HANDOFF_LAYOUT_$(handoff_mask_start_$(1)))/final.gds \
-	  MASK_AFTER=$(HANDOFF_LAYOUT_$(1))/final.gds MASK_REPORT=$$@
+	  MASK_AFTER=$(HANDOFF_LAYOUT_$(1))/final.gds MASK_REPORT=$$@ MASK_FILL_BASE="$(HANDOFF_MASK_FILL_BASE_$(1))"
 endef
 $(foreach level,$(HANDOFF_MASK_LEVELS),$(eval $(call handoff_mask_rule,$(level))))
 

@@ -33,6 +33,40 @@ tse_stripe_175,setup_slack_ns,0.248108
 tse_stripe_175,synth_cells,35885
 tse_stripe_175,timed_endpoints,20255
 tse_stripe_175,wire_length_um,2.67148e+06
+tse_stripe_175_fill,bench_cycles,46562
+tse_stripe_175_fill,bench_event_rate_meps,140.01
+tse_stripe_175_fill,bench_window_start_ns,185774
+tse_stripe_175_fill,bench_window_stop_ns,242914
+tse_stripe_175_fill,cell_area_um2,639665
+tse_stripe_175_fill,core_area_um2,1.81298e+06
+tse_stripe_175_fill,die_area_um2,1.82926e+06
+tse_stripe_175_fill,excepted_endpoints,1556
+tse_stripe_175_fill,exceptions,5
+tse_stripe_175_fill,hold_slack_ns,0.139739
+tse_stripe_175_fill,max_delays_ns,45.714
+tse_stripe_175_fill,period_ns,5.714
+tse_stripe_175_fill,power_mw,47.0991
+tse_stripe_175_fill,setup_slack_ns,0.247588
+tse_stripe_175_fill,synth_cells,35885
+tse_stripe_175_fill,timed_endpoints,20255
+tse_stripe_175_fill,wire_length_um,2.67148e+06
+tse_stripe_fill,bench_cycles,44916
+tse_stripe_fill,bench_event_rate_meps,125
+tse_stripe_fill,bench_window_start_ns,200096
+tse_stripe_fill,bench_window_stop_ns,264096
+tse_stripe_fill,cell_area_um2,624440
+tse_stripe_fill,core_area_um2,1.81298e+06
+tse_stripe_fill,die_area_um2,1.82926e+06
+tse_stripe_fill,excepted_endpoints,1556
+tse_stripe_fill,exceptions,5
+tse_stripe_fill,hold_slack_ns,0.136161
+tse_stripe_fill,max_delays_ns,46.4
+tse_stripe_fill,period_ns,6.4
+tse_stripe_fill,power_mw,41.4071
+tse_stripe_fill,setup_slack_ns,0.185562
+tse_stripe_fill,synth_cells,35277
+tse_stripe_fill,timed_endpoints,20255
+tse_stripe_fill,wire_length_um,2.53013e+06
 tse_stripe_spares,bench_cycles,44916
 tse_stripe_spares,bench_event_rate_meps,125
 tse_stripe_spares,bench_window_start_ns,200096
@@ -101,6 +135,23 @@ tse_top_175_feat_stage,setup_slack_ns,0.272892
 tse_top_175_feat_stage,synth_cells,11955
 tse_top_175_feat_stage,timed_endpoints,12948
 tse_top_175_feat_stage,wire_length_um,1.82712e+06
+tse_top_175_fill,bench_cycles,46562
+tse_top_175_fill,bench_event_rate_meps,140.01
+tse_top_175_fill,bench_window_start_ns,185774
+tse_top_175_fill,bench_window_stop_ns,242914
+tse_top_175_fill,cell_area_um2,315905
+tse_top_175_fill,core_area_um2,1.15643e+06
+tse_top_175_fill,die_area_um2,8.86677e+06
+tse_top_175_fill,excepted_endpoints,1322
+tse_top_175_fill,exceptions,11
+tse_top_175_fill,hold_slack_ns,0.138696
+tse_top_175_fill,max_delays_ns,95.714
+tse_top_175_fill,period_ns,5.714
+tse_top_175_fill,power_mw,225.35
+tse_top_175_fill,setup_slack_ns,0.267364
+tse_top_175_fill,synth_cells,11955
+tse_top_175_fill,timed_endpoints,12948
+tse_top_175_fill,wire_length_um,1.82712e+06
 tse_top_feat_stage,bench_cycles,44916
 tse_top_feat_stage,bench_event_rate_meps,125
 tse_top_feat_stage,bench_window_start_ns,200096
@@ -118,6 +169,23 @@ tse_top_feat_stage,setup_slack_ns,0.253692
 tse_top_feat_stage,synth_cells,11950
 tse_top_feat_stage,timed_endpoints,12722
 tse_top_feat_stage,wire_length_um,1.72425e+06
+tse_top_fill,bench_cycles,44916
+tse_top_fill,bench_event_rate_meps,125
+tse_top_fill,bench_window_start_ns,200096
+tse_top_fill,bench_window_stop_ns,264096
+tse_top_fill,cell_area_um2,306577
+tse_top_fill,core_area_um2,1.15643e+06
+tse_top_fill,die_area_um2,8.86677e+06
+tse_top_fill,excepted_endpoints,1280
+tse_top_fill,exceptions,11
+tse_top_fill,hold_slack_ns,0.142773
+tse_top_fill,max_delays_ns,96.4
+tse_top_fill,period_ns,6.4
+tse_top_fill,power_mw,197.791
+tse_top_fill,setup_slack_ns,0.242787
+tse_top_fill,synth_cells,11950
+tse_top_fill,timed_endpoints,12722
+tse_top_fill,wire_length_um,1.72425e+06
 tse_top_pixel_mask,bench_cycles,44916
 tse_top_pixel_mask,bench_event_rate_meps,125
 tse_top_pixel_mask,bench_window_start_ns,200096

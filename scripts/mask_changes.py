@@ -20,7 +20,7 @@ WINDOW_MARGIN_UM = 1.0
 PLACES_SHOWN = 5
 
 # seeded copies of the earlier file, one box each
-SEEDS = [("base_gatpoly", (5, 0)), ("metal2", (10, 0)), ("metal5", (67, 0))]
+SEEDS = [("base_gatpoly", (5, 0)), ("base_activ_fill", (1, 22)), ("metal2", (10, 0)), ("metal5", (67, 0))]
 SEED_SIZE_UM = 2.0
 
 
@@ -225,7 +225,7 @@ def line(row):
     return text + f"  area {row['area']:.3f} um2  {row['method']}" + (f" {row['seconds']:.1f} s" if row["seconds"] else "")
 
 
-def report(paths, every_layer):
+def report(paths, every_layer, fill_base=()):
     names = layer_names()
     print(f"before {paths[0]}")
     print(f"after  {paths[1]}")
@@ -266,7 +266,11 @@ def report(paths, every_layer):
             print("  " + line(row))
     print()
 
-    base = [row for row in rows if row["group"] == "base" and changed(row)]
+    # fill that a release adds on a base layer, named on the command line,
+    # is reported; any other change of that layer still fails
+    fill = [row for row in rows if row["group"] == "base" and changed(row) and row["key"] in fill_base
+            and row["removed"] == 0 and row["texts"] == 0]
+    base = [row for row in rows if row["group"] == "base" and changed(row) and row not in fill]
     upper = [row for row in rows if row["group"] == "upper" and changed(row)]
     aim = [row for row in rows if row["group"] == "aim" and changed(row)]
     labels = [row for row in rows if row["group"] == "label" and changed(row)]
@@ -274,6 +278,9 @@ def report(paths, every_layer):
         print(f"FAIL base layer {row['name']} {row['key'][0]}/{row['key'][1]}: {changed(row)} changed")
         for place in row["places"]:
             print(f"  at {place} um")
+    for row in fill:
+        print(f"NOTE base layer {row['name']} {row['key'][0]}/{row['key'][1]}: {row['added']} added and none removed, "
+              f"fill named by --fill-base")
     for row in upper:
         print(f"NOTE {row['name']} {row['key'][0]}/{row['key'][1]}: {changed(row)} changed above Metal4, needs an explanation")
         for place in row["places"]:
@@ -282,7 +289,7 @@ def report(paths, every_layer):
         print(f"NOTE label {row['name']} {row['key'][0]}/{row['key'][1]}: {changed(row)} changed")
     print(f"time read {read_seconds:.1f} s, compare {compare_seconds:.1f} s, threads {THREADS}")
 
-    listed = ", ".join(f"{row['name']} {changed(row)}" for row in aim + upper) or "none"
+    listed = ", ".join(f"{row['name']} {changed(row)}" for row in fill + aim + upper) or "none"
     if base:
         print(f"FAIL mask changes: {len(base)} base layers changed; metal layers changed: {listed}")
         return 1
@@ -325,6 +332,8 @@ def main():
                         help="write copies of before with one added shape each into FOLDER, and compare nothing")
     parser.add_argument("--every-layer", action="store_true",
                         help="flatten and XOR every layer, also those whose hierarchy matches")
+    parser.add_argument("--fill-base", metavar="LAYER/DATATYPE", action="append", default=[],
+                        help="a base layer's datatype on which added shapes are reported, not failed (fill)")
     arguments = parser.parse_args()
     if arguments.seed:
         try:
@@ -334,7 +343,11 @@ def main():
             return 1
     if not arguments.after:
         parser.error("the after file is needed")
-    return report((arguments.before, arguments.after), arguments.every_layer)
+    try:
+        fill_base = {tuple(int(part) for part in text.split("/")) for text in arguments.fill_base}
+    except ValueError:
+        parser.error("--fill-base takes LAYER/DATATYPE")
+    return report((arguments.before, arguments.after), arguments.every_layer, fill_base)
 
 
 if __name__ == "__main__":
