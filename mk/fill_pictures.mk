@@ -18,8 +18,8 @@ pictures: fill-pictures
 
 define fill_change_picture
 runs/$(1)_change.png: build/$(FILL_START_$(1))/final.gds build/$(1)/final.gds scripts/fill_picture.py
-	$(PYTHON_EXE) scripts/fill_picture.py --before build/$(FILL_START_$(1))/final.gds --after build/$(1)/final.gds \
-	  --window $(FILL_PICTURE_WINDOW) --layers Metal5 TopMetal1 TopMetal2 $$@ > build/$(1)/change_picture.log 2>&1 \
+	$(PYTHON_EXE) scripts/fill_picture.py $$@ --before build/$(FILL_START_$(1))/final.gds --after build/$(1)/final.gds \
+	  --window $(FILL_PICTURE_WINDOW) --layers Metal5 TopMetal1 TopMetal2 > build/$(1)/change_picture.log 2>&1 \
 	  || (tail -20 build/$(1)/change_picture.log; exit 1)
 endef
 $(foreach level,$(FILL_TOPS),$(eval $(call fill_change_picture,$(level))))
