@@ -629,3 +629,106 @@ Whether the 175 MHz netlist had a ready-made decode of 0x05, the slack of
 feat_valid's output and the mutant counts after the narrowed hold check
 were not judged. The 175 MHz change forms the read of 0x05 from the two
 address terms of REVISION's bit 1 term, joined by a spare and2_2.
+
+Release 1.6: TopMetal1 density, fill and grid current
+=====================================================
+
+The plan for release 1.6 (specification, Release 1.6) had a review of the
+same kind. It read the grid scripts of both levels, the IR and grid
+records, the kit's technology LEF, SRAM views, process specification and
+layout rules, and CI's and the release run's timings, and reported three
+serious faults and two minor ones, all confirmed; the plan was fixed. The
+first draft analysed density and current only, and P1 made the release a
+change in metal. The numbers P1 to P5 are those of release 1.6.
+
+.. list-table:: Findings on density, fill and current
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - TopMetal1 straps 2 um wide at a 20 um pitch per rail cover 20% of
+       the die against the 25% of TM1.c, and the 8 um gaps cannot take the
+       kit's TopMetal1 fill, which needs 5 + 3 + 3 = 11 um (TM1Fil.a,
+       TM1Fil.c). The kit's fill script fills only inside a seal ring.
+     - high
+     - Every TopMetal1 supply strap widened to 3 um in metal alone, at
+       both levels of both grades, as four configurations; fill from a
+       script of the project's that keeps the kit's fill rules.
+     - sign-off's density rules on tse_top_fill and tse_top_175_fill
+       (fill156-signoff-1, fill175-signoff-1): TopMetal1 29.31%, every
+       layer within its bounds; ``runs/density.txt``
+   * - P2
+     - Sign-off already measures density, so a density script of the
+       project's would copy a sign-off check. A partition alone has no
+       TopMetal2 and would fail TM2.c by construction.
+     - medium
+     - Density is judged by sign-off alone, set in the locked limits of
+       the two new tops, over the merged GDS with the filled partitions.
+     - the drc check of both new tops, 3 of 3 items each;
+       ``make density-table`` only tabulates
+   * - P3
+     - The list of what CI keeps left out eqcheck, the floorplan and
+       scan check and the flow's failure conditions, and the steps that
+       read the layouts were the critical path.
+     - medium
+     - CI keeps every step that the requirements name, starts each
+       level's equivalence as soon as its layout ends, and runs the
+       function checks in lanes; nothing moves to make signoff.
+     - CI on the release commit (README, Release 1.6), with
+       ``build/check/times.txt``
+   * - P4
+     - The current along a partition's TopMetal1 pins is judged at
+       neither level.
+     - low
+     - The check of the drop between the levels adds it.
+     - ``make ir-between-levels`` on the 1.6 tops: at most 5.16 mA (11.5%)
+       at 156.25 MHz and 5.84 mA (13.0%) at 175 MHz
+   * - P5
+     - The kit's current limits hold at 105 C, while the block is timed
+       up to 125 C.
+     - low
+     - Every shape is held to half its limit, stated as the project's
+       margin and not a kit figure.
+     - ``make grid-em`` on all fourteen configurations: at most 21.69%
+       (the north VDD tap of the 175 MHz tops); ``make signal-em``: at
+       most 61.5% at the full rate, 0% at the toggle rate
+
+Notes of the review, and what became of them:
+
+* A planted Via4 fault on an SRAM supply bar would not fail (0.03 mA
+  against 0.4 mA a via), so the plant is one TopVia2 cut beside the
+  largest tap. With the sound layout's currents the check fails at 58.0%.
+  With the solver run again on the faulty layout, the current moves to the
+  neighbouring arrays and the one cut carries 13.8%, so the fault passes
+  in a real layout; the demo shows only that the check counts cuts.
+* The density list left out the 800 um windows of Metal1 to Metal5
+  (MFil.h, MFil.k); the kit's rules checked them, and they passed.
+* The supply current is taken at the typical corner's 1.2 V, as for IR;
+  the half limit covers the 10% more at 1.32 V.
+
+Found in the work, beyond the review:
+
+* The cells' own Activ covers 32.19% of the top, under the 35% of AFil.g,
+  which the kit's density rules also check. A partial sign-off before any
+  fill failed on it. Each level therefore also fills Activ where no cell
+  stands (35.40% and 35.42% at the tops), which changes the Activ mask:
+  the 1.6 GDS is not base-layer compatible with 1.5.
+* The current along the partition pins is about fifteen times the
+  review's estimate of 0.3 mA, since the top's solver joins each
+  partition's current to nodes at the centres of its pin shapes; the
+  figure is conservative.
+* The widened straps take about 0.01 ns of setup at 156.25 MHz (more
+  coupling to the Metal5 signals under them) and cut the top's IR drop by
+  9 to 10%.
+
+Checked and found to hold: the limit table against the process
+specification, the density bounds and rule names, the largest tap (61.1
+mA on a 20 um TopMetal2 tap, 19.1%; 21.7% at 175 MHz), the TopVia2
+columns (6.3 mA for six cuts against the review's estimate of 7 to 15),
+the SRAM Via4 bars (0.02 to 0.03 mA) and a Metal1 rail at a clock leaf
+(0.08 mA against 0.44 mA).

@@ -1175,6 +1175,146 @@ and 140.01 at 175 MHz in the workload run).
 The specification, section Release 1.5, lists the spares that each grade
 uses.
 
+Release 1.6
+===========
+
+Release 1.6 widens every TopMetal1 supply strap of both levels to 3 um
+about its centre, in metal alone, at both speed grades, and delivers each
+level's GDS with fill. Function, REVISION (0x0003), ports, pins and their
+order, the outline, cells, signal wires, vias, TopMetal2 and the supply
+taps are those of the 1.5 levels, as sign-off's frozen check holds them,
+so a chip that takes a 1.5 top can take the 1.6 top of the same grade in
+its place. The partition's supply pins are its TopMetal1 straps, now 3 um
+wide at the same centres, and the hand-off LEF gives them so.
+
+.. list-table:: Views of release 1.6
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Folder under ``build/handoff/``
+     - Note
+   * - ``tse_stripe_fill/``, ``tse_stripe_175_fill/``
+     - the partitions of each grade, named ``tse_stripe_fill*`` and
+       ``tse_stripe_175_fill*`` (the cell stays ``tse_stripe``); GDS with
+       the partition's fill
+   * - ``tse_top_fill/``, ``tse_top_175_fill/``
+     - the tops, named ``tse_top_fill*`` and ``tse_top_175_fill*`` (the
+       cell stays ``tse_top``); GDS with the top's fill and the filled
+       partitions
+   * - ``LEVEL/LEVEL_mask_changes.txt``
+     - the masks that change against the 1.5 level, layer by layer
+
+Fill
+----
+
+The GDS of each level holds fill as flat shapes in the level's own top
+cell, on the kit's filler datatypes (layer/22). The partition fills
+Metal1 to TopMetal1 over its die, keeping Metal1 to Metal4 out of its
+SRAMs, 2 um inside its outline on Metal1 to Metal5 and 5 um on TopMetal1.
+The top fills Metal1 to TopMetal1 in the spine, the channels and the
+margins, 2 um (5 um on TopMetal1) from the die's edge and from each
+partition, and TopMetal2 over the whole die. Both fill Activ where no
+cell stands, 1.1 um from every cell and 1 um inside the outline. A chip
+that places the top should leave 2 um of its own fill from the top's
+edge, or run its own fill over the block's outline with the block's shapes
+as they are.
+
+.. list-table:: Density of the 1.6 tops after fill, from sign-off's run of the kit's density rules (percent)
+   :header-rows: 1
+
+   * - Layer
+     - Bounds
+     - ``tse_top_fill``
+     - ``tse_top_175_fill``
+   * - Activ
+     - 35 to 55
+     - 35.40
+     - 35.42
+   * - GatPoly
+     - 15 and above
+     - 19.48
+     - 19.32
+   * - Metal1
+     - 35 to 60
+     - 45.03
+     - 44.90
+   * - Metal2
+     - 35 to 60
+     - 37.46
+     - 37.30
+   * - Metal3
+     - 35 to 60
+     - 38.77
+     - 37.99
+   * - Metal4
+     - 35 to 60
+     - 41.93
+     - 41.42
+   * - Metal5
+     - 35 to 60
+     - 47.90
+     - 46.23
+   * - TopMetal1
+     - 25 to 70
+     - 29.31
+     - 29.31
+   * - TopMetal2
+     - 25 to 70
+     - 58.32
+     - 58.32
+
+Every 800 um window of Activ and Metal1 to Metal5 lies within its bounds
+(25 to 65% and 25 to 75%); the lowest is Metal2 at 32.5%. Activ stands
+only 0.4 points above its minimum: a chip that adds no Activ fill of its
+own keeps it. The Activ fill changes the Activ mask, so the 1.6 GDS is
+not base-layer compatible with 1.5 masks; every other change is TopMetal1
+and fill.
+
+Sign-off's timing reads no fill. With each level's fill taken as one
+grounded net, a bound from above since the fill floats, the worst setup
+slack at the slow corner stays positive at every level (at least +0.035
+ns, on the 156.25 MHz partition; record *Release 1.6: TopMetal1 straps,
+fill and grid current*).
+
+Current
+-------
+
+The kit's DC current limits hold for 11 years at 105 C (SG13G2 Process
+Specification, Maximum Current Densities). The block is timed up to
+125 C, and the kit gives no factor above 105 C, so the project holds every
+supply shape and via, and every signal net's driver via and narrowest
+segment, to half its limit. The half is the project's margin, not a kit
+figure. The supply current is 1.25 times the power virus's average, at
+1.2 V.
+
+.. list-table:: Worst use of the current limit, 1.6
+   :header-rows: 1
+
+   * - Level
+     - 156.25 MHz
+     - 175 MHz
+   * - top, its own shapes
+     - 19.10% (the north VDD tap at x 701 um, 61.1 mA)
+     - 21.69% (the same tap, 69.4 mA)
+   * - top, TopMetal1
+     - 14.41% (6.49 mA on a 3 um strap)
+     - 16.44% (7.40 mA)
+   * - partition pins, in the top's run
+     - 11.47% (5.16 mA)
+     - 12.99% (5.84 mA)
+   * - partition
+     - 18.76% (a Metal1 rail)
+     - 18.01% (a Metal1 rail)
+   * - signal and clock nets at 2 C V f
+     - 61.5% at the full rate on net4257, 0% at its virus toggle rate;
+       clock nets at most 25.0%
+     - 54.4% at the full rate on net8444, 0% at its toggle rate; clock
+       nets at most 37.1%
+
+A chip that feeds the taps from fewer bumps or at a higher current than
+the virus must judge the taps again: the largest carries 61.1 mA at
+156.25 MHz and 69.4 mA at 175 MHz against a half limit of 160 mA.
+
 Open items
 ==========
 
@@ -1188,13 +1328,22 @@ points of the *hallway-tse interface* and the sections above.
 
    * - Item
      - State
-   * - Metal density and fill
-     - The block has no metal fill, and sign-off ran the kit's DRC without
-       its density rules, so density over the die is unchecked.
-   * - Current density of the grid
-     - Sign-off does not judge electromigration, and it was not checked.
-       The largest tap carries 47.2 mA into a 12 um TopMetal2 strap, 49.04
-       mA in release 1.2.
+   * - Metal density and fill (1.0 to 1.5)
+     - The levels before 1.6 have no fill and were signed off without the
+       kit's density rules; their TopMetal1 covers 19.3% of the top. The
+       1.6 levels (Release 1.6 above) are filled and pass the density
+       rules.
+   * - Activ fill (1.6)
+     - The 1.6 GDS carries Activ fill, so its Activ mask differs from 1.5.
+       Activ density stands 0.4 points above its minimum.
+   * - Fill's coupling (1.6)
+     - Bounded with grounded fill on setup at the slow corner only; hold,
+       the fast corner and floating fill were not measured.
+   * - Grid fault demo (1.6)
+     - One TopVia2 cut beside the largest tap fails the grid check only
+       with the sound layout's currents; with the solver run again the
+       current moves to the neighbouring arrays and the cut carries 13.8%
+       of its limit.
    * - Spare registers' clocks (1.2)
      - Spare registers behind extra clock buffers or on higher branches
        arrive outside the level's window, which a change that uses them

@@ -1424,3 +1424,150 @@ its routed start and keeps ports, base layers, pins, pin order, outline
 and the supply grid's layers, with cells_added, cells_removed, cells_moved
 and cells_resized at 0. The *hallway-tse test plan*, section Release 1.5,
 gives the testbench's consumers and checks.
+
+Release 1.6: TopMetal1 density, metal fill and grid current
+===========================================================
+
+Up to release 1.5 the TopMetal1 supply straps of both levels are 2 um
+wide at a 20 um pitch per rail, so TopMetal1 covers 20% of the die
+against the kit's global minimum of 25% (TM1.c), and the 8 um between two
+straps cannot take the kit's TopMetal1 fill (5 um shapes, 3 um from
+metal). Release 1.6 widens every TopMetal1 supply strap to 3 um about its
+centre, in metal alone, at both speed grades, and delivers each level's
+GDS with metal fill and Activ fill. Function, REVISION (0x0003), cells,
+signal wires, vias, TopMetal2 and the taps do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Grade
+     - Partition
+     - Top
+     - Start
+   * - 156.25 MHz
+     - ``tse_stripe_fill``
+     - ``tse_top_fill``
+     - the routed ``tse_stripe_spares`` and ``tse_top_feat_stage``
+   * - 175 MHz
+     - ``tse_stripe_175_fill``
+     - ``tse_top_175_fill``
+     - the routed ``tse_stripe_175_spares`` and
+       ``tse_top_175_feat_stage``
+
+Grid
+----
+
+A partition's TopMetal1 straps, which are its supply pins, are 3 um wide,
+51 per rail at a 20 um pitch, VDD and VSS alternating 10 um apart, so two
+straps stand 7 um apart. The top's spine straps that continue them south
+are widened the same way, so that the two still meet edge to edge and the
+top is built against its grade's widened partition view (LEF pins 3 um
+wide). Vias, the Metal5 and TopMetal2 straps and the taps keep their
+shapes. TopMetal1 covers 28.97% of the top as drawn (19.31% in 1.5) and
+29.85% of a partition.
+
+Fill
+----
+
+Fill lies in each level's GDS alone, as flat shapes in the level's own
+top cell, on the kit's filler datatypes. The partition fills Metal1 to
+TopMetal1 over its die, keeping Metal1 to Metal4 out of the SRAMs. The top
+fills Metal1 to TopMetal1 in the spine, the channels and the margins
+around the partitions, and TopMetal2 over the whole die. Both follow the
+kit's fill rules (SG13G2 Layout Rules, Metal(n):filler, TopMetal1:filler
+and TopMetal2:filler):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Rule
+     - Metal1 to Metal5
+     - TopMetal1, TopMetal2
+   * - fill width
+     - 1 to 5 um (MFil.a1, MFil.a2)
+     - 5 to 10 um (TM1Fil.a, TM1Fil.a1)
+   * - fill to metal of its layer
+     - 0.42 um (MFil.c); 0.6 um beside lines over 10 um (Mn.f)
+     - 3 um (TM1Fil.c, TM2Fil.c)
+   * - fill to fill
+     - 1 um between 5 um squares, 0.42 um between narrower bars
+     - 3 um
+   * - margin inside the level's outline and around a kept-out cell
+     - 2 um
+     - 5 um
+
+The 5 um squares at a 1 um gap fill an open area to 69%, under the 75% of
+an 800 um window (MFil.k). The cells' own Activ covers 32.2% of the top,
+under the 35% of AFil.g, so each level also fills Activ where no cell
+stands, 1.1 um from every cell's box (AFil.c) and 1 um inside the outline,
+with squares of up to 5 um at a 1 um gap (AFil.a, AFil.b). The fill
+scripts are ``scripts/metal_fill.py`` and ``scripts/activ_fill.py``, and
+the record *Release 1.6: TopMetal1 straps, fill and grid current* gives
+each layer's density.
+
+Sign-off's extraction reads the DEF, which holds no fill, so the timing
+figures leave out fill's coupling. With the fill of each level added to a
+copy of its database as one grounded net, which bounds it from above
+since the fill floats, the worst setup slack falls by 0.11 to 0.23 ns and
+stays positive at every level (``make fill-coupling``).
+
+Current limits
+--------------
+
+The kit's DC limits hold for 11 years at 105 C (SG13G2 Process
+Specification, Maximum Current Densities). The block is timed up to
+125 C, and the kit gives no factor above 105 C, so every supply shape and
+via is held to half its limit. The half is the project's margin, not a kit
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+   * - Metal1
+     - 0.36 mA for widths of 0.16 to 0.36 um, 1 mA/um above
+   * - Metal2 to Metal5
+     - 0.6 mA for widths of 0.2 to 0.3 um, 2 mA/um above
+   * - TopMetal1
+     - 15 mA/um
+   * - TopMetal2
+     - 16 mA/um
+   * - Cont
+     - 0.3 mA per contact
+   * - Via1 to Via4
+     - 0.4 mA per via
+   * - TopVia1
+     - 1.4 mA per via
+   * - TopVia2
+     - 10 mA per via
+
+The current is 1.25 times the power virus's average over its rate window,
+from sign-off's power check, as for IR drop. ``make grid-em`` takes the
+current in every segment and via of sign-off's IR solution and divides
+that of a via array the solver lumps by its cut count. Each level judges
+its own shapes; the current along a partition's TopMetal1 pins is judged
+with the drop between the levels. ``make signal-em`` screens every routed
+signal and clock net at 2 C V f (slow-corner wire capacitance with the
+load pins, 1.32 V, the grade's clock) through the driver's pin via and the
+narrowest segment, and judges a signal net over half its limit again at
+its toggle rate in the virus run.
+
+Sizing from the current analysis
+--------------------------------
+
+Current sets no width of the grid either. At 1.25 times the virus
+current the largest use of a limit is a north VDD tap's, 19.1% at
+156.25 MHz (61.1 mA on 20 um of TopMetal2) and 21.7% at 175 MHz (69.4
+mA). The spine's TopMetal1 straps carry at most 6.5 and 7.4 mA, 14.4% and
+16.4% of a 3 um strap's limit (20.6% and 23.5% of a 2 um strap's in 1.5).
+A TopVia2 array of six cuts carries at most 6.3 and 7.1 mA, 10.4% and
+11.8% a cut, and the partitions' Metal1 rails near their clock leaves
+0.08 mA, 18.8% of a 0.44 um rail's limit. The signal nets' largest use is
+a Via1 under the 0.60 pF net to a partition's ev_valid pin, 61.5% at the
+full rate and 0% at its toggle rate in the virus run; no clock net passes
+37.1%. The 3 um straps are therefore set by TopMetal1's density, and the
+grid keeps the margin of its IR budget (0.383% and 0.419% in all against
+1.6%).

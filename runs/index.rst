@@ -749,6 +749,57 @@ without fill. Each run's record is named in the last column.
      - 0
      - 315,905
      - Release 1.5 in metal
+   * - fill156-1
+     - tse_stripe_fill, tse_top_fill
+     - straps widened, final report, GDS filled
+     - +0.186 / +0.242 flow
+     - 0
+     - +0.136 / +0.143 flow
+     - --
+     - --
+     - 624,440 / 302,598
+     - Release 1.6: TopMetal1 straps, fill and grid current
+   * - fill175-1
+     - tse_stripe_175_fill, tse_top_175_fill
+     - straps widened, final report, GDS filled
+     - +0.234 / +0.268 flow
+     - 0
+     - +0.140 / +0.139 flow
+     - --
+     - --
+     - 639,665 / 311,861
+     - Release 1.6: TopMetal1 straps, fill and grid current
+   * - fill156-drc-probe
+     - tse_top_fill
+     - sign-off's drc alone, before any fill: density fails (AFil.g, M1.j
+       to M5.j, 152 windows), TM1.c passes
+     - --
+     - --
+     - --
+     - --
+     - density
+     - --
+     - Release 1.6: TopMetal1 straps, fill and grid current
+   * - fill156-signoff-1
+     - tse_stripe_fill, tse_top_fill
+     - fill156-1 with fill, whole sign-off, PASS (30 and 31 checks)
+     - +0.186 / +0.243
+     - 0
+     - +0.136 / +0.143
+     - --
+     - 0
+     - 624,440 / 306,577
+     - Release 1.6: TopMetal1 straps, fill and grid current
+   * - fill175-signoff-1
+     - tse_stripe_175_fill, tse_top_175_fill
+     - fill175-1 with fill, whole sign-off, PASS (30 and 31 checks)
+     - +0.248 / +0.267
+     - 0
+     - +0.140 / +0.139
+     - --
+     - 0
+     - 639,665 / 315,905
+     - Release 1.6: TopMetal1 straps, fill and grid current
 
 Records:
 
@@ -784,6 +835,9 @@ Records:
   grades* (runs feat156-1, feat175-1 to feat175-3, feat156-3,
   feat156-signoff-1, feat175-signoff-1)
 * *Release 1.5*
+* *Release 1.6: TopMetal1 straps, fill and grid current* (runs fill156-1,
+  fill175-1, fill156-drc-probe, fill156-signoff-1, fill175-signoff-1)
+* *Release 1.6*
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names, the release 1.1 top of
@@ -795,7 +849,9 @@ the whole sign-off ran on all six. The release 1.4 levels are those of
 stripe175-signoff-5 (stripe175-spares-6) and top175-signoff-8 (top175-9),
 each with its spare stage. The release 1.5 tops are those of
 feat156-signoff-1 (feat156-3, on stall-flag-signoff-1's database) and
-feat175-signoff-1 (feat175-3, on top175-signoff-8's database). An ECO's overflow is that of its incremental global route
+feat175-signoff-1 (feat175-3, on top175-signoff-8's database). The
+release 1.6 levels are those of fill156-signoff-1 and fill175-signoff-1,
+on the 1.2 and 1.4 partitions' and the 1.5 tops' databases. An ECO's overflow is that of its incremental global route
 (GRT-9010 in the stage's log, tracks over the adjusted capacities with the
 edges short of tracks in brackets), after the router has rerouted the
 changed nets and their neighbours. In mask-signoff-1 the repair on the
