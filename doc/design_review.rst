@@ -672,7 +672,7 @@ change in metal. The numbers P1 to P5 are those of release 1.6.
      - the drc check of both new tops, 3 of 3 items each;
        ``make density-table`` only tabulates
    * - P3
-     - The list of what CI keeps left out eqcheck, the floorplan and
+     - The list of what CI keeps left out equivalence, the floorplan and
        scan check and the flow's failure conditions, and the steps that
        read the layouts were the critical path.
      - medium
