@@ -69,14 +69,14 @@ $(foreach level,$(LEVELS),$(eval route-$(level): build/$(level)/final.gds))
 
 # Each stage depends on a stamp that holds the sha256 of its inputs. The
 # stamp is rewritten only when that changes, so a stage is redone when the
-# content of an input changes, not its date. A stage removes only its own
+# content of an input changes, not its date. Each make call writes its own
+# temporary file, so that two calls in parallel lanes never share one. A stage removes only its own
 # databases: those of later stages stay valid while its output is the same.
 FORCE:
 define stamp_rule
 build/$(1)/stamps/$(2): $(3) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(3) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@new=$$@.$$$$$$$$.new; sha256sum $(3) > $$$$new && { cmp -s $$$$new $$@ && rm $$$$new || mv $$$$new $$@; }
 endef
 
 # inputs of each stage; a stage's databases stay in the flow's results

@@ -75,8 +75,12 @@ $(call results,$(1))/6_1_fill.odb: build/$(1)/stamps/straps
 	cp $(call results,$(1))/straps_start.sdc $(call results,$(1))/6_1_fill.sdc
 
 # the flow's final report, extraction and GDS, as for the other levels;
-# a top's GDS takes in its filled partition
-build/$(1)/unfilled.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc &: $(call results,$(1))/6_1_fill.odb \
+# a top's GDS takes in its filled partition. The final database and its
+# parasitics are targets too, since the partition's views and equivalence
+# read them (under make -j the views started before them in the release
+# run of commit 153b7cb).
+build/$(1)/unfilled.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc \
+		$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef &: $(call results,$(1))/6_1_fill.odb \
 		$(if $(FILL_PARTITION_$(1)),build/$(FILL_PARTITION_$(1))/final.gds)
 	rm -f $(call results,$(1))/6_final.* build/$(1)/final.* build/$(1)/unfilled.gds
 	cp $(call results,$(1))/6_1_fill.sdc $(call results,$(1))/6_final.sdc
