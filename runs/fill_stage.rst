@@ -50,9 +50,9 @@ step then run as for the other levels.
 
 Sign-off's frozen check held every other layer to the start: 14 of 14
 items on each partition and 17 of 17 on each top, with no cell added,
-removed, moved or resized. Between the tops' DEFs, the 1.5 start and 1.6
-differ in the 822 TopMetal1 wires alone; the partitions' in their
-TopMetal1 wires and pins alone.
+removed, moved or resized. The tops' DEFs, 1.5 against 1.6, differ in the 822
+TopMetal1 wires alone, which now close each supply net's list; the
+partitions' in their TopMetal1 wires and pins alone.
 
 The wider straps lie over more Metal5 signal wire, which costs the
 156.25 MHz levels about 0.01 ns of setup (partition 0.197 to 0.186 ns,
