@@ -16,7 +16,8 @@ levels, under ``build/handoff/tse_top_spares/`` and
 ``build/handoff/tse_stripe_spares/`` (section Release 1.2). Each later
 release's section names its folders. Release 1.5 (section Release 1.5)
 takes the place of the 1.3 top at 156.25 MHz and of the 1.4 top at
-175 MHz.
+175 MHz, and release 1.7 (section Release 1.7) that of the 1.6 top of
+each grade.
 
 The behaviour at the pins is defined in the *hallway-tse interface*
 document, and the reasons for the floorplan, clocks and grid in the
@@ -364,13 +365,14 @@ Clocks
      - 0.2 ns, 0.05 ns
      - ring frame logic, scan chain 15
 
-clk and ring_clk are asynchronous in both modes, and the chip may take
-them from unrelated sources. The only crossings are the ring's
-request/acknowledge handshake and the reset releases, each through a
-two-flip-flop synchronizer, and the constraints bound each crossing to
-one clk period. In shift mode no scan chain crosses between the clocks,
-so the two shift clocks need no phase relation either. Timing is signed
-off with 5% on-chip variation, early and late.
+clk and ring_clk are asynchronous in both modes, and the chip may take them
+from unrelated sources. The only crossings are the ring's
+request/acknowledge handshake, the reset releases and, from release 1.7,
+rst_n's assertion into the ring domain, each through a two-flip-flop
+synchronizer, and the constraints bound each crossing to one clk period. In
+shift mode no scan chain crosses between the clocks, so the two shift
+clocks need no phase relation either. Timing is signed off with 5% on-chip
+variation, early and late.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The flow's clock reports of the routed
@@ -499,15 +501,15 @@ must run while a reset is held.
        (the second in test_mode)
 
 The two resets need no order between them, and asserting both together is
-the normal power-up. Configuration must be written after rst_n is
-released, because a core reset returns every register to its reset value.
-A frame with any bit sampled while the ring domain still sees rst_n is
-dropped, so the first frame after a reset is best a read of the top's ID
-register (target 5, address 0x04, reading 0x7E54 with KERNELS = 4), sent
-again until the next response word reports it performed. A ring reset
-alone leaves the configuration, the streams and the memories as they are.
-In test_mode the synchronizers are bypassed, and scan controls every
-reset.
+the normal power-up. Configuration must be written after rst_n is released,
+because a core reset returns every register to its reset value. A frame
+with any bit sampled while the ring domain still sees rst_n is dropped
+(interface, Ring frame during a reset), so the first frame after a reset is
+best a read of the top's ID register (target 5, address 0x04, reading
+0x7E54 with KERNELS = 4), sent again until the next response word reports
+it performed. A ring reset alone leaves the configuration, the streams and
+the memories as they are. In test_mode the release synchronizers are
+bypassed, and scan controls every reset.
 
 Memory BIST
 ===========
@@ -537,7 +539,8 @@ frame behind it.
      - 0x5010000
      - read the top's STATUS (0x01), repeated
      - bit 0 (running) while the BIST runs; 0x6 (done, ev_ready) when it
-       has ended and the block is idle
+       has ended and the block is idle, or 0x2 if captured in the clk
+       cycle before ev_ready rises
    * - 3
      - 0x5020000
      - read SIGNATURE bits 15:0 (0x02)
@@ -562,11 +565,12 @@ the FIFO macros.
 
 Before the march the block drops ev_ready, processes every beat taken
 before and sends its features, so the consumer must keep taking features
-(feat_ready) or the BIST waits. The march and the clearing take about
-2,816 clk cycles after that, by the estimate of the *hallway-tse test
-plan*, and a STATUS read takes 38 ring_clk cycles (1.9 us). The BIST keeps
-every configuration register, clears the pixel and cell memories and
-unsets the time base. ev_ready rises again when it ends.
+(feat_ready) or the BIST waits. In an idle block the BIST takes 2,938 clk
+cycles at 156.25 MHz and 2,971 at 175 MHz, from the first clk edge after
+the starting frame's end to ev_ready's rise (2,931 to 2,965 after the last
+pending feature), and a STATUS read takes 38 ring_clk cycles (1.9 us). The
+BIST keeps every configuration register, clears the pixel and cell memories
+and unsets the time base. ev_ready rises again when it ends.
 
 Power
 =====
@@ -1132,7 +1136,7 @@ connection rule of the feature output follows from it:
      - The consumer must raise feat_ready whenever it can take a beat, not
        after it sees feat_valid, or the block deadlocks (Release 1.4
        above, design review G3).
-   * - REVISION 0x0003 (1.5)
+   * - REVISION 0x0003 or 0x0004 (1.5 to 1.7)
      - The consumer may wait for feat_valid before it raises feat_ready,
        but only through a register of its own. feat_ready must not depend
        on feat_valid in the same cycle (design review H2 of release 1.5).
@@ -1315,6 +1319,65 @@ A chip that feeds the taps from fewer bumps or at a higher current than
 the virus must judge the taps again: the largest carries 61.1 mA at
 156.25 MHz and 69.4 mA at 175 MHz against a half limit of 160 mA.
 
+Release 1.7
+===========
+
+Release 1.7 repairs the top of both speed grades in its ring, register bus
+and dispatcher, and sets REVISION to 0x0004 at both grades. Each top is
+laid out anew from the repaired RTL with the 1.6 partitions, views and
+GDS as built, and keeps the ports and pins of the 1.6 top. The feature
+output, its connection rule and the BIST procedure are those of 1.6.
+
+.. list-table:: Register change from 1.6 to 1.7 (target 5)
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Address
+     - 1.6
+     - 1.7
+   * - 0x05
+     - REVISION, reads 0x0003
+     - REVISION, reads 0x0004 at both grades
+
+A driver of a 1.7 top sees these behaviours, which the *hallway-tse
+interface* gives in the named sections:
+
+* A ring write to a partition's CONTROL register (0x84), addressed or
+  broadcast, is performed and changes nothing. Only the BIST starts a
+  partition's march (Accesses by target).
+* A time entry goes to all four partitions ahead of every valid event, in
+  either lane, whose timestamp differs in bits 14:10 from the last time
+  entry's (Entries). For every stream that keeps the rules of Event
+  input, an entry held against the scrub therefore waits at most about
+  one scrub pass.
+* Bit 17 of the response word is set only by the acknowledge of the
+  previous frame's access. A frame that ends while an earlier access waits
+  is reported 0x10000, and the response word during a frame that starts
+  while it waits is 0x00000 (Response word). The read of ID after a reset
+  (section Resets) is therefore reported performed only when it was.
+* The ring domain sees rst_n's assertion and release only through a
+  synchronizer on ring_clk. A 28-bit frame that ends at the first or
+  second rising edge of ring_clk after rst_n falls, with the handshake
+  idle, waits across the reset and is performed after it, and one that
+  ends at the fourth or later is dropped (Ring frame during a reset).
+* ring_dout is 0 from the edge that samples ring_sel low until the next
+  frame, whatever the length of the frame that ended (Response word).
+
+.. list-table:: Views of release 1.7
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Folder under ``build/handoff/``
+     - Note
+   * - ``tse_top_repair/``
+     - the 156.25 MHz top, named ``tse_top_repair*`` (the cell stays
+       ``tse_top``); its GDS holds the ``tse_stripe_fill`` partitions and
+       its Liberty takes their views
+   * - ``tse_top_175_repair/``
+     - the 175 MHz top, named ``tse_top_175_repair*``; its GDS holds the
+       ``tse_stripe_175_fill`` partitions and its Liberty takes their
+       views
+
 Open items
 ==========
 
@@ -1401,9 +1464,7 @@ points of the *hallway-tse interface* and the sections above.
        hold where over 2 ns of hold slack remains. The partition's inputs
        have no buffer at the pin.
    * - Interface, open points
-     - the counting of frames of a wrong length, the response word for a
-       frame that starts while an earlier access waits for the core, and
-       when a partition's BIST STATUS bits change.
+     - the counting of frames of a wrong length.
 
 Figures
 =======

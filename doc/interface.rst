@@ -35,7 +35,9 @@ Clocks and pin timing
      - 40 ns
      - ring_sel, ring_din, ring_dout, scan chain 15
 
-clk and ring_clk are asynchronous. Each interface of ``tse_top`` has one
+clk and ring_clk are asynchronous. ring_clk may run at any period of 50 ns
+or more, and may stop low between frames once ring_sel has been low for
+the ten cycles of the minimum gap. Each interface of ``tse_top`` has one
 budget outside the chip, which applies to its inputs and its outputs alike.
 
 .. list-table::
@@ -144,8 +146,8 @@ tse_top ports
      - in
      - 1
      - ring_clk
-     - no frame is taken during ring_rst_n, but frames are taken during
-       rst_n
+     - no frame is taken during ring_rst_n, nor during rst_n (Ring frame
+       during a reset)
      - high for the bits of a frame
    * - ring_din
      - in
@@ -190,7 +192,8 @@ Event input
 ===========
 
 ev_valid, ev_ready and ev_data form a valid/ready stream. A beat is taken
-in each cycle in which ev_valid and ev_ready are both high, and only then.
+in each cycle in which ev_valid and ev_ready are both high, and only then,
+so ev_valid may fall and ev_data may change in a cycle with ev_ready low.
 ev_ready comes from a flip-flop. It is low during a core reset and until
 every partition has cleared its memories, from the start of a BIST until
 its end, and while the 256-beat FIFO and the two-entry input skid buffer
@@ -249,7 +252,7 @@ after a core reset. The stage loads as follows.
        in the following cycle. While feat_ready is low, feat_valid,
        feat_data and feat_last hold. feat_valid can therefore rise only in
        a cycle that follows one with feat_ready high.
-   * - 1.5 (0x0003)
+   * - 1.5 to 1.7 (0x0003, 0x0004)
      - The stage loads in every cycle in which feat_ready is high or
        feat_valid is low (load = feat_ready or not feat_valid). feat_valid
        can therefore rise in any cycle, whatever feat_ready is. Once high,
@@ -260,7 +263,7 @@ after a core reset. The stage loads as follows.
 With feat_ready held high the 1.5 stage is cycle for cycle the 1.4 stage.
 Only a cycle with feat_valid and feat_ready both low differs: the 1.5
 stage then loads the beat that the merge offers. feat_valid is low while
-rst_n is asserted, and in release 1.5 the first beat may rise in any
+rst_n is asserted, and from release 1.5 the first beat may rise in any
 cycle after the release.
 
 The connection rule depends on the release, which firmware reads from
@@ -272,12 +275,12 @@ REVISION (Top registers).
   never sees it, and the partitions' credits, queues and the event FIFO
   then fill until ev_ready stays low. This holds for the 1.3 and 1.4 tops
   at both speed grades.
-* Release 1.5 (design review H2 of release 1.5): the consumer may wait for
-  feat_valid before it raises feat_ready, but only through a register of
-  its own. feat_ready must not depend on feat_valid in the same cycle. A
-  consumer that forms feat_ready from feat_valid in logic closes a loop
-  from the feat_valid register through the consumer into the load's
-  enable tree. The port budgets leave that loop about 0.2 ns at
+* Releases 1.5 to 1.7 (design review H2 of release 1.5): the consumer
+  may wait for feat_valid before it raises feat_ready, but only through a
+  register of its own. feat_ready must not depend on feat_valid in the
+  same cycle. A consumer that forms feat_ready from feat_valid in logic
+  closes a loop from the feat_valid register through the consumer into
+  the load's enable tree. The port budgets leave that loop about 0.2 ns at
   156.25 MHz (6.4 - 3.0 - 3.0 - 0.2 ns) and 0.9 ns at 175 MHz for two
   crossings of the die and the consumer's logic, so it is not supported.
   A consumer that meets the 1.0 to 1.4 rule works with the 1.5 stage as
@@ -369,9 +372,10 @@ the next response word reports it. The core serves one access at a time.
      - 0
      - performed, changes nothing
 
-A ring write to a partition's CONTROL register, addressed or broadcast, is
-performed and changes nothing, since only the top's BIST sequencer starts
-a partition's march.
+A ring write to a partition's CONTROL register (0x84), addressed or
+broadcast, is performed and changes nothing. The top clears bit 0 of its
+data before it reaches the register bus, so only the top's BIST sequencer
+starts a partition's march.
 
 Response word
 -------------
@@ -380,10 +384,11 @@ During each frame, ring_dout shifts out an 18-bit response word about the
 frame before it, most significant bit first. The rising edge of ring_clk
 that first samples ring_sel high loads the word and puts bit 17 on
 ring_dout, and every later rising edge with ring_sel high moves the next
-bit out. ring_dout is 0 outside a frame and after the last bit. A read's
-data is therefore returned during the following frame. The table counts
-the rising edges of a 28-bit frame from the first one that samples
-ring_sel high.
+bit out. ring_dout is 0 after the last bit, and from the rising edge that
+first samples ring_sel low until the next frame, whatever the length of
+the frame that ended. A read's data is therefore returned during the
+following frame. The table counts the rising edges of a 28-bit frame from
+the first one that samples ring_sel high.
 
 .. list-table:: Response timing
    :header-rows: 1
@@ -406,8 +411,8 @@ ring_sel high.
      - none
 
 After ring_rst_n is released, ring_sel may be high first at the fourth
-rising edge of ring_clk, or at the second in test_mode, and the response
-word of that first frame is 0.
+rising edge of ring_clk, or at the second in test_mode, whatever frame the
+reset cut off, and the response word of that first frame is 0.
 
 .. list-table:: Response word
    :header-rows: 1
@@ -420,7 +425,16 @@ word of that first frame is 0.
    * - 16
      - the previous frame was dropped
    * - 15:0
-     - read data of the previous frame if it was a read, else 0
+     - read data of the previous frame if it was a read and bit 17 is set,
+       else 0
+
+A response word reports only the frame just before it, and bit 17 is set
+only by the acknowledge of that frame's access. If a frame starts while
+the access of the frame before it still waits for the core, the response
+word shifted out during it is 0x00000, with neither bit set and data 0. If
+the frame also ends while that access waits, it is dropped, and the next
+response word is 0x10000: once a later frame has ended, the acknowledge of
+the earlier access sets no bit, and its read data are not reported.
 
 Top registers
 -------------
@@ -466,9 +480,9 @@ The top's registers are reached with target 5.
      - REVISION
      - constant
      - read
-     - 0x0003 in release 1.5 at both speed grades, 0x0002 in releases 1.3
-       and 1.4, 0x0001 in releases 1.1 and 1.2, and 0 in release 1.0,
-       where the address is unused
+     - 0x0004 in release 1.7 and 0x0003 in releases 1.5 and 1.6, at both
+       speed grades, 0x0002 in releases 1.3 and 1.4, 0x0001 in releases
+       1.1 and 1.2, and 0 in release 1.0, where the address is unused
    * - 0x06
      - INPUT_STALL
      - 0
@@ -486,9 +500,11 @@ Unused bits read 0. Addresses 0x07 and 0x0C to 0xFF read 0 and ignore
 writes, and so do writes to the read-only registers and to INPUT_STALL.
 
 STATUS bit 0 (BIST running) is set by the write that starts the BIST and
-cleared when ev_ready rises after the BIST. Bit 1 (BIST done) is set in
-the same cycle as bit 0 is cleared, and cleared by the next start of a BIST
-or a core reset. A write to CONTROL while a BIST runs is ignored.
+cleared in the clk cycle before ev_ready rises after the BIST. Bit 1 (BIST
+done) is set in that cycle, and cleared by the next start of a BIST or a
+core reset. A STATUS read captured in that cycle therefore returns 0x2
+(done, not running, ev_ready low). A write to CONTROL while a BIST runs is
+ignored.
 
 The MASK registers are cleared by a core reset, and only by it. A ring
 reset and a BIST leave them as they are, as they leave every configuration
@@ -502,9 +518,12 @@ is high and ev_ready is low. A ring read of the register clears it in the
 clk cycle in which the core captures the read data, the capture cycle, and
 a stall in that cycle sets it again, so every stall is reported by exactly
 one read: the first whose capture cycle ends after the stall's cycle. A
-core reset clears the bit and holds it clear while it lasts, and a ring
-reset and a BIST leave it. Beats offered during a BIST, or after a core
-reset while ev_ready is still low, set it as any other stall does. A dropped frame is not performed and clears nothing.
+core reset clears the bit and holds it clear until the second or third
+rising edge of clk after rst_n rises, so a stall sampled at the fourth
+edge or later is recorded. A ring reset and a BIST leave the bit. Beats
+offered during a BIST, or after a core reset while ev_ready is still low,
+set it as any other stall does. A dropped frame is not performed and
+clears nothing.
 
 The capture cycle follows the read frame's end. Let E be the rising edge
 of ring_clk that first samples ring_sel low after the accepted frame. The
@@ -530,13 +549,12 @@ any column, so its pixel and the pixels of its neighbours are not written
 and its cell counts nothing. The beat is taken from the input as before,
 and a masked event takes the same dispatch cycle as an unmasked one.
 
-A masked event still counts as a valid event for the time entries. The
-first valid event of a beat decides whether the beat needs a time entry,
-masked or not, and the time entry goes to all four partitions. A stream in
-which every event is masked therefore keeps every partition's time and its
-expiry scrub current, and the time base after a reset or a BIST is set by
-the first such time entry. Two entries that hold the same x and y act as
-one.
+A masked event still counts as a valid event for the time entry rule
+(Entries), in either lane: a time entry that its timestamp calls for goes
+to all four partitions as for an unmasked event. A stream in which every
+event is masked therefore keeps every partition's time and its expiry
+scrub current, and the time base after a reset or a BIST is set by the
+first such time entry. Two entries that hold the same x and y act as one.
 
 tse_stripe ports
 ================
@@ -705,11 +723,12 @@ it sends that write only once every partition is idle.
 The top sends each partition the events of its stripe as own events
 (local columns 2 to 33), the events in the two columns beyond each stripe
 edge as halo writes (local columns 0, 1, 34 and 35), and time entries, all
-in stream order. A time entry goes to all four partitions ahead of the
-events of its beat, for every time beat, for the first beat after a reset
-or a BIST, and for every event beat whose first valid timestamp differs in
-bits 14:10 from the last time entry. The rules are given in the
-*hallway-tse specification*, section Partition entry.
+in stream order. A time entry goes to all four partitions ahead of every
+time beat, with lane 0's timestamp, and ahead of every valid event, in
+either lane, that is the first since a reset or a BIST or whose timestamp
+differs in bits 14:10 from that of the last time entry, with that event's
+timestamp. The *hallway-tse specification*, section Partition entry,
+gives the bounds that follow from this rule.
 
 Features
 --------
@@ -787,9 +806,9 @@ ignore writes.
      - CONTROL
      - 0
      - write
-     - writing 1 to bit 0 starts the partition's march, reads 0; only the
-       top's BIST sequencer writes it, and a ring write to it is performed
-       and changes nothing
+     - writing 1 to bit 0 starts the partition's march, reads 0. Only the
+       top's BIST sequencer writes a 1, since the top clears bit 0 of a
+       ring write to 0x84, which is performed and changes nothing.
    * - 0x85
      - STATUS
      - 0x1
@@ -797,7 +816,10 @@ ignore writes.
      - bit 0 clearing, bit 1 idle (no entry held, no slot in flight,
        feature buffer empty, neither clearing nor running the march, so
        0 whenever bit 0 or bit 2 is 1), bit 2 BIST running, bit 3 BIST
-       done
+       done. Bit 2 is set when the partition's ev_ready falls for its
+       march and cleared, with bit 0, when the clearing after the march
+       ends. Bit 3 is set then and cleared by the next march start or a
+       core reset.
    * - 0x86
      - SIGNATURE
      - 0
@@ -817,11 +839,13 @@ ignore writes.
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a
-two-flip-flop synchronizer on its clock, and each partition synchronizes
-rst_n again. The minimum lengths count periods of running clocks.
+Each reset is asserted asynchronously and released through a two-flip-flop
+synchronizer on its clock, and each partition synchronizes rst_n again. The
+ring domain sees rst_n, its assertion and its release, only through a
+two-flip-flop synchronizer on ring_clk, which no reset clears (Ring frame
+during a reset). The minimum lengths count periods of running clocks.
 
-In test_mode the synchronizers are bypassed, so a release acts at the
+In test_mode the release synchronizers are bypassed, so a release acts at the
 first rising edge of its clock. After a release of rst_n the partitions
 clear their memories, and ev_ready rises, four clk cycles earlier than in
 func mode. After a release of ring_rst_n, ring_sel may be high first at the
@@ -843,7 +867,8 @@ low.
      - ev_ready, feat_valid, feat_data and feat_last are 0. The FIFO,
        queues, pipelines, feature buffers and all core registers are
        cleared, and beats and features held inside are lost. The ring
-       takes frames, and a request raised now waits.
+       drops frames as Ring frame during a reset gives, and a request that
+       it has raised waits.
      - The registers hold their reset values, so a write performed before
        the reset is undone. Every partition clears its seven memories in
        256 cycles, and ev_ready rises when all four have finished. The
@@ -871,7 +896,10 @@ Memory BIST
 A write of 1 to bit 0 of the top's CONTROL register starts the BIST. Seen
 at the ports:
 
-#. ev_ready falls, and no beat is taken until the BIST ends.
+#. ev_ready falls, and no beat is taken until the BIST ends. The starting
+   write takes effect at the capture edge of a read, the third or fourth
+   rising edge of clk after the frame's end E (Input stall), and ev_ready
+   is low from the second rising edge of clk after it, at both grades.
 #. Every beat taken before ev_ready fell is processed, and its features are
    sent on the output before the march starts. The BIST waits for
    feat_ready as long as features are pending.
@@ -884,11 +912,11 @@ at the ports:
 
 The combined signature is then in the top's SIGNATURE registers and each
 partition's signature in its SIGNATURE registers. The top's STATUS bit 0
-(BIST running) is set by the starting write and cleared when ev_ready
-rises, and bit 1 (BIST done) is set in that cycle. A write to the top's
-CONTROL register while a BIST runs is ignored. The BIST keeps every
-configuration register. The ring stays available throughout, so STATUS
-can be polled.
+(BIST running) is set by the starting write and cleared in the clk cycle
+before ev_ready rises, and bit 1 (BIST done) is set in that cycle. A write
+to the top's CONTROL register while a BIST runs is ignored. The BIST keeps
+every configuration register. The ring stays available throughout, so
+STATUS can be polled.
 
 Concurrent requests
 ===================
@@ -935,7 +963,10 @@ Entries against the scrub
 An entry whose relative time is 12,288 us or more after the scrub base
 waits at the head of the partition's entry stream until a scrub pass has
 completed. This is seen at the ports only as back-pressure on ev_ready and
-leaves every result unchanged.
+leaves every result unchanged. In a stream that keeps the rules of Event
+input, two consecutive time entries differ by at most 9,214 us
+(*hallway-tse specification*, Partition entry), so a held entry waits at
+most about one scrub pass.
 
 Broadcast and addressed register writes
 ---------------------------------------
@@ -984,18 +1015,40 @@ data or none.
 While ring_rst_n is asserted the ring takes no frame, and a frame that is
 being shifted when it is asserted is cut off and lost. The first frame
 after the release may be sampled from the fourth rising edge of ring_clk,
-and its response word is 0, so the outcome of a frame that was pending at
-the ring reset is not reported.
+whatever frame the reset cut off, and its response word is 0, so the
+outcome of a frame that was pending at the ring reset is not reported.
 
-A frame with any bit sampled while rst_n is asserted, as the ring domain
-sees it through its own synchronizer, is dropped. A request raised before
-rst_n falls waits, and the access is performed once the core has left
-reset, once more if the core had performed it before the reset without the
-ring seeing the acknowledge. A later frame that ends while the request
-waits finds the handshake busy and is dropped. A write performed before a core reset is undone by it, so a write
-whose request was pending when rst_n was asserted leaves its register with
-either the written value or its reset value. A setting that must hold
-after a core reset is therefore written after it.
+The ring domain sees rst_n through a two-flip-flop synchronizer on
+ring_clk, which may take a change of rst_n at the first or the second
+rising edge after it. Let E1, E2, E3 and so on be the rising edges of
+ring_clk after rst_n falls. A frame bit sampled at E1 or E2 counts as
+sampled outside the reset, one sampled at E4 or later as sampled during it,
+and one sampled at E3 as either. In the same way, after rst_n rises, bits
+sampled up to the second rising edge of ring_clk count as sampled during
+the reset, bits from the fourth edge on as sampled outside it, and a bit at
+the third edge as either. A frame with any bit counted as sampled during
+the reset is dropped.
+
+A frame whose 28 bits all count as sampled outside the reset raises its
+request, if the handshake is idle, when its end, the edge that first
+samples ring_sel low, comes at E2 or earlier. The request waits across the
+reset, and the access is performed whole once the core has left reset. The
+next response word reports it performed if the next frame starts after
+that (Response word). If the end comes at E4 or later, the frame is
+dropped and reported dropped, and at E3 either can happen.
+
+The access of a waiting request is performed once more after the reset if
+the core had performed it before the reset without the ring seeing the
+acknowledge. A write performed before a core reset is undone by it. A
+write whose request has been raised therefore leaves its register with the
+written value if rst_n falls before the first rising edge of ring_clk after
+the frame's end, with the reset value if rst_n falls after a response word
+has reported the write performed, and with either value in between. A
+setting that must hold after a core reset is therefore written after it.
+
+A later frame that ends while the request waits finds the handshake busy
+and is dropped, and the response word that reports it is 0x10000
+(Response word).
 
 BIST during traffic
 -------------------
@@ -1126,18 +1179,49 @@ joins the top's own side of the read OR at 0x05, off the partitions' read
 paths, as the flag of release 1.3 does. The *hallway-tse specification*,
 section Release 1.5, gives the cells.
 
+Release 1.7: repaired ring, register bus and dispatcher
+=======================================================
+
+Release 1.7 repairs the top of both speed grades and sets REVISION to
+0x0004. Each top is laid out anew from the repaired RTL with the 1.6
+partitions. Ports, pins, clocks, port budgets, the output stage of
+release 1.5 and every register but REVISION are those of release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Grade
+     - Top
+     - Partitions
+   * - 156.25 MHz
+     - ``tse_top_repair``
+     - ``tse_stripe_fill`` (release 1.6)
+   * - 175 MHz
+     - ``tse_top_175_repair``
+     - ``tse_stripe_175_fill`` (release 1.6)
+
+At both grades a 1.7 top shows these behaviours to a driver:
+
+* A ring write to a partition's CONTROL register, addressed or broadcast,
+  changes nothing (Accesses by target).
+* A time entry goes to all four partitions ahead of every valid event, in
+  either lane, whose timestamp differs in bits 14:10 from the last time
+  entry's (Entries), so an entry held against the scrub waits at most
+  about one scrub pass.
+* Bit 17 of the response word is set only by the acknowledge of the
+  previous frame's access (Response word).
+* The ring domain sees rst_n's assertion and release only through its
+  synchronizer (Ring frame during a reset).
+* ring_dout is 0 from the edge that samples ring_sel low until the next
+  frame, whatever the frame's length (Response word).
+
 Open points
 ===========
 
-The specification leaves these points open. Where this document takes a
-reading, it says so.
+The specification leaves this point open, and this document takes a
+reading of it.
 
 * A frame of a length other than 28 bits is "ignored and counted as
   dropped", but no counter register exists. This document reads it as
   bit 16 (dropped) of the next response word.
-* The response word is not given for a frame that starts while the access
-  of the frame before it still waits for the core, as it does when rst_n
-  stays asserted across the gap between frames.
-* The cycles at which a partition's STATUS bits 2 (BIST running) and 3
-  (BIST done) change, and what clears bit 3, are not given. The top's
-  STATUS bits are given.

@@ -183,30 +183,34 @@ event in lane order:
 * when x mod 32 is 30 or 31 and s < 3, a halo write to queue s+1 with local
   column (x mod 32) - 30.
 
-The dispatcher also sends a time entry to all four queues, ahead of the
-beat's events:
+The dispatcher also sends a time entry to all four queues:
 
-* for every time beat, with its lane 0 timestamp, and
-* for every event beat whose first valid event's timestamp differs in bits
-  14:10 from the timestamp of the last time entry that was sent, or when no
-  time entry has been sent since reset or BIST, with that event's
+* ahead of every time beat, with its lane 0 timestamp, and
+* ahead of every valid event, in either lane, that is the first since a
+  reset or a BIST, or whose timestamp differs in bits 14:10 from the
+  timestamp of the last time entry that was sent, with that event's
   timestamp.
 
-The second rule gives every partition the current time at least once every
-1,024 us whether or not its stripe has events, so that no partition's time
-falls behind the stream.
+The second rule keeps every partition near the stream's time whether or
+not its stripe has events. Every event, in either lane, reaches the
+partitions with a timestamp at most 1,023 us after that of the last time
+entry, so every partition's time is within 1,023 us of every event that
+the dispatcher sends. Two consecutive time entries differ by at most
+1,023 + 8,191 = 9,214 us, below the 12,288 us at which a partition holds
+an entry against its scrub (Expiry scrub), so a held entry waits at most
+about one scrub pass.
 
 From release 1.1 the top holds a hot-pixel mask of four entries (MASK0 to
 MASK3 in the interface's top registers). A valid event whose x and y match
 an enabled entry is masked, and the dispatcher forms neither its own event
-nor its halo writes. The event still counts as a valid event in both rules
+nor its halo writes. The event still counts as a valid event in the rules
 above, so a masked event whose timestamp differs in bits 14:10 from the
 last time entry still sends a time entry to all four queues, and a masked
 first event after a reset or BIST still sends the first time entry. Every
-partition therefore stays within 1,024 us of the stream's time, as a
-partition without events of its own does, and its time base and expiry
-scrub stay correct over a stream of masked events of any length. The
-masked event's own stripe does not take the event's timestamp as its
+partition's time therefore stays within 1,023 us of the stream's, as that
+of a partition without events of its own does, and its time base and
+expiry scrub stay correct over a stream of masked events of any length.
+The masked event's own stripe does not take the event's timestamp as its
 current time, since no entry carries it.
 
 Time base and ages
@@ -421,9 +425,10 @@ Latency
    * - 16 to 20
      - state read-modify-write, write issue at cycle 20
 
-An event reaches its cell's state at most 26 cycles after it is taken at the
-pins when nothing else is queued. A feature leaves the top at most 8 cycles
-after its state write issue when the output is ready.
+Cycle 1 is the rising edge of clk that takes the beat at the pins. An
+event reaches its cell's state within 26 cycles when nothing else is
+queued: its state write issues at cycle 20. With the output ready,
+feat_valid is high by cycle 28.
 
 Throughput
 ----------
@@ -431,7 +436,10 @@ Throughput
 A partition starts at most one slot every five cycles, 31.25 Mevent/s, and
 four partitions take 125 Mevent/s when events are spread evenly over the
 stripes. The input stream peaks at 312.5 Mevent/s and the FIFO holds 256
-beats (512 events). The dispatcher handles one event per cycle.
+beats (512 events). The dispatcher takes one cycle for each valid event
+and one for each time entry, so a beat whose two events differ in bits
+14:10 takes one cycle more than a beat whose events agree there. The rates
+hold for timestamps that advance no faster than real time.
 
 The output carries one beat per cycle. The full event rate needs
 0.8 x beats / THRESHOLD <= 1, so with two beats per feature (KERNELS up to
@@ -502,14 +510,16 @@ Modes are ``func`` and ``shift``; in shift, scan_en and test_mode are 1 and
 both clocks run at 25 MHz. clk and ring_clk are asynchronous. The only
 crossings are the ring handshake, whose request and acknowledge pass
 through ``tse_sync`` and qualify the held frame and read data, and the two
-reset inputs.
+reset inputs. rst_n reaches the ring domain, its assertion as well as its
+release, only through two flip-flops on ring_clk that no reset clears, so
+a ring reset alone leaves what they show.
 
 Resets
 ------
 
 rst_n resets the core domain and ring_rst_n the ring domain. Each is
 asserted asynchronously and released through ``tse_sync``; every partition
-synchronizes rst_n again. In test_mode the synchronizers are bypassed so
+synchronizes rst_n again. In test_mode the release synchronizers are bypassed so
 that scan controls every reset, and a release acts at the first rising
 edge of its clock. Every step that follows a release of rst_n in a
 partition, the clearing and the rise of ev_ready included, therefore comes
@@ -584,8 +594,9 @@ During the next frame, ring_dout shifts out an 18-bit response word, most
 significant bit first. The rising edge that first samples ring_sel high
 loads the word, and bit 17 is on ring_dout after that edge; every later
 edge with ring_sel high moves the next bit out. The host therefore reads
-bit 17-i at the (i+2)-th rising edge of the frame. ring_dout is 0 outside a
-frame and after the last bit.
+bit 17-i at the (i+2)-th rising edge of the frame. ring_dout is 0 after
+the last bit, and from the edge that first samples ring_sel low until the
+next frame, whatever the length of the frame that ended.
 
 .. list-table:: Response word
    :header-rows: 1
@@ -597,25 +608,38 @@ frame and after the last bit.
    * - 16
      - the previous frame was dropped
    * - 15:0
-     - read data of the previous frame if it was a read, else 0
+     - read data of the previous frame if it was a read and bit 17 is set,
+       else 0
+
+Bit 17 is set only by the acknowledge of the previous frame's access. The
+response word shifted out during a frame that starts while that access
+still waits is 0, and once a later frame has ended, the acknowledge of an
+earlier access sets no bit and its read data are not reported (interface,
+Response word).
 
 A read from target 4 returns partition 0's register, and a read from
 targets 6 or 7 returns 0. A write to target 4 reaches all four partitions
-in the same cycle. Ring writes to a partition's CONTROL register are
-performed and change nothing, since only the top's BIST sequencer starts a
-partition's march. The core serves one access at a time.
+in the same cycle. The top clears bit 0 of the data of every ring write to
+a partition's address 0x84, addressed or broadcast, before it reaches the
+register bus, so the write is performed and changes nothing, and only the
+top's BIST sequencer starts a partition's march. The core serves one access
+at a time.
 
 After ring_rst_n is released, ring_sel may rise after the third rising edge
 of ring_clk, so that the fourth edge is the first to sample it high, and in
-test_mode after the first rising edge, so that the second samples it high.
-The response word of this first frame is 0. A frame cut off by ring_rst_n
-is lost. A frame with any bit sampled while rst_n is asserted, as the ring
-domain sees it through its own synchronizer, is dropped, since no port
-takes a transfer while the logic behind it is in reset. A request raised
-before rst_n falls waits, and its access is performed once the core has
-left reset; if the core had performed it already but the ring had not yet
-seen the acknowledge, it is performed again with the same frame. A write
-performed before a core reset is undone by it.
+test_mode after the first rising edge, so that the second samples it high,
+whatever frame the reset cut off. The first frame's response word is 0. A
+frame cut off by ring_rst_n is lost. The ring domain sees rst_n through its
+synchronizer on ring_clk, and a frame with any bit sampled while that
+synchronizer shows the reset is dropped, since no port takes a transfer
+while the logic behind it is in reset. A frame whose end comes before the
+synchronizer shows the reset raises its request, which waits, and its
+access is performed once the core has left reset. If the core had performed
+it already but the ring had not yet seen the acknowledge, it is performed
+again with the same frame. A write performed before a core reset is undone
+by it, so such a write leaves its register with the written value, the
+reset value or either, by when rst_n falls. The interface, Ring frame
+during a reset, gives the ring_clk edges and the bounds.
 
 Registers
 ---------
@@ -656,7 +680,7 @@ Registers
    * - 0x84
      - CONTROL
      - bit 0 starts the partition's march (used by the top's BIST
-       sequencer); reads 0
+       sequencer, since the top clears it in ring writes); reads 0
      - 0
      - write
    * - 0x85
@@ -711,9 +735,9 @@ STATUS bit 1 is 0 whenever bit 0 or bit 2 is 1.
      - read
 
 STATUS bit 0 of the top (BIST running) is set by the CONTROL write and
-cleared when ev_ready rises after the BIST; bit 1 (BIST done) is set at the
-same time and cleared by the next start or a core reset. A CONTROL write
-during a BIST is ignored.
+cleared in the clk cycle before ev_ready rises after the BIST; bit 1 (BIST
+done) is set in that cycle and cleared by the next start or a core reset.
+A CONTROL write during a BIST is ignored.
 
 Release 1.1 adds REVISION at 0x05 and MASK0 to MASK3 at 0x08 to 0x0B
 (interface, Top registers). Release 1.3 sets REVISION to 0x0002 and adds
@@ -725,8 +749,8 @@ stall is reported by exactly one read. A core reset clears the flag, a
 ring reset and the BIST leave it, and writes to 0x06 are ignored. STATUS
 keeps its 1.2 bits, and the event rate and latency do not change. The
 interface gives the window in which the capture cycle falls. Release 1.4
-keeps REVISION at 0x0002, and release 1.5 sets it to 0x0003 at both speed
-grades.
+keeps REVISION at 0x0002, release 1.5 sets it to 0x0003 and release 1.7
+to 0x0004, at both speed grades.
 
 A register write takes effect for slots that start after the write reaches
 the partition; for a slot in flight during the write the order is free.
@@ -1571,3 +1595,58 @@ full rate and 0% at its toggle rate in the virus run; no clock net passes
 37.1%. The 3 um straps are therefore set by TopMetal1's density, and the
 grid keeps the margin of its IR budget (0.383% and 0.419% in all against
 1.6%).
+
+Release 1.7: repairs of the ring, the register bus and the dispatcher
+=====================================================================
+
+Release 1.7 repairs five rules of the interface in the top's own modules
+at both speed grades and sets REVISION to 0x0004. The partitions are
+those of release 1.6, unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Repair
+   * - ``tse_cfg``
+     - clears bit 0 of a ring write's data to a partition's address 0x84
+       before the register bus (Register ring)
+   * - ``tse_dispatch``
+     - forms a time entry ahead of every valid event, in either lane,
+       whose timestamp differs in bits 14:10 from the last time entry's,
+       with that event's timestamp (Partition entry)
+   * - ``tse_ring``
+     - sets the response word's bit 17 and loads the read data only when
+       no frame has ended since the waiting access was accepted, and
+       shifts the response word only while ring_sel is high, clearing it
+       at the edge that samples ring_sel low (Register ring)
+   * - ``tse_reset``
+     - takes rst_n into the ring domain, its assertion and its release,
+       through two flip-flops on ring_clk that no reset clears
+       (core_active)
+
+Each grade's top is laid out anew from its repaired RTL, since the
+ring domain's view of rst_n needs two flip-flops on ring_clk and every
+spare register of release 1.2 is clocked by clk. The flow is the grade's earlier
+top flow with its outline, pins, macros and grid, on the views of the
+grade's partition without spares (``tse_top_repair_base`` and
+``tse_top_175_repair_base``). The spare clusters of release 1.2 then go
+onto the routed top as in 1.2 (``tse_top_repair_spares``,
+``tse_top_175_repair_spares``), and the TopMetal1 straps are widened and
+the fill added as in 1.6 (``tse_top_repair``, ``tse_top_175_repair``),
+against the grade's widened partition view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Grade
+     - Top
+     - Partition
+   * - 156.25 MHz
+     - ``tse_top_repair``
+     - ``tse_stripe_fill``
+   * - 175 MHz
+     - ``tse_top_175_repair``
+     - ``tse_stripe_175_fill``
