@@ -80,28 +80,30 @@ build/$(1)/stamps/$(2): $(3) FORCE
 endef
 
 # inputs of each stage; a stage's databases stay in the flow's results
-# a level whose settings build on another's (FLOW_BASE_LEVEL) also takes that
-# level's settings and scripts as inputs
-settings = flow/$(1)/config.mk $(if $(FLOW_BASE_$(1)),flow/$(FLOW_BASE_$(1))/config.mk) flow/floorplan.mk tools/tools.mk tools/layout_settings.tcl
-flow_dirs = flow/$(1)/ $(if $(FLOW_BASE_$(1)),flow/$(FLOW_BASE_$(1))/)
+# a level whose settings build on others' (FLOW_BASE_LEVEL, a list) also
+# takes those levels' settings and scripts as inputs
+settings = flow/$(1)/config.mk $(foreach base,$(FLOW_BASE_$(1)),flow/$(base)/config.mk) flow/floorplan.mk tools/tools.mk tools/layout_settings.tcl
+flow_dirs = flow/$(1)/ $(foreach base,$(FLOW_BASE_$(1)),flow/$(base)/)
 # the partition whose views and GDS a top's flow takes
 PARTITION_tse_top = tse_stripe
 # and the level whose views it takes, where they are another's (PARTITION_VIEWS_LEVEL)
 partition_views = $(if $(PARTITION_$(1)),$(addprefix build/$(or $(PARTITION_VIEWS_$(1)),$(PARTITION_$(1)))/views/,tse_stripe.lef $(foreach corner,$(CORNERS),tse_stripe_$(corner).lib)))
-synth_inputs = designs/$(1).json $(call rtl_files,$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk
-floorplan_inputs = build/$(1)/synth.v constraints/$(1).sdc $(call settings,$(1)) \
+# the constraints of a level: its own, or those of the level that SDC_LEVEL names
+level_sdc = constraints/$(or $(SDC_$(1)),$(1)).sdc
+synth_inputs = $(call design_file,$(1)) $(call rtl_files,$(1)) $(call level_sdc,$(1)) tools/synth.tcl tools/tools.mk
+floorplan_inputs = build/$(1)/synth.v $(call level_sdc,$(1)) $(call settings,$(1)) \
 	$(addprefix flow/common/,tracks.tcl fastroute.tcl scan_swap.tcl rows.tcl pin_rows.tcl write_def.tcl metal5_straps.tcl) \
 	$(wildcard $(foreach dir,$(call flow_dirs,$(1)),$(addprefix $(dir),pins.tcl macros.tcl pdn.tcl post_pdn.tcl partition_joins.tcl supply_taps.tcl))) \
 	$(call partition_views,$(1))
 place_inputs = $(call results,$(1))/2_floorplan.odb $(call settings,$(1)) flow/common/scan_stitch.tcl flow/common/report_stage.tcl \
-	$(wildcard $(addsuffix bus_stage.tcl,$(call flow_dirs,$(1))))
-cts_inputs = $(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc $(call settings,$(1)) constraints/$(1).sdc \
+	$(wildcard $(addsuffix bus_stage.tcl,$(call flow_dirs,$(1))) $(addsuffix place_*.tcl,$(call flow_dirs,$(1))))
+cts_inputs = $(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc $(call settings,$(1)) $(call level_sdc,$(1)) \
 	flow/common/cts.tcl flow/common/clock_report.tcl flow/common/report_stage.tcl $(wildcard $(addsuffix clock_*.tcl,$(call flow_dirs,$(1))))
 grt_inputs = $(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc $(call settings,$(1)) flow/common/report_stage.tcl \
 	$(wildcard $(addsuffix antennas.tcl,$(call flow_dirs,$(1))))
 route_inputs = $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc $(call settings,$(1)) \
 	tools/routed_repair.tcl flow/common/write_def.tcl flow/common/report_stage.tcl flow/common/clock_report.tcl \
-	flow/common/final_extraction.tcl \
+	flow/common/final_extraction.tcl $(wildcard $(addsuffix route_*.tcl,$(call flow_dirs,$(1)))) \
 	$(if $(PARTITION_$(1)),build/$(PARTITION_$(1))/final.gds)
 $(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts grt route,\
 	$(eval $(call stamp_rule,$(level),$(stage),$(call $(stage)_inputs,$(level))))))
@@ -110,7 +112,7 @@ $(foreach level,$(LEVELS),$(foreach stage,synth floorplan place cts grt route,\
 define synth_rule
 build/$(1)/synth.v: build/$(1)/stamps/synth
 	mkdir -p build/$(1)
-	$(call synthesize,$(call design_of,$(1)),build/$(1),constraints/$(1).sdc,$(call rtl_files,$(1))) > build/$(1)/synth.log 2>&1 || (tail -20 build/$(1)/synth.log; exit 1)
+	$(call synthesize,$(call design_of,$(1)),build/$(1),$(call level_sdc,$(1)),$(call rtl_files,$(1))) > build/$(1)/synth.log 2>&1 || (tail -20 build/$(1)/synth.log; exit 1)
 	cat build/$(1)/synth_counts.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
@@ -130,7 +132,7 @@ build/$(1)/floorplan.def $(call results,$(1))/2_floorplan.odb &: build/$(1)/stam
 	mkdir -p $(call results,$(1))
 	rm -f $(call results,$(1))/1_* $(call results,$(1))/2_*
 	cp build/$(1)/synth.v $(call results,$(1))/1_2_yosys.v
-	cp constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
+	cp $(call level_sdc,$(1)) $(call results,$(1))/1_2_yosys.sdc
 	$(call orfs,$(1)) -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc floorplan > build/$(1)/floorplan.log 2>&1 || (tail -20 build/$(1)/floorplan.log; exit 1)
 	ODB=$(call results,$(1))/2_floorplan.odb DEF=build/$(1)/floorplan.def $(call pnr_session,flow/common/write_def.tcl) > /dev/null
 
@@ -361,3 +363,5 @@ include mk/signal_em.mk
 include mk/grid_em.mk
 include mk/fill_coupling.mk
 include mk/density_table.mk
+include mk/repair.mk
+include mk/repair_tests.mk

@@ -117,6 +117,10 @@ $(foreach level,$(FILL_LEVELS),$(eval $(call fill_stage_rule,$(level))))
 $(foreach level,$(FILL_PARTITIONS),$(eval $(call views_rule,$(level),$(FILL_VIEWS_$(level)))))
 
 fill-stage: $(foreach level,$(FILL_LEVELS),layout-$(level)) $(call fill_partition_views,$(FILL_TOP)) $(call fill_partition_views,$(FILL_TOP175))
+# the partitions alone, with the views that the tops take
+.PHONY: fill-partitions
+fill-partitions: $(foreach level,$(FILL_PARTITIONS),layout-$(level)) $(call fill_partition_views,$(FILL_TOP)) \
+	$(call fill_partition_views,$(FILL_TOP175))
 
 # equivalence of each 1.6 netlist with its start's RTL, as for the starts:
 # the partitions against the grade's partition RTL, the tops against the

@@ -171,8 +171,12 @@ handoff_constraints = $(or $(HANDOFF_CONSTRAINTS_$(1)),$(call design_of,$(1)))
 .PHONY: handoff handoff-views views-vs-flat views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares \
 	views-vs-flat-tse_top_stall_flag views-vs-flat-tse_top_175 views-vs-flat-tse_top_feat_stage \
 	views-vs-flat-tse_top_175_feat_stage views-vs-flat-tse_top_fill views-vs-flat-tse_top_175_fill
-handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
-handoff: handoff-views $(foreach level,$(HANDOFF_LEVELS),$(call handoff_products,$(level))) views-vs-flat \
+# The hand-off of the levels up to release 1.6, whose tops the metal
+# changes build; make handoff builds those of the release that make signoff
+# signs off (mk/repair.mk).
+.PHONY: handoff-views-1.6 handoff-1.6
+handoff-views-1.6: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+handoff-1.6: handoff-views-1.6 $(foreach level,$(HANDOFF_LEVELS),$(call handoff_products,$(level))) views-vs-flat \
 	views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares views-vs-flat-tse_top_stall_flag views-vs-flat-tse_top_175 \
 	views-vs-flat-tse_top_feat_stage views-vs-flat-tse_top_175_feat_stage views-vs-flat-tse_top_fill views-vs-flat-tse_top_175_fill
 

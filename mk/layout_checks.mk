@@ -219,6 +219,14 @@ IR_SCALE_LEVEL_tse_stripe_fill ?= tse_stripe
 IR_SCALE_LEVEL_tse_stripe_175_fill ?= tse_stripe
 IR_SCALE_LEVEL_tse_top_fill ?= tse_top
 IR_SCALE_LEVEL_tse_top_175_fill ?= tse_top
+# the release 1.7 tops, on the 1.0 top's scale
+REPAIR_IR_LEVELS = tse_top_repair tse_top_175_repair
+$(foreach level,$(REPAIR_IR_LEVELS),$(eval IR_RUN_$(level) ?= $$(IR_RUN))$(eval IR_DIR_$(level) ?= build/signoff/$(level)/ir) \
+	$(eval IR_DEF_$(level) ?= $$(firstword $$(wildcard build/signoff/$(level)/layout/final.def) build/$(level)/final.def)))
+IR_LEFS_tse_top_repair ?= $(IR_LEFS_tse_top_fill)
+IR_LEFS_tse_top_175_repair ?= $(IR_LEFS_tse_top_175_fill)
+IR_SCALE_LEVEL_tse_top_repair ?= tse_top
+IR_SCALE_LEVEL_tse_top_175_repair ?= tse_top
 ir_scale_option = $(if $(filter save,$(IR_SCALE)),--save-scale $(IR_SCALE_FILE),$(if $(filter saved,$(IR_SCALE)),--scale-file $(IR_SCALE_FILE) \
 	$${scale_level:+--scale-level $$scale_level}))
 ir_map_inputs = def="$(IR_DEF_$(1))"; lefs="$(addprefix --lef ,$(IR_LEFS_$(1)))"; run="$(IR_RUN_$(1))"; \
@@ -242,6 +250,8 @@ ir-maps:
 	    tse_stripe_175_fill) $(call ir_map_inputs,tse_stripe_175_fill);; \
 	    tse_top_fill) $(call ir_map_inputs,tse_top_fill);; \
 	    tse_top_175_fill) $(call ir_map_inputs,tse_top_175_fill);; \
+	    tse_top_repair) $(call ir_map_inputs,tse_top_repair);; \
+	    tse_top_175_repair) $(call ir_map_inputs,tse_top_175_repair);; \
 	    *) echo "FAIL ir maps: no level $$level"; exit 1;; \
 	  esac; \
 	  [ -n "$$run" ] || { echo "FAIL ir maps: name the sign-off run of $$level, as IR_RUN=NAME or IR_RUN_$$level=NAME"; exit 1; }; \

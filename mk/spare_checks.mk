@@ -57,6 +57,10 @@ spare-check:
 	      used="$(FEAT_USED_tse_top_feat_stage)";; \
 	    tse_top_175_feat_stage) arguments="--top tse_top $(SPARE_NETLIST_tse_top_175_feat_stage) $(SPARE_NETLIST_tse_stripe_175_spares)"; \
 	      used="$(FEAT_USED_tse_top_175_feat_stage)";; \
+	    tse_top_repair) arguments="--top tse_top $(SPARE_NETLIST_tse_top_repair) $(SPARE_NETLIST_tse_stripe_fill)"; \
+	      used="$(SPARE_USED_tse_top_repair)";; \
+	    tse_top_175_repair) arguments="--top tse_top $(SPARE_NETLIST_tse_top_175_repair) $(SPARE_NETLIST_tse_stripe_175_fill)"; \
+	      used="$(SPARE_USED_tse_top_175_repair)";; \
 	    *) echo "FAIL spare check: no level $$level"; exit 1;; \
 	  esac; \
 	  ( python3 scripts/spare_check.py --level $$level $${used:+--used $$used} $$arguments > $(SPARE_CHECKS)/spare_check_$$level.log 2>&1; \
@@ -84,6 +88,10 @@ spare-coverage:
 	      plan="$(SPARE_PLAN_tse_top_feat_stage)"; used="$(FEAT_USED_tse_top_feat_stage)";; \
 	    tse_top_175_feat_stage) def="$(SPARE_DEF_tse_top_175_feat_stage)"; lefs="$(SPARE_LEFS_tse_top_175_feat_stage)"; \
 	      plan="$(SPARE_PLAN_tse_top_175_feat_stage)"; used="$(FEAT_USED_tse_top_175_feat_stage)";; \
+	    tse_top_repair) def="$(SPARE_DEF_tse_top_repair)"; lefs="$(SPARE_LEFS_tse_top_repair)"; \
+	      plan="$(SPARE_PLAN_tse_top_repair)"; used="$(SPARE_USED_tse_top_repair)";; \
+	    tse_top_175_repair) def="$(SPARE_DEF_tse_top_175_repair)"; lefs="$(SPARE_LEFS_tse_top_175_repair)"; \
+	      plan="$(SPARE_PLAN_tse_top_175_repair)"; used="$(SPARE_USED_tse_top_175_repair)";; \
 	    *) echo "FAIL spare coverage: no level $$level"; exit 1;; \
 	  esac; \
 	  ( LEVEL=$$level DEF=$$def LEFS="$$lefs" PLAN=$$plan USED="$$used" $(CHECK_OPENROAD) scripts/spare_coverage.tcl \

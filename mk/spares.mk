@@ -13,7 +13,7 @@ spare_stripe_views = $(SPARE_VIEWS)/tse_stripe.lef $(foreach corner,$(CORNERS),$
 spare_flow = $(or $(SPARE_FLOW_$(1)),$(call design_of,$(1)))
 PARTITION_tse_top_spares = tse_stripe_spares
 spare_inputs = $(call results,$(SPARE_START_$(1)))/6_final.odb $(call results,$(SPARE_START_$(1)))/6_final.sdc \
-	flow/common/spares.tcl flow/$(1)/config.mk $(call settings,$(call spare_flow,$(1))) constraints/$(call spare_flow,$(1)).sdc \
+	flow/common/spares.tcl flow/$(1)/config.mk $(call settings,$(call spare_flow,$(1))) $(call level_sdc,$(call spare_flow,$(1))) \
 	tools/routed_repair.tcl flow/common/final_extraction.tcl flow/common/report_stage.tcl flow/common/clock_report.tcl \
 	flow/common/write_def.tcl $(if $(PARTITION_$(1)),build/$(PARTITION_$(1))/final.gds $(call partition_views,$(1))) \
 	$(if $(ROUTE_OPEN_LEFS_$(1)),scripts/route_extract.tcl scripts/spef_opens.py scripts/def_path_order.py)

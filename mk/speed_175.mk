@@ -73,6 +73,12 @@ $(eval $(call views_rule,tse_stripe_175_spares,$(SPEED_VIEWS)))
 VIEW_SDC_tse_stripe_175 = constraints/tse_stripe_175.sdc
 $(eval $(call views_rule,tse_stripe_175,build/tse_stripe_175/views))
 
+# the partition alone with its spares, and the views of the partition
+# without spares, which the 1.7 top's flow takes
+.PHONY: speed-partition
+speed-partition: build/tse_stripe_175_spares/final.gds build/tse_stripe_175/views/tse_stripe.lef \
+	$(foreach corner,$(CORNERS),build/tse_stripe_175/views/tse_stripe_$(corner).lib)
+
 # both levels to GDS with their spares, and the partition's views
 speed-layout: build/tse_stripe_175_spares/final.gds build/tse_top_175_spares/final.gds \
 	$(SPEED_VIEWS)/tse_stripe.lef $(foreach corner,$(CORNERS),$(SPEED_VIEWS)/tse_stripe_$(corner).lib)
