@@ -98,7 +98,7 @@ reason = "flip-flops become scan flip-flops after the floorplan and the chains a
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each is asserted asynchronously and released through synchronizers of the domains that it resets"
+reason = "each is asserted asynchronously and released through synchronizers of the domains that it resets; in this design rst_n also clears u_reset.u_core_active_sync directly, so its assertion reaches the ring domain's frame accept without a synchronizer, a fault that this entry covers and that the release 1.7 tops repair"
 
 [[crossing]]
 scheme = "other"
