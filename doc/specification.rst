@@ -511,8 +511,8 @@ both clocks run at 25 MHz. clk and ring_clk are asynchronous. The only
 crossings are the ring handshake, whose request and acknowledge pass
 through ``tse_sync`` and qualify the held frame and read data, and the two
 reset inputs. rst_n reaches the ring domain, its assertion as well as its
-release, only through two flip-flops on ring_clk that no reset clears, so
-a ring reset alone leaves what they show.
+release, only through a ``tse_sync`` on ring_clk whose reset input is tied
+inactive, so a ring reset alone leaves what it shows.
 
 Resets
 ------
@@ -1623,8 +1623,8 @@ those of release 1.6, unchanged.
        at the edge that samples ring_sel low (Register ring)
    * - ``tse_reset``
      - takes rst_n into the ring domain, its assertion and its release,
-       through two flip-flops on ring_clk that no reset clears
-       (core_active)
+       through a ``tse_sync`` on ring_clk whose reset input is tied
+       inactive (core_active)
 
 Each grade's top is laid out anew from its repaired RTL, since the
 ring domain's view of rst_n needs two flip-flops on ring_clk and every

@@ -86,7 +86,7 @@ reason = "ring_rst_n resets the ring domain: asserted asynchronously and release
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-to = ["u_reset.core_active_stage"]
+to = ["u_reset.u_core_active_sync.stage"]
 modes = ["func"]
 reason = "the ring domain sees rst_n, its assertion as well as its release, only through two flip-flops on ring_clk that no reset clears"
 

@@ -44,31 +44,25 @@ diff -ru a/rtl/tse_pkg.sv b/rtl/tse_pkg.sv
    localparam int MASK_ENTRIES = 4;
 diff -ru a/rtl/tse_reset.sv b/rtl/tse_reset.sv
 --- a/rtl/tse_reset.sv	2026-12-27 00:52:17.190872225 +0000
-+++ b/rtl/tse_reset.sv	2026-12-27 00:57:51.104644086 +0000
-@@ -27,13 +27,16 @@
++++ b/rtl/tse_reset.sv	2026-12-27 02:07:12.285931991 +0000
+@@ -27,11 +27,14 @@
      .q(ring_synced)
    );
  
 -  // the ring side takes no frame while the core is held in reset
--  tse_sync u_core_active_sync (
--    .clk(ring_clk),
--    .rst_n(rst_n),
--    .d(1'b1),
--    .q(core_active)
--  );
 +  // The ring side takes no frame while the core is held in reset. It sees rst_n, its assertion
-+  // as well as its release, only through these two stages on ring_clk, which no reset clears,
++  // as well as its release, only through this synchronizer on ring_clk, which no reset clears,
 +  // so that every flip-flop of a frame's accept sees one value at each ring_clk edge, and a
 +  // ring reset alone leaves core_active as it is.
-+  logic core_active_stage;
-+
-+  always_ff @(posedge ring_clk) begin
-+    core_active_stage <= rst_n;
-+    core_active <= core_active_stage;
-+  end
+   tse_sync u_core_active_sync (
+     .clk(ring_clk),
+-    .rst_n(rst_n),
+-    .d(1'b1),
++    .rst_n(1'b1),
++    .d(rst_n),
+     .q(core_active)
+   );
  
-   // scan controls every reset directly
-   assign core_rst_n = test_mode ? rst_n : core_synced;
 diff -ru a/rtl/tse_ring.sv b/rtl/tse_ring.sv
 --- a/rtl/tse_ring.sv	2026-12-27 00:52:17.190919123 +0000
 +++ b/rtl/tse_ring.sv	2026-12-27 00:52:17.444410715 +0000
