@@ -62,10 +62,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +cases=build/tse_top_repair/src/tests/cases",
-      "+test=halo,timebase,ring,mask_regs +cases=build/tse_top_repair/src/tests/cases",
+      "+test=halo,timebase,ring,mask_regs,ring_short_frames,ring_reset_response +cases=build/tse_top_repair/src/tests/cases",
       "+test=backpressure,resets +cases=build/tse_top_repair/src/tests/cases",
-      "+test=toggle,bist +cases=build/tse_top_repair/src/tests/cases",
-      "+test=time,arithmetic +cases=build/tse_top_repair/src/tests/cases",
+      "+test=toggle,bist,control_write,control_broadcast +cases=build/tse_top_repair/src/tests/cases",
+      "+test=time,arithmetic,time_lanes +cases=build/tse_top_repair/src/tests/cases",
       "+test=handshake +cases=build/tse_top_repair/src/tests/cases",
       "+test=random +cases=build/tse_top_repair/src/tests/cases",
       "+test=mask_pixels,mask_entries,mask_flow,mask_time,mask_resets,mask_test_mode,mask_room,mask_test_events +cases=build/tse_top_repair/src/tests/cases",

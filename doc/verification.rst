@@ -2266,3 +2266,158 @@ Not checked in 1.5
   (lines 99.78%, branches 99.21% and 99.22%) and mutants above.
 * Everything listed under Not checked in 1.3 and 1.4 holds for 1.5 as
   well.
+
+Release 1.7: repairs of the ring, the register bus and the dispatcher
+=====================================================================
+
+Release 1.7 repairs five faults of the tops of both grades and sets
+REVISION to 0x0004. Its RTL, model, testbench and case changes are the
+patches of ``eco/repair``, applied after the 1.5 patches of each grade
+(``make repair-src``, into ``build/LEVEL/src``). The 1.6 tops have the RTL
+of 1.5, which is the RTL that the tests below must fail on.
+
+The model sends the time entries of the repaired rule (*hallway-tse
+specification*, section Partition entry). Its time is unbounded and no
+feature depends on the entries, so the case files change only in
+REVISION, which the ring, mask_regs, stall_flag and stall_window cases
+read, and in the five new cases. ``make repair-model-test`` runs the
+model's tests at both grades and then runs them on the 1.6 model, where
+the tests of the time entries, of test-mode beats and of REVISION must
+fail. ``make repair-check-cases`` compares the case files with a fresh run
+of the patched generator at both grades.
+
+Tests of the repairs
+--------------------
+
+Each test is a case of its own, and two of them run a sequence of the
+testbench ahead of their case. ``make repair-old-test`` builds the 1.7
+testbench and case files on the 1.6 RTL of each grade and passes only when
+every test fails there with an error of its own kind. Fault 4, the core
+reset that reached the ring's frame accept without a synchronizer, cannot
+be shown in zero-delay simulation. Its test is sign-off's crossings check,
+with the reset waiver narrowed to the paths that its reason describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - +test
+     - Rule
+     - Drives and checks
+     - On the 1.6 RTL
+   * - control_write
+     - *hallway-tse interface*, Accesses by target and Partition
+       registers (CONTROL)
+     - Kernel weights of partition 2, DECAY 15, SUM_SHIFT 3, THRESHOLD 2,
+       20 events in a row of stripe 2 and one more in each of its five
+       cells, then a ring write of 1 to partition 2's CONTROL (frame
+       0xA840001), which must be reported performed. STATUS must read
+       0x0002 at once and 5,000 cycles later, SIGNATURE 0, and the 20
+       features of events beside the first ones, which read the stored
+       pixels and add to the half-full cells, must match the model.
+     - STATUS 0x0004 (march running), then SIGNATURE 0x30665F65 and
+       features computed from cleared memories
+   * - control_broadcast
+     - as control_write
+     - The same in all four stripes with the broadcast write (frame
+       0xC840001), every partition checked.
+     - STATUS 0x0004 in partition 0 first
+   * - time_lanes
+     - *hallway-tse interface*, Event input and Entries against the
+       scrub; *hallway-tse specification*, Partition entry
+     - After a reset, lane 0 at T (stripe 2) beside lane 1 at T + 6,144 us
+       (stripe 1), then T + 12,288 us in lane 0 (stripe 3) and one event in
+       each stripe, with T = 30,000 so that the timestamps wrap. Every
+       feature must leave within 5,000 cycles of the last beat, where two
+       scrub passes take about 2,460 cycles. Then 300 beats, more than the
+       FIFO and queues hold, must be taken and their features leave within
+       the same bound. After a BIST each: the same stream, the step in
+       lane 0 with lane 1 of the same time, the step in lane 1 beside an
+       invalid lane 0, and, after a time beat, stripe 1 alone 1,000 us
+       ahead of the other stripes before its step in lane 1, so that the
+       next entry falls 12,500 us after their last time.
+     - 8 of the first 14 feature beats missing after 5,000 cycles, and
+       ev_ready low until the watchdog ends the run
+   * - ring_reset_response
+     - *hallway-tse interface*, Response word and Ring frame during a
+       reset
+     - Frame A ends and rst_n falls 0.5, 20 or 39.5 ns after the rising
+       edge of ring_clk that first samples ring_sel low, so that A's
+       request waits. Frame B, a read of ID, is shifted within the reset,
+       rst_n rises ten ring_clk cycles after B, and frame C, a read of ID,
+       starts 20 cycles later. B's response word must be 0x00000, C's
+       0x10000 and the next one ID, performed. A is a write of MASK0, a
+       read of ID, a write of partition 1's DECAY or a read of partition
+       2's THRESHOLD, twelve trials in all.
+     - C's response word 0x30000 in the first trial
+   * - ring_short_frames
+     - *hallway-tse interface*, Response word and tse_top ports
+       (ring_dout)
+     - A read of a WEIGHT register that holds 0xFFFF, so that every data
+       bit of the next response word is set, then a frame of 1 to 17
+       bits. The response bits during that frame must be the word's,
+       ring_dout must be 0 at the ten falling edges after the rising edge
+       that samples ring_sel low, and the next response word must be
+       0x10000.
+     - ring_dout high after the frame of one bit
+
+Every run also checks ring_dout now: at each falling edge of ring_clk
+after a rising edge that sampled ring_sel low, ring_dout must be 0. The
+REVISION check requires 0x0004.
+
+Dispatch check in 1.7
+---------------------
+
+The dispatch check forms the steps of a beat by the repaired rule: each
+valid event in lane order, with a time entry ahead of it when it is the
+first event after a reset or a clear, or when its timestamp differs in
+bits 14:10 from the last time entry's. The entry carries that event's
+timestamp. A time beat still takes one time entry. ``make
+repair-dispatch-check`` plays the mask_time case on the 1.6 RTL of each
+grade, whose dispatcher sends no time entry ahead of lane 1. The case's
+features are the same under both rules, and the run passes only when the
+dispatch check's error comes first: "time entry t18435 of beat
+a401e820a3fb0b0a pushed to queues 0000, expected 1111", the only error of
+the run at both grades.
+
+Runs of 1.7
+-----------
+
+The five tests join three of the twelve runs of 1.5, so sign-off still
+takes twelve runs. ``make repair-bench`` plays the runs of each grade's
+design description at its period, fails unless every test of the repairs
+is in one of them, and fails unless the workload run measures at least
+125.00 Mevent/s at 6.4 ns and 140.00 at 5.714 ns.
+
+.. list-table:: Runs that change from 1.5, in the simulator of ``make repair-bench``
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - +test
+     - Simulated at 156.25 / 175 MHz
+     - Wall time
+   * - halo,timebase,ring,mask_regs,ring_short_frames,ring_reset_response
+     - 755 / 754 us
+     - 6 to 7 s
+   * - toggle,bist,control_write,control_broadcast
+     - 566 / 556 us
+     - 5 to 6 s
+   * - time,arithmetic,time_lanes
+     - 741 / 711 us
+     - 6 to 7 s
+
+The longest runs remain the mask run (1,446 us simulated in 1.5) and the
+stall run. Every run of both grades passes, and the workload run measures
+125.00 Mevent/s at 6.4 ns and 140.01 at 5.714 ns.
+
+Not checked in 1.7
+------------------
+
+* Fault 4 has no testbench test, as above.
+* The reset of ring_reset_response falls at three delays after the frame's
+  end, at one phase of ring_clk against clk.
+* The CONTROL tests write 0x0001 only, to partitions that are idle. The
+  model's test writes 0xFFFF.
+* time_lanes bounds the hold with idle banks only. Under traffic a scrub
+  pass takes longer, and only the case files' DRAIN bounds cover it.
+* Everything listed under Not checked in 1.5 holds for 1.7 as well.
