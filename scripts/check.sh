@@ -97,20 +97,23 @@ signoff_function() {
 signoff_early() {
   signoff run "signoff/$1.toml" --early "build/$1/placed.def" --out "build/check/early-$1" -j 4
 }
+# a 1.7 top's configuration on the placement of its flow
+signoff_early_base() {
+  signoff run "signoff/$1.toml" --early "build/$1_base/placed.def" --out "build/check/early-$1" -j 4
+}
 
 # layout stages
-# Two lanes: the 156.25 MHz levels of releases 1.0 to 1.3 with their 1.5
-# and 1.6 stages, and beside them the 175 MHz levels of release 1.4 with
-# theirs. Each stage keeps the thread count that make signoff gives it, so
-# that CI builds the same layouts. A stage uses about two cores on average
-# (1.2 to 1.7 in runs on four), so both lanes fit beside the function
-# checks. The 1.6 stage of each partition starts as soon as its start is
-# routed, beside the later stages of its lane, and each top's 1.6 stage
-# follows its 1.5 stage and its partition's. A stage that fails leaves the
-# later ones of its lane unbuilt, and each of those fails its step.
-STAGES_156="layout-tse_stripe layout-tse_top eco-layout spares-layout stall-layout feat-layout
-  layout-tse_stripe_fill layout-tse_top_fill"
-STAGES_175="speed-layout feat-175-layout layout-tse_stripe_175_fill layout-tse_top_175_fill"
+# Two lanes, one per grade: the partition (the 1.0 or 1.4 flow, its spare
+# stage and its 1.6 stage) and the repaired top of release 1.7. Each stage
+# keeps the thread count that make signoff gives it, so that CI builds the
+# same layouts. The top's flow up to global route needs only the views of
+# the partition without spares, so it runs beside the partition's spare
+# and 1.6 stages; its detailed route merges the 1.6 partition's GDS and
+# follows them. A stage uses about two cores on average, so both lanes fit
+# beside the function checks. A stage that fails leaves the later ones of
+# its lane unbuilt, and each of those fails its step.
+STAGES_156="layout-tse_stripe spares-tse_stripe layout-tse_stripe_fill repair-flow layout-tse_top_repair"
+STAGES_175="layout-tse_stripe_175 spares-tse_stripe_175 layout-tse_stripe_175_fill repair-175-flow layout-tse_top_175_repair"
 unbuilt() {
   local stage
   for stage in "$@"; do
@@ -119,18 +122,16 @@ unbuilt() {
 }
 layout_156() {
   local partition
-  step layout-tse_stripe built tse_stripe -- mk route-tse_stripe views THREADS=8 \
-    && step layout-tse_top built tse_top -- mk route-tse_top THREADS=8 \
-    && step eco-layout built tse_top_pixel_mask -- mk eco THREADS=8 \
-    && step spares-layout built tse_stripe_spares tse_top_spares -- mk spares THREADS=8
-  if all_passed spares-layout; then
-    step layout-tse_stripe_fill built tse_stripe_fill -- mk layout-tse_stripe_fill THREADS=4 &
+  if step layout-tse_stripe built tse_stripe -- mk route-tse_stripe views THREADS=8; then
+    ( step spares-tse_stripe built tse_stripe_spares -- mk spares-tse_stripe_spares THREADS=8 \
+        && step layout-tse_stripe_fill built tse_stripe_fill -- \
+          mk layout-tse_stripe_fill build/tse_stripe_fill/views/tse_stripe.lef ) &
     partition=$!
-    step stall-layout built tse_top_stall_flag -- mk stall-flag THREADS=8 \
-      && step feat-layout built tse_top_feat_stage -- mk layout-tse_top_feat_stage build/tse_top_feat_stage/synth.v
+    step repair-flow built tse_top_repair_base -- mk grt-tse_top_repair_base THREADS=8
     wait $partition
-    if all_passed feat-layout layout-tse_stripe_fill; then
-      step layout-tse_top_fill built tse_top_fill -- mk layout-tse_top_fill THREADS=4
+    if all_passed layout-tse_stripe_fill repair-flow; then
+      step layout-tse_top_repair built tse_top_repair_base tse_top_repair_spares tse_top_repair -- \
+        mk layout-tse_top_repair THREADS=8
     fi
   fi
   unbuilt $STAGES_156
@@ -138,15 +139,17 @@ layout_156() {
 }
 layout_175() {
   local partition
-  if step speed-layout built tse_stripe_175 tse_top_175 tse_stripe_175_spares tse_top_175_spares -- \
-      mk speed-layout THREADS=8; then
-    step layout-tse_stripe_175_fill built tse_stripe_175_fill -- mk layout-tse_stripe_175_fill THREADS=4 &
+  if step layout-tse_stripe_175 built tse_stripe_175 -- \
+      mk route-tse_stripe_175 build/tse_stripe_175/views/tse_stripe.lef THREADS=8; then
+    ( step spares-tse_stripe_175 built tse_stripe_175_spares -- mk build/tse_stripe_175_spares/final.gds THREADS=8 \
+        && step layout-tse_stripe_175_fill built tse_stripe_175_fill -- \
+          mk layout-tse_stripe_175_fill build/tse_stripe_175_fill/views/tse_stripe.lef ) &
     partition=$!
-    step feat-175-layout built tse_top_175_feat_stage -- \
-      mk layout-tse_top_175_feat_stage build/tse_top_175_feat_stage/synth.v
+    step repair-175-flow built tse_top_175_repair_base -- mk grt-tse_top_175_repair_base THREADS=8
     wait $partition
-    if all_passed feat-175-layout layout-tse_stripe_175_fill; then
-      step layout-tse_top_175_fill built tse_top_175_fill -- mk layout-tse_top_175_fill THREADS=4
+    if all_passed layout-tse_stripe_175_fill repair-175-flow; then
+      step layout-tse_top_175_repair built tse_top_175_repair_base tse_top_175_repair_spares tse_top_175_repair -- \
+        mk layout-tse_top_175_repair THREADS=8
     fi
   fi
   unbuilt $STAGES_175
@@ -174,100 +177,68 @@ readers() {
 
 stripe_checks() {
   step equivalence-tse_stripe mk equivalence-tse_stripe EQUIVALENCE_STAGE=6_final
-}
-top_checks() {
-  step equivalence-tse_top mk equivalence-tse_top EQUIVALENCE_STAGE=6_final
-  step route scripts/check_route.sh tse_stripe tse_top
-  step floorplan mk check-floorplan
+  step floorplan-tse_stripe mk check-floorplan-tse_stripe
   step early-tse_stripe signoff_early tse_stripe
-  step early-tse_top signoff_early tse_top
-  step gatesim mk gatesim
-  step layout-checks mk hold-buffers tm2-spacing flat-timing
-}
-eco_checks() {
-  step eco-equivalence mk equivalence-tse_top_pixel_mask EQUIVALENCE_STAGE=6_final
-  step eco-route scripts/check_route.sh tse_top_pixel_mask
 }
 spares_checks() {
-  step spares-equivalence mk -k equivalence-tse_stripe_spares equivalence-tse_top_spares EQUIVALENCE_STAGE=6_final
-  step spares-route scripts/check_route.sh tse_stripe_spares tse_top_spares
-  step spare-check mk spare-check
-}
-stall_checks() {
-  step stall-equivalence mk equivalence-tse_top_stall_flag
-  step stall-route scripts/check_route.sh tse_top_stall_flag
-  step stall-spare-check mk spare-check SPARE_CHECK_LEVELS=tse_top_stall_flag SPARE_CHECKS=build/check/spare-check-stall
+  step spares-equivalence mk equivalence-tse_stripe_spares EQUIVALENCE_STAGE=6_final
+  step spares-route scripts/check_route.sh tse_stripe tse_stripe_spares
+  step spare-check mk spare-check SPARE_CHECK_LEVELS=tse_stripe_spares
 }
 speed_checks() {
-  step speed-equivalence mk -k equivalence-tse_stripe_175_spares equivalence-tse_top_175_spares
-  step speed-route scripts/check_route.sh tse_stripe_175 tse_stripe_175_spares tse_top_175 tse_top_175_spares
-  step speed-floorplan mk check-floorplan-tse_stripe_175 check-floorplan-tse_top_175
+  step speed-floorplan mk check-floorplan-tse_stripe_175
   step early-tse_stripe_175 signoff_early tse_stripe_175
-  step early-tse_top_175 signoff_early tse_top_175
 }
-feat_checks() {
-  step feat-equivalence mk equivalence-tse_top_feat_stage
-  step feat-route scripts/check_route.sh tse_top_feat_stage
-  step feat-spare-check-alone mk feat-spare-check-alone
+speed_spares_checks() {
+  step speed-equivalence mk equivalence-tse_stripe_175_spares
+  step speed-route scripts/check_route.sh tse_stripe_175 tse_stripe_175_spares
+  step speed-spare-check mk spare-check SPARE_CHECK_LEVELS=tse_stripe_175_spares SPARE_CHECKS=build/check/spare-check-175
 }
-feat_175_checks() {
-  step feat-175-equivalence mk equivalence-tse_top_175_feat_stage
-  step feat-175-route scripts/check_route.sh tse_top_175_feat_stage
+# a 1.7 top's flow: its floorplan and the early sign-off on its placement
+repair_flow_checks() {
+  step floorplan-$1 mk check-floorplan-$1_base
+  step early-$1 signoff_early_base $1
 }
-# Both grades' starts and 1.5 tops. The spare check reads the table of
-# used spares that the 156.25 MHz equivalence writes, and the start's check
-# the starts' netlists that their own equivalence wrote.
-feat_grade_checks() {
-  step feat-gate mk feat-gate
-  if ended feat-equivalence; then
-    step feat-spare-check mk spare-check SPARE_CHECK_LEVELS="tse_top_feat_stage tse_top_175_feat_stage" \
-      SPARE_CHECKS=build/check/spare-check-feat
-  else
-    skip "feat-equivalence failed" feat-spare-check
-  fi
-  if ended stall-equivalence speed-equivalence feat-equivalence feat-175-equivalence; then
-    step feat-equivalence-start mk feat-equivalence-start
-  else
-    skip "an equivalence step that it reads failed" feat-equivalence-start
-  fi
-}
-# the 156.25 MHz top's table of used spares comes from feat-equivalence
-fill_top_checks() {
-  ended feat-equivalence
-  step equivalence-tse_top_fill mk equivalence-tse_top_fill
+# a 1.7 top: the route check of its flow and spare stage, its equivalence,
+# the gate-level simulations, the layout checks and the spare checks; the
+# IR between the levels reads sign-off's reports, which CI has not
+repair_top_checks() {
+  step route-$1 scripts/check_route.sh $1_base $1_spares
+  step equivalence-$1 mk equivalence-$1
+  step checks-$1 mk checks-$1 REPAIR_IR=
 }
 
 # function checks
-# Sign-off's function checks, the longest, go first, on four threads each.
-# The testbench builds of the two 1.5 grades come before the test of the
-# waiting consumer, which runs both binaries.
+# Sign-off's function checks of the two 1.7 tops, the longest, go first,
+# on four threads each.
 function_lane() {
   case $1 in
     1)
-      step function-tse_top_feat_stage signoff_function tse_top_feat_stage
-      step stall-bench mk stall-bench
+      step function-tse_top_repair signoff_function tse_top_repair
       step unit mk unit
+      step bist-resets mk bist-resets
       ;;
     2)
-      step function-tse_top_stall_flag signoff_function tse_top_stall_flag
+      step function-tse_top_175_repair signoff_function tse_top_175_repair
       step function-tse_stripe signoff_function tse_stripe
       ;;
     3)
-      step feat-bench mk feat-bench-tse_top_feat_stage
-      ended feat-175-bench
-      step feat-g3 mk feat-g3-test
+      step repair-bench mk repair-bench
+      step route-opens-test mk route-opens-test
       ;;
     4)
-      step feat-175-bench mk feat-bench-tse_top_175_feat_stage
+      step repair-old-test mk repair-old-test
+      step repair-dispatch-check mk repair-dispatch-check
+      step repair-cases mk repair-check-cases
       step speed-bist mk speed-bist-test
-      step bist-resets mk bist-resets
       step model mk model-test
       step cases mk check-cases
       step eco-model mk eco-model-test
       step eco-cases mk eco-check-cases
       step stall-model mk stall-model-test
       step stall-cases mk stall-check-cases
-      step route-opens-test mk route-opens-test
+      step repair-model mk repair-model-test
+      step mask-changes-test mk mask-changes-test
       ;;
   esac
   return 0
@@ -282,33 +253,28 @@ beside() {
 }
 
 # the patched source trees first, since every lane reads them
-step sources mk eco-src stall-src speed-src feat-src \
-  && settle build/{tse_top_pixel_mask,tse_top_stall_flag,speed_175,tse_top_feat_stage,tse_top_175_feat_stage}/stamps/src
+step sources mk eco-src stall-src speed-src feat-src repair-src \
+  && settle build/{tse_top_pixel_mask,tse_top_stall_flag,speed_175,tse_top_feat_stage,tse_top_175_feat_stage}/stamps/src \
+    build/{tse_top_repair,tse_top_175_repair}/stamps/src
 
 lanes=()
 layout_156 & lanes+=($!)
 layout_175 & lanes+=($!)
-beside readers layout-tse_stripe equivalence-tse_stripe -- stripe_checks & lanes+=($!)
-beside readers layout-tse_top equivalence-tse_top route floorplan early-tse_stripe early-tse_top gatesim \
-  layout-checks -- top_checks & lanes+=($!)
-beside readers eco-layout eco-equivalence eco-route -- eco_checks & lanes+=($!)
-beside readers spares-layout spares-equivalence spares-route spare-check -- spares_checks & lanes+=($!)
-beside readers stall-layout stall-equivalence stall-route stall-spare-check -- stall_checks & lanes+=($!)
-beside readers speed-layout speed-equivalence speed-route speed-floorplan early-tse_stripe_175 early-tse_top_175 \
-  -- speed_checks & lanes+=($!)
-# the 175 MHz abstracts against those of the 1.3 levels
-beside readers "stall-layout speed-layout" speed-pins -- step speed-pins mk speed-pins & lanes+=($!)
-beside readers feat-layout feat-equivalence feat-route feat-spare-check-alone -- feat_checks & lanes+=($!)
-beside readers feat-175-layout feat-175-equivalence feat-175-route -- feat_175_checks & lanes+=($!)
-beside readers "stall-layout speed-layout feat-layout feat-175-layout" feat-gate feat-spare-check \
-  feat-equivalence-start -- feat_grade_checks & lanes+=($!)
+beside readers layout-tse_stripe equivalence-tse_stripe floorplan-tse_stripe early-tse_stripe -- stripe_checks & lanes+=($!)
+beside readers spares-tse_stripe spares-equivalence spares-route spare-check -- spares_checks & lanes+=($!)
+beside readers layout-tse_stripe_175 speed-floorplan early-tse_stripe_175 -- speed_checks & lanes+=($!)
+beside readers spares-tse_stripe_175 speed-equivalence speed-route speed-spare-check -- speed_spares_checks & lanes+=($!)
 readers layout-tse_stripe_fill equivalence-tse_stripe_fill -- step equivalence-tse_stripe_fill \
   mk equivalence-tse_stripe_fill & lanes+=($!)
-readers layout-tse_top_fill equivalence-tse_top_fill -- fill_top_checks & lanes+=($!)
 readers layout-tse_stripe_175_fill equivalence-tse_stripe_175_fill -- step equivalence-tse_stripe_175_fill \
   mk equivalence-tse_stripe_175_fill & lanes+=($!)
-readers layout-tse_top_175_fill equivalence-tse_top_175_fill -- step equivalence-tse_top_175_fill \
-  mk equivalence-tse_top_175_fill & lanes+=($!)
+beside readers repair-flow floorplan-tse_top_repair early-tse_top_repair -- repair_flow_checks tse_top_repair & lanes+=($!)
+beside readers repair-175-flow floorplan-tse_top_175_repair early-tse_top_175_repair -- \
+  repair_flow_checks tse_top_175_repair & lanes+=($!)
+readers layout-tse_top_repair route-tse_top_repair equivalence-tse_top_repair checks-tse_top_repair -- \
+  repair_top_checks tse_top_repair & lanes+=($!)
+readers layout-tse_top_175_repair route-tse_top_175_repair equivalence-tse_top_175_repair checks-tse_top_175_repair -- \
+  repair_top_checks tse_top_175_repair & lanes+=($!)
 for lane in 1 2 3 4; do
   beside function_lane $lane & lanes+=($!)
 done

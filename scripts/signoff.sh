@@ -1,20 +1,20 @@
 #!/bin/bash
-# Builds both levels to GDS and hand-off views, the release 1.1 ECO on the
-# top's routed database, the release 1.2 spare cells on the 1.0 partition's
-# and the 1.1 top's, the release 1.3 change in metal on the 1.2 top, both
-# levels of the release 1.4 speed grade at 175 MHz with their spares, the
-# release 1.5 change in metal on the top of each grade, and the release 1.6
-# straps and fill on both levels of each grade. It runs the sign-off command
-# on all fourteen, and the project's own checks on each, and ends with a
-# line of counts; it fails if anything failed.
+# Builds the levels of release 1.7 to GDS and hand-off views: the
+# partition of each grade (the 1.0 and 1.4 flows, the spare cells of
+# release 1.2 and the straps and fill of release 1.6), and the repaired top
+# of each grade, laid out anew from its RTL on them. It runs the sign-off
+# command on all seven, and the project's own checks on each, and ends with
+# a line of counts; it fails if anything failed. The earlier tops, which
+# the metal changes of releases 1.1 to 1.6 built, are signed off at the
+# release 1.6 commit (README).
 #
 # After the layouts, the sign-off runs go two at a time in two lanes, and
 # the checks that read only the layouts in two more lanes beside them, one
 # of them the tops' views against flat timing. What reads sign-off's
-# reports follows in three lanes: the hand-off (the virus activity), the IR
-# between the levels, the trial (the sign-off netlists and parasitics) and
-# the current checks of the grid and the signal nets. Each step's verdict
-# is kept in build/signoff-logs, and its time in minutes on its line.
+# reports follows in three lanes: the hand-off (the virus activity), the
+# checks of the tops with the IR between the levels, and the current
+# checks of the grid and the signal nets. Each step's verdict is kept in
+# build/signoff-logs, and its time in minutes on its line.
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-logs
 rm -f build/signoff-logs/*.verdict
@@ -34,13 +34,11 @@ step() {
   fi
 }
 
-step layout make route views THREADS=8
-step eco make eco THREADS=8
-step spares make spares THREADS=8
-step stall-flag make stall-flag THREADS=8
-step speed-layout make speed-layout THREADS=8
-step feat-stage make -j 2 feat-stage
-step fill-stage make -j 2 fill-stage
+step layout make route-tse_stripe views THREADS=8
+step spares make spares-tse_stripe_spares THREADS=8
+step speed-partition make speed-partition THREADS=8
+step fill-partitions make -j 2 fill-partitions
+step repair-layout make -j 2 repair-layout THREADS=8
 # RELEASE=1 holds every level to the release bars, where nothing may be open
 release=()
 if [ "${RELEASE:-0}" = 1 ]; then
@@ -50,11 +48,8 @@ fi
 # waits for that run's verdict where the partition is in the other lane.
 partition_of() {
   case $1 in
-    tse_top|tse_top_pixel_mask) echo tse_stripe ;;
-    tse_top_spares|tse_top_stall_flag|tse_top_feat_stage) echo tse_stripe_spares ;;
-    tse_top_175|tse_top_175_feat_stage) echo tse_stripe_175 ;;
-    tse_top_fill) echo tse_stripe_fill ;;
-    tse_top_175_fill) echo tse_stripe_175_fill ;;
+    tse_top_repair) echo tse_stripe_fill ;;
+    tse_top_175_repair) echo tse_stripe_175_fill ;;
   esac
 }
 signoff_one() {
@@ -67,44 +62,36 @@ signoff_one() {
 }
 signoff_lane_a() {
   local name
-  for name in tse_stripe_fill tse_top_fill tse_stripe tse_top tse_top_pixel_mask tse_top_stall_flag tse_top_feat_stage; do
+  for name in tse_stripe_fill tse_top_repair tse_stripe tse_stripe_spares; do
     signoff_one $name
   done
 }
 signoff_lane_b() {
   local name
-  for name in tse_stripe_175_fill tse_top_175_fill tse_stripe_spares tse_stripe_175 tse_top_175 tse_top_175_feat_stage \
-      tse_top_spares; do
+  for name in tse_stripe_175_fill tse_top_175_repair tse_stripe_175; do
     signoff_one $name
   done
 }
 
 views_lane() {
-  step views make -j 3 handoff-views pictures THREADS=4
-  step views-vs-flat make -j 3 views-vs-flat views-vs-flat-tse_top_pixel_mask views-vs-flat-tse_top_spares \
-    views-vs-flat-tse_top_stall_flag views-vs-flat-tse_top_175 views-vs-flat-tse_top_feat_stage \
-    views-vs-flat-tse_top_175_feat_stage views-vs-flat-tse_top_fill views-vs-flat-tse_top_175_fill
+  step views make -j 3 handoff-views repair-pictures THREADS=4
+  step views-vs-flat make -j 3 repair-views-vs-flat
 }
 layout_lane() {
-  step equivalence make equivalence EQUIVALENCE_STAGE=6_final
-  step gatesim make gatesim
-  step floorplan make check-floorplan
+  step equivalence make -k equivalence-tse_stripe equivalence-tse_stripe_spares equivalence-tse_stripe_175_spares \
+    equivalence-tse_stripe_fill equivalence-tse_stripe_175_fill EQUIVALENCE_STAGE=6_final
+  step repair-equivalence make repair-equivalence
+  step floorplan make check-floorplan-tse_stripe check-floorplan-tse_stripe_175 repair-floorplan
+  step route scripts/check_route.sh tse_stripe tse_stripe_spares tse_stripe_175 tse_stripe_175_spares \
+    tse_top_repair_base tse_top_repair_spares tse_top_175_repair_base tse_top_175_repair_spares
   step bist-resets make bist-resets
-  step eco-equivalence make equivalence-tse_top_pixel_mask EQUIVALENCE_STAGE=6_final
-  step eco-bench make eco-bench
-  step spares-equivalence make equivalence-tse_stripe_spares equivalence-tse_top_spares EQUIVALENCE_STAGE=6_final
-  step stall-equivalence make equivalence-tse_top_stall_flag
-  step stall-model make stall-model-test
-  step stall-cases make stall-check-cases
-  step stall-bench make stall-bench
   step mask-changes-test make mask-changes-test
   step route-opens-test make route-opens-test
-  step feat-equivalence make feat-equivalence feat-equivalence-start
-  step feat-spare-check-alone make feat-spare-check-alone
-  step feat-bench make feat-bench
-  step feat-g3 make feat-g3-test
-  step feat-gate make feat-gate
-  step fill-equivalence make fill-equivalence
+  step repair-model make repair-model-test
+  step repair-cases make repair-check-cases
+  step repair-bench make repair-bench
+  step repair-old-test make repair-old-test
+  step repair-dispatch-check make repair-dispatch-check
 }
 
 signoff_lane_a > build/signoff-logs/signoff-lane-a.txt 2>&1 &
@@ -122,19 +109,13 @@ cat build/signoff-logs/signoff-lane-a.txt build/signoff-logs/signoff-lane-b.txt 
 # what reads the sign-off reports, in three lanes
 report_lane_a() {
   step handoff make -j 3 handoff
-  step speed-trial make trial
 }
 report_lane_b() {
-  step layout-checks make hold-buffers tm2-spacing flat-timing ir-between-levels
-  step eco-checks make eco-checks
-  step spares-checks make spares-checks
-  step stall-checks make stall-checks
-  step grid-em make grid-em grid-em-broken GRID_EM_BROKEN_CONFIG=tse_top_fill
+  step repair-checks make -k checks-tse_top_repair checks-tse_top_175_repair
+  step spare-checks make -k spare-check spare-coverage SPARE_CHECK_LEVELS="tse_stripe_spares tse_stripe_175_spares"
+  step grid-em make grid-em grid-em-broken
 }
 report_lane_c() {
-  step speed-checks make speed-checks
-  step feat-checks make -k checks-tse_top_feat_stage checks-tse_top_175_feat_stage
-  step fill-checks make -k checks-tse_top_fill checks-tse_top_175_fill
   step signal-em make signal-em signal-em-broken
 }
 report_lane_a > build/signoff-logs/report-lane-a.txt 2>&1 &
