@@ -125,7 +125,7 @@ layout_156() {
   if step layout-tse_stripe built tse_stripe -- mk route-tse_stripe views THREADS=8; then
     ( step spares-tse_stripe built tse_stripe_spares -- mk spares-tse_stripe_spares THREADS=8 \
         && step layout-tse_stripe_fill built tse_stripe_fill -- \
-          mk layout-tse_stripe_fill build/tse_stripe_fill/views/tse_stripe.lef ) &
+          mk layout-tse_stripe_fill build/tse_stripe_fill/views/tse_stripe_{slow,typ,fast}.lib ) &
     partition=$!
     step repair-flow built tse_top_repair_base -- mk grt-tse_top_repair_base THREADS=8
     wait $partition
@@ -143,7 +143,7 @@ layout_175() {
       mk route-tse_stripe_175 build/tse_stripe_175/views/tse_stripe.lef THREADS=8; then
     ( step spares-tse_stripe_175 built tse_stripe_175_spares -- mk build/tse_stripe_175_spares/final.gds THREADS=8 \
         && step layout-tse_stripe_175_fill built tse_stripe_175_fill -- \
-          mk layout-tse_stripe_175_fill build/tse_stripe_175_fill/views/tse_stripe.lef ) &
+          mk layout-tse_stripe_175_fill build/tse_stripe_175_fill/views/tse_stripe_{slow,typ,fast}.lib ) &
     partition=$!
     step repair-175-flow built tse_top_175_repair_base -- mk grt-tse_top_175_repair_base THREADS=8
     wait $partition
@@ -268,8 +268,11 @@ readers layout-tse_stripe_fill equivalence-tse_stripe_fill -- step equivalence-t
   mk equivalence-tse_stripe_fill & lanes+=($!)
 readers layout-tse_stripe_175_fill equivalence-tse_stripe_175_fill -- step equivalence-tse_stripe_175_fill \
   mk equivalence-tse_stripe_175_fill & lanes+=($!)
-beside readers repair-flow floorplan-tse_top_repair early-tse_top_repair -- repair_flow_checks tse_top_repair & lanes+=($!)
-beside readers repair-175-flow floorplan-tse_top_175_repair early-tse_top_175_repair -- \
+# the early sign-off of a 1.7 top reads its configuration's partition
+# views, those of the 1.6 partition, so it waits for that stage as well
+beside readers "repair-flow layout-tse_stripe_fill" floorplan-tse_top_repair early-tse_top_repair -- \
+  repair_flow_checks tse_top_repair & lanes+=($!)
+beside readers "repair-175-flow layout-tse_stripe_175_fill" floorplan-tse_top_175_repair early-tse_top_175_repair -- \
   repair_flow_checks tse_top_175_repair & lanes+=($!)
 readers layout-tse_top_repair route-tse_top_repair equivalence-tse_top_repair checks-tse_top_repair -- \
   repair_top_checks tse_top_repair & lanes+=($!)
