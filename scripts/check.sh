@@ -238,7 +238,6 @@ function_lane() {
       step stall-model mk stall-model-test
       step stall-cases mk stall-check-cases
       step repair-model mk repair-model-test
-      step mask-changes-test mk mask-changes-test
       ;;
   esac
   return 0

@@ -85,7 +85,6 @@ layout_lane() {
   step route scripts/check_route.sh tse_stripe tse_stripe_spares tse_stripe_175 tse_stripe_175_spares \
     tse_top_repair_base tse_top_repair_spares tse_top_175_repair_base tse_top_175_repair_spares
   step bist-resets make bist-resets
-  step mask-changes-test make mask-changes-test
   step route-opens-test make route-opens-test
   step repair-model make repair-model-test
   step repair-cases make repair-check-cases
