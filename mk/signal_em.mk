@@ -35,17 +35,17 @@ $(addprefix signal-em-,$(SIGNAL_EM_CONFIGS)): signal-em-%:
 	@mkdir -p $(SIGNAL_EM)
 	@$(call signal_em_run,$*)
 
-# The screen on a bad input: a copy of the top's slow-corner parasitics
-# with its clock trunk (the first net of the tree that branches) raised
-# until its driver's single Via1 is over half its limit. At 156.25 MHz
-# half of 0.4 mA is reached at 0.2 mA / (2 x 1.32 V x 156.25 MHz) =
-# 0.485 pF. The trunk had 0.214 pF of wire and 0.024 pF of load pins, so
-# its wire must reach 0.461 pF, 2.15 times as much. A factor of 2.5 gives
-# 0.559 pF in all and 0.231 mA, 58% of the limit. The target passes only
+# The screen on a bad input: a copy of the 1.7 top's slow-corner parasitics
+# with the clock net of largest use, clknet_5_0_0_clk, raised until its
+# driver's single Via1 is over half its limit. At 156.25 MHz half of
+# 0.4 mA is reached at 0.2 mA / (2 x 1.32 V x 156.25 MHz) = 0.485 pF. The
+# net has 0.277 pF of wire and 0.033 pF of load pins (31.9% of the limit),
+# so its wire must reach 0.452 pF, 1.63 times as much. A factor of 2.0
+# gives 0.587 pF in all, about 60% of the limit. The target passes only
 # when the screen fails on that net's Via1 and on no input fault.
-SIGNAL_EM_BROKEN_CONFIG ?= tse_top
-SIGNAL_EM_BROKEN_NET ?= clknet_2_0_0_clk
-SIGNAL_EM_BROKEN_FACTOR ?= 2.5
+SIGNAL_EM_BROKEN_CONFIG ?= tse_top_repair
+SIGNAL_EM_BROKEN_NET ?= clknet_5_0_0_clk
+SIGNAL_EM_BROKEN_FACTOR ?= 2.0
 signal-em-broken:
 	@mkdir -p $(SIGNAL_EM)/broken
 	@$(SIGNAL_EM_OPENROAD_PYTHON) scripts/signal_em.py raise --spef build/signoff/$(SIGNAL_EM_BROKEN_CONFIG)/parasitics/slow_1p08V_125C.spef \
