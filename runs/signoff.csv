@@ -152,6 +152,23 @@ tse_top_175_fill,setup_slack_ns,0.267364
 tse_top_175_fill,synth_cells,11955
 tse_top_175_fill,timed_endpoints,12948
 tse_top_175_fill,wire_length_um,1.82712e+06
+tse_top_175_repair,bench_cycles,46562
+tse_top_175_repair,bench_event_rate_meps,140.01
+tse_top_175_repair,bench_window_start_ns,185774
+tse_top_175_repair,bench_window_stop_ns,242914
+tse_top_175_repair,cell_area_um2,313465
+tse_top_175_repair,core_area_um2,1.15643e+06
+tse_top_175_repair,die_area_um2,8.86677e+06
+tse_top_175_repair,excepted_endpoints,1318
+tse_top_175_repair,exceptions,11
+tse_top_175_repair,hold_slack_ns,0.149796
+tse_top_175_repair,max_delays_ns,95.714
+tse_top_175_repair,period_ns,5.714
+tse_top_175_repair,power_mw,225.12
+tse_top_175_repair,setup_slack_ns,0.211445
+tse_top_175_repair,synth_cells,11934
+tse_top_175_repair,timed_endpoints,12946
+tse_top_175_repair,wire_length_um,1.80115e+06
 tse_top_feat_stage,bench_cycles,44916
 tse_top_feat_stage,bench_event_rate_meps,125
 tse_top_feat_stage,bench_window_start_ns,200096
@@ -203,6 +220,23 @@ tse_top_pixel_mask,setup_slack_ns,0.260004
 tse_top_pixel_mask,synth_cells,11894
 tse_top_pixel_mask,timed_endpoints,12716
 tse_top_pixel_mask,wire_length_um,1.70911e+06
+tse_top_repair,bench_cycles,44916
+tse_top_repair,bench_event_rate_meps,125
+tse_top_repair,bench_window_start_ns,200096
+tse_top_repair,bench_window_stop_ns,264096
+tse_top_repair,cell_area_um2,307290
+tse_top_repair,core_area_um2,1.15643e+06
+tse_top_repair,die_area_um2,8.86677e+06
+tse_top_repair,excepted_endpoints,1276
+tse_top_repair,exceptions,11
+tse_top_repair,hold_slack_ns,0.142734
+tse_top_repair,max_delays_ns,96.4
+tse_top_repair,period_ns,6.4
+tse_top_repair,power_mw,197.883
+tse_top_repair,setup_slack_ns,0.114964
+tse_top_repair,synth_cells,11975
+tse_top_repair,timed_endpoints,12720
+tse_top_repair,wire_length_um,1.71941e+06
 tse_top_spares,bench_cycles,44916
 tse_top_spares,bench_event_rate_meps,125
 tse_top_spares,bench_window_start_ns,200096
