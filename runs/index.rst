@@ -800,6 +800,100 @@ without fill. Each run's record is named in the last column.
      - 0
      - 639,665 / 315,905
      - Release 1.6: TopMetal1 straps, fill and grid current
+   * - repair156-1
+     - tse_top_repair_base, tse_top_repair_spares
+     - routed; spare stage stopped, 3 bins out of every cluster's reach
+     - +0.500 flow
+     - 0
+     - +0.158 flow
+     - --
+     - 0
+     - --
+     - Release 1.7: the repaired tops laid out anew
+   * - repair156-2
+     - tse_top_repair_base
+     - global route, stopped (strip under the FIFO SRAMs blocked)
+     - -0.273 flow
+     - --
+     - +0.107 flow
+     - --
+     - --
+     - 293,301
+     - Release 1.7: the repaired tops laid out anew
+   * - repair156-3
+     - tse_top_repair_base, _spares, tse_top_repair
+     - room for a cluster kept under the west SRAM; routed, spares,
+       straps, GDS filled
+     - +0.116 flow
+     - 0
+     - +0.143 flow
+     - --
+     - 0
+     - --
+     - Release 1.7: the repaired tops laid out anew
+   * - repair175-1
+     - tse_top_175_repair_base
+     - global route, stopped (scan_out[9] under-buffered)
+     - -0.140 flow
+     - -0.140
+     - +0.087 flow
+     - --
+     - --
+     - 298,153
+     - Release 1.7: the repaired tops laid out anew
+   * - repair175-2
+     - tse_top_175_repair_base
+     - clock tree, stopped (nets over 800 um buffered)
+     - -0.428 flow
+     - -4.894
+     - +0.102 flow
+     - --
+     - --
+     - --
+     - Release 1.7: the repaired tops laid out anew
+   * - repair175-3
+     - tse_top_175_repair_base, _spares
+     - nets over 1,500 um buffered; routed; spare leaf chains ending at the
+       registers
+     - -0.274 flow
+     - -0.280
+     - +0.129 flow
+     - --
+     - 0
+     - 309,156
+     - Release 1.7: the repaired tops laid out anew
+   * - repair175-4
+     - tse_top_175_repair_base, _spares, tse_top_175_repair
+     - spare leaf chains starting at their taps; spares, straps, GDS filled
+     - +0.186 flow
+     - 0
+     - +0.150 flow
+     - --
+     - 0
+     - --
+     - Release 1.7: the repaired tops laid out anew
+   * - repair156-signoff-1
+     - tse_top_repair
+     - repair156-3 (the same layout from commit 5765ffa on), whole
+       sign-off, PASS (30 checks)
+     - +0.115
+     - 0
+     - +0.143
+     - --
+     - 0
+     - 307,290
+     - Release 1.7: the repaired tops laid out anew
+   * - repair175-signoff-1
+     - tse_top_175_repair
+     - repair175-4 (the same layout from commit 5765ffa on), whole
+       sign-off, PASS (30 checks)
+     - +0.211
+     - 0
+     - +0.150
+     - --
+     - 0
+     - 313,465
+     - Release 1.7: the repaired tops laid out anew
 
 Records:
 
@@ -838,6 +932,10 @@ Records:
 * *Release 1.6: TopMetal1 straps, fill and grid current* (runs fill156-1,
   fill175-1, fill156-drc-probe, fill156-signoff-1, fill175-signoff-1)
 * *Release 1.6*
+* *Release 1.7: the repaired tops laid out anew* (runs repair156-1 to
+  repair156-3, repair175-1 to repair175-4, repair156-signoff-1,
+  repair175-signoff-1)
+* *Release 1.7*
 
 The current layouts are those of stripe-signoff-6 and top-signoff-5, built
 from the commit that the README names, the release 1.1 top of
@@ -851,7 +949,9 @@ each with its spare stage. The release 1.5 tops are those of
 feat156-signoff-1 (feat156-3, on stall-flag-signoff-1's database) and
 feat175-signoff-1 (feat175-3, on top175-signoff-8's database). The
 release 1.6 levels are those of fill156-signoff-1 and fill175-signoff-1,
-on the 1.2 and 1.4 partitions' and the 1.5 tops' databases. An ECO's overflow is that of its incremental global route
+on the 1.2 and 1.4 partitions' and the 1.5 tops' databases. The release
+1.7 tops are those of repair156-signoff-1 and repair175-signoff-1, laid
+out anew on the 1.6 partitions. An ECO's overflow is that of its incremental global route
 (GRT-9010 in the stage's log, tracks over the adjusted capacities with the
 edges short of tracks in brackets), after the router has rerouted the
 changed nets and their neighbours. In mask-signoff-1 the repair on the
