@@ -181,7 +181,7 @@ $(foreach level,$(LEVELS),$(eval $(call grt_rule,$(level))))
 # is written from the database, as sign-off reads it.
 define route_rule
 build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc \
-	$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef &: build/$(1)/stamps/route
+	$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef $(call results,$(1))/6_final.sdc &: build/$(1)/stamps/route
 	rm -f $(call results,$(1))/5_2_* $(call results,$(1))/5_3_* $(call results,$(1))/5_route.* $(call results,$(1))/6_* build/$(1)/final.gds
 	$(call orfs,$(1)) do-5_2_route > build/$(1)/route.log 2>&1 || (tail -20 build/$(1)/route.log; exit 1)
 	grep -E 'DRT-0199' build/$(1)/route.log | tail -1

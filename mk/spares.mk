@@ -66,7 +66,8 @@ $(call results,$(1))/6_1_fill.odb: build/$(1)/stamps/spares
 	grep -E 'GRT-(0752|9010|1276|1279)' build/$(1)/eco.log > build/$(1)/global_route.log || true
 	cp $(call results,$(1))/spares_start.sdc $(call results,$(1))/6_1_fill.sdc
 
-build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc &: $(call results,$(1))/6_1_fill.odb
+build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc \
+		$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.sdc &: $(call results,$(1))/6_1_fill.odb
 	rm -f $(call results,$(1))/6_final.* build/$(1)/final.*
 	cp $(call results,$(1))/6_1_fill.sdc $(call results,$(1))/6_final.sdc
 	$(call orfs,$(1)) do-6_report do-gds > build/$(1)/finish.log 2>&1 || (tail -20 build/$(1)/finish.log; exit 1)
