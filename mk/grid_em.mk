@@ -1,12 +1,9 @@
 # Release 1.6: electromigration of the VDD and VSS grids of each
 # configuration, from its sign-off run's current in every segment and via
 GRID_EM ?= build/grid-em
-# the configurations that make signoff signs off; those of the earlier tops
-# (tse_top, tse_top_pixel_mask, tse_top_spares, tse_top_stall_flag,
-# tse_top_feat_stage, tse_top_175, tse_top_175_feat_stage, tse_top_fill,
-# tse_top_175_fill) are named on the command line where their runs exist
-GRID_EM_CONFIGS ?= tse_stripe tse_stripe_spares tse_stripe_175 tse_stripe_fill tse_stripe_175_fill \
-	tse_top_repair tse_top_175_repair
+# the configurations that make signoff signs off; those of earlier
+# releases are named on the command line where their runs exist
+GRID_EM_CONFIGS ?= tse_stripe_fill tse_stripe_175_fill tse_top_repair tse_top_175_repair
 GRID_EM_JOBS ?= 4
 GRID_EM_OPENROAD_PYTHON ?= openroad -python -no_splash -exit
 GRID_EM_BROKEN_CONFIG ?= tse_top_repair

@@ -192,7 +192,7 @@ repair-floorplan:
 
 # Hand-off of release 1.7: the partitions of both grades as in 1.6, and the
 # two new tops, each with the views of its grade's 1.6 partition
-REPAIR_HANDOFF_PARTITIONS = tse_stripe tse_stripe_spares tse_stripe_175 $(FILL_PARTITIONS)
+REPAIR_HANDOFF_PARTITIONS = $(FILL_PARTITIONS)
 define repair_handoff_names
 HANDOFF_LAYOUT_$(1) ?= build/$(1)
 HANDOFF_SIGNOFF_$(1) ?= build/signoff/$(1)

@@ -2,12 +2,9 @@
 # at 2 C V f, on each configuration's sign-off run (its layout database,
 # slow-corner parasitics and virus activity)
 SIGNAL_EM ?= build/signal-em
-# the configurations that make signoff signs off; those of the earlier tops
-# (tse_top, tse_top_pixel_mask, tse_top_spares, tse_top_stall_flag,
-# tse_top_feat_stage, tse_top_175, tse_top_175_feat_stage, tse_top_fill,
-# tse_top_175_fill) are named on the command line where their runs exist
-SIGNAL_EM_CONFIGS ?= tse_stripe tse_stripe_spares tse_stripe_175 tse_stripe_fill tse_stripe_175_fill \
-	tse_top_repair tse_top_175_repair
+# the configurations that make signoff signs off; those of earlier
+# releases are named on the command line where their runs exist
+SIGNAL_EM_CONFIGS ?= tse_stripe_fill tse_stripe_175_fill tse_top_repair tse_top_175_repair
 SIGNAL_EM_OPENROAD_PYTHON ?= openroad -python -no_splash -exit
 
 .PHONY: signal-em signal-em-broken $(addprefix signal-em-,$(SIGNAL_EM_CONFIGS))

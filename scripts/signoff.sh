@@ -3,10 +3,12 @@
 # partition of each grade (the 1.0 and 1.4 flows, the spare cells of
 # release 1.2 and the straps and fill of release 1.6), and the repaired top
 # of each grade, laid out anew from its RTL on them. It runs the sign-off
-# command on all seven, and the project's own checks on each, and ends with
-# a line of counts; it fails if anything failed. The earlier tops, which
-# the metal changes of releases 1.1 to 1.6 built, are signed off at the
-# release 1.6 commit (README).
+# command on the four configurations of release 1.7 (the 1.6 partitions
+# and the 1.7 tops), and the project's own checks on each, and ends with
+# a line of counts; it fails if anything failed. The configurations of
+# earlier releases, the earlier partitions and the tops that the metal
+# changes of releases 1.1 to 1.6 built, are signed off at the release 1.6
+# commit (README).
 #
 # After the layouts, the sign-off runs go two at a time in two lanes, and
 # the checks that read only the layouts in two more lanes beside them, one
@@ -38,7 +40,18 @@ step layout make route-tse_stripe views THREADS=8
 step spares make spares-tse_stripe_spares THREADS=8
 step speed-partition make speed-partition THREADS=8
 step fill-partitions make -j 2 fill-partitions
-step repair-layout make -j 2 repair-layout THREADS=8
+# the two 1.7 tops side by side, each in a make call of its own, since the
+# flow's own make takes no jobs from another (under make -j 2 its floorplan
+# looked for a file before the step that writes it had run)
+repair_layouts() {
+  local top175 status=0
+  make layout-tse_top_175_repair THREADS=8 > build/signoff-logs/repair-layout-175.log 2>&1 &
+  top175=$!
+  make layout-tse_top_repair THREADS=8 || status=1
+  wait $top175 || { tail -20 build/signoff-logs/repair-layout-175.log; status=1; }
+  return $status
+}
+step repair-layout repair_layouts
 # RELEASE=1 holds every level to the release bars, where nothing may be open
 release=()
 if [ "${RELEASE:-0}" = 1 ]; then
@@ -62,13 +75,13 @@ signoff_one() {
 }
 signoff_lane_a() {
   local name
-  for name in tse_stripe_fill tse_top_repair tse_stripe tse_stripe_spares; do
+  for name in tse_stripe_fill tse_top_repair; do
     signoff_one $name
   done
 }
 signoff_lane_b() {
   local name
-  for name in tse_stripe_175_fill tse_top_175_repair tse_stripe_175; do
+  for name in tse_stripe_175_fill tse_top_175_repair; do
     signoff_one $name
   done
 }
